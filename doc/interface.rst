@@ -1,0 +1,446 @@
+Interface
+=========
+
+This page is what a user of Muntinlupa-RCM sees at its ports and registers. Everything a
+testbench needs to predict the outputs is here. Inner structure is in the plan.
+
+All ports of ``rcm_top`` are synchronous to ``clk`` except the AXI4-Lite group (``n_axi_clk``)
+and the regulator pair, which is asynchronous. Every valid/ready stream follows the usual rule:
+a transfer happens on a rising edge of the stream's clock where both valid and ready are high,
+and a sender that raised valid keeps valid and data unchanged until that transfer.
+
+Ring numbering
+--------------
+
+A ring is named by its HopID (9 bits) and direction (0 transmit, 1 receive). Its global number is
+``{direction, hopid}`` (10 bits). HopID bits [2:0] select the slice that owns the ring, and
+``{direction, hopid[8:3]}`` (7 bits) names the ring inside its slice.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 1.2 GHz (100 MHz in scan shift)
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - reset of the whole block, low active, synchronized inside
+   * - w_db_valid, w_db_ready, w_db_data
+     - in, out, in
+     - 1, 1, 32
+     - clk
+     - doorbells from the host fabric
+   * - w_fetch_valid, w_fetch_ready, w_fetch_data
+     - out, in, out
+     - 1, 1, 96
+     - clk
+     - descriptor fetch requests to the host fabric
+   * - w_ret_valid, w_ret_ready, w_ret_data
+     - in, out, in
+     - 1, 1, 144
+     - clk
+     - descriptor returns from the host fabric
+   * - e_work0_valid, e_work0_ready, e_work0_data
+     - out, in, out
+     - 1, 1, 192
+     - clk
+     - work for DMA engine 0 (transmit rings)
+   * - e_work1_valid, e_work1_ready, e_work1_data
+     - out, in, out
+     - 1, 1, 192
+     - clk
+     - work for DMA engine 1 (receive rings)
+   * - e_cpl0_valid, e_cpl0_ready, e_cpl0_data
+     - in, out, in
+     - 1, 1, 64
+     - clk
+     - completions from engine 0 (transmit rings)
+   * - e_cpl1_valid, e_cpl1_ready, e_cpl1_data
+     - in, out, in
+     - 1, 1, 64
+     - clk
+     - completions from engine 1 (receive rings)
+   * - n_axi_clk
+     - out
+     - 1
+     -
+     - forwarded AXI clock, clk divided by 2 (600 MHz)
+   * - n_axi_aresetn
+     - in
+     - 1
+     - n_axi_clk
+     - AXI reset, low active, synchronized inside
+   * - n_axi_aw*, n_axi_w*, n_axi_b*, n_axi_ar*, n_axi_r*
+     - 
+     - 
+     - n_axi_clk
+     - AXI4-Lite slave: awaddr and araddr 16 bits, wdata and rdata 32 bits, wstrb 4 bits,
+       bresp and rresp 2 bits; no prot signals
+   * - n_pwr_req
+     - out
+     - 1
+     - async
+     - request to the regulator to switch VDD_RING on
+   * - n_pwr_good
+     - in
+     - 1
+     - async
+     - VDD_RING is on, from the regulator
+   * - scan_en, scan_mode
+     - in
+     - 1, 1
+     -
+     - scan shift enable, test mode
+   * - scan_in, scan_out
+     - in, out
+     - 36, 36
+     - clk
+     - scan chains: bits 4s+c are chain c of slice s, bits 35:32 are the top's chains
+
+Payload formats
+---------------
+
+Reserved input bits are ignored. Reserved output bits are 0.
+
+Doorbell, ``w_db_data`` (32 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - producer index: the ring's new producer index
+   * - 24:16
+     - HopID
+   * - 25
+     - direction
+   * - 31:26
+     - reserved
+
+Completion, ``e_cplN_data`` (64 bits). Engine 0 completes transmit rings and engine 1 receive
+rings, so the direction is given by the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - HopID
+   * - 15:9
+     - reserved
+   * - 31:16
+     - consumer index: the ring's new consumer index
+   * - 39:32
+     - credits returned by the engine
+   * - 63:40
+     - reserved
+
+Fetch request, ``w_fetch_data`` (96 bits). The tag must come back unchanged with the return.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:0
+     - byte address of the 16-byte descriptor, base + 16 x descriptor index
+   * - 64
+     - tag: slot (descriptor index bit 0)
+   * - 73:65
+     - tag: HopID
+   * - 74
+     - tag: direction
+   * - 95:75
+     - reserved
+
+Descriptor return, ``w_ret_data`` (144 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:0
+     - the 16-byte descriptor
+   * - 138:128
+     - the fetch tag (bits 74:64 of the request)
+   * - 143:139
+     - reserved
+
+Work, ``e_workN_data`` (192 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:0
+     - the 16-byte descriptor as returned
+   * - 143:128
+     - descriptor index
+   * - 159:144
+     - start-of-frame delimiter mask from the context
+   * - 175:160
+     - end-of-frame delimiter mask from the context
+   * - 184:176
+     - HopID
+   * - 191:185
+     - reserved
+
+Ring context
+------------
+
+Each ring has a 256-bit context. Software reads and writes it whole through the context window.
+Bits 127:0 are the live half, which events change, and bits 255:128 the static half, which only
+software changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - producer
+     - producer index, set by doorbells
+   * - 31:16
+     - consumer
+     - consumer index, set by completions
+   * - 47:32
+     - fetch
+     - index of the next descriptor to fetch
+   * - 63:48
+     - handoff
+     - index of the next descriptor to hand to the engine
+   * - 79:64
+     - credits
+     - work items the engine can still take
+   * - 81:80
+     - slot 0 state
+     - 0 empty, 1 fetch outstanding, 2 descriptor valid, 3 hand-off in progress
+   * - 83:82
+     - slot 1 state
+     - as slot 0
+   * - 84
+     - slot 0 stale
+     - the outstanding fetch of slot 0 was issued before the last context write
+   * - 85
+     - slot 1 stale
+     - as slot 0
+   * - 86
+     - enable
+     - the ring may fetch and hand off
+   * - 127:87
+     - reserved
+     - written as given, read back as written
+   * - 191:128
+     - base
+     - byte address of descriptor 0
+   * - 207:192
+     - size
+     - number of descriptors in the ring, 1 to 65535
+   * - 216:208
+     - HopID
+     - copied into work items
+   * - 223:217
+     - reserved
+     - written as given, read back as written
+   * - 239:224
+     - start-of-frame mask
+     - copied into work items
+   * - 255:240
+     - end-of-frame mask
+     - copied into work items
+
+Indices count from 0 to size - 1 and then wrap to 0. Descriptor index i always uses slot i[0].
+
+Ring behaviour
+--------------
+
+Every event changes one ring, and the events of one ring take effect one at a time in the order
+given below. After each event the ring is examined once for a fetch and once for a hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect on the context
+   * - doorbell (P)
+     - producer = P
+   * - completion (C, K)
+     - consumer = C, credits = credits + K, saturating at 65535
+   * - return, slot s, not stale
+     - slot s state 1 to 2, the descriptor is kept
+   * - return, slot s, stale
+     - slot s state 1 to 0 and stale cleared; the descriptor is dropped
+   * - hand-off read done, slot s
+     - slot s state 3 to 0
+
+The fetch rule: when enable is 1, fetch differs from producer, the slot of fetch is in state 0,
+and fetching is open (not during power-down), one fetch request for descriptor ``fetch`` is
+issued, the slot goes to state 1 and fetch advances by one.
+
+The hand-off rule: when enable is 1, the slot of handoff is in state 2 and credits is not 0, a
+work item for descriptor ``handoff`` is issued on the ring's engine, the slot goes to state 3,
+credits falls by one and handoff advances by one.
+
+At most one fetch and one hand-off follow each event. A return for a slot that is not in state 1
+is an error of the host fabric; it is dropped and not counted.
+
+Order. For one ring, fetch requests leave in descriptor order and work items leave in descriptor
+order. Doorbells of one ring take effect in the order in which w_db accepted them, completions in
+the order of their port, returns in the order of w_ret. Between a doorbell and a completion of the
+same ring that are in flight together, the order is free. Between rings, and between slices, the
+order of fetches and of work items is free. A work item that leaves on e_work carries exactly the
+descriptor of the return for its index and slot.
+
+Latency. Without contention, a doorbell that finds the ring outside the cache issues its fetch on
+w_fetch within 13 cycles of the cycle that accepted it on w_db, in every slice.
+
+Throughput. Each slice retires one event a cycle to rings in its cache and one swap every two
+cycles. The cache holds CACHE_ENTRIES rings of each slice (see the plan).
+
+Registers
+---------
+
+The register file is an AXI4-Lite slave on n_axi_clk. Registers are 32 bits wide, at
+word-aligned 16-bit addresses. Writes honour wstrb byte by byte, except CTX_CMD, which starts
+an access on any write. An address not listed reads 0 and ignores writes, with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x52434D01
+     - identification
+   * - 0x0004
+     - CONTROL
+     - RW
+     - 0x00000002
+     - bit 0 event enable (cleared by hardware when power-down or BIST starts); bit 1 slices on
+       (1 requests power-up, 0 power-down)
+   * - 0x0008
+     - STATUS
+     - RO
+     -
+     - bits 2:0 sequencer state (see below); bit 3 slices on and released; bit 4 event ports
+       open; bit 5 context access in flight
+   * - 0x0010
+     - BIST_CTRL
+     - RW
+     - 0
+     - bit 0 start (write 1; reads 0); bit 1 select, which hands the SRAMs to the BIST engines
+   * - 0x0014
+     - BIST_STATUS
+     - RO
+     - 0
+     - bit 0 done (every engine finished), bit 1 fail (any SRAM failed), bits 31:8 fail for each
+       SRAM, bit 8 + 3s + m for slice s and memory m (0 transmit contexts, 1 receive contexts,
+       2 descriptors)
+   * - 0x0020
+     - CTX_CMD
+     - WO
+     -
+     - bits 9:0 ring {direction, HopID}; bit 16 operation (0 read, 1 write). The write response
+       comes when the access has finished
+   * - 0x0024
+     - CTX_STATUS
+     - RO
+     - 0
+     - bit 0 the last access failed
+   * - 0x0040 to 0x005C
+     - CTX_DATA0 to CTX_DATA7
+     - RW
+     - 0
+     - the context staging buffer; CTX_DATAn is context bits 32n+31 to 32n
+
+Context access. Software fills CTX_DATA0 to CTX_DATA7 and writes CTX_CMD with operation 1 to
+write a ring's context, or writes CTX_CMD with operation 0 and then reads CTX_DATA0 to
+CTX_DATA7. The B response of the CTX_CMD write is sent when the access has finished: OKAY if it
+was done, SLVERR if the slices are not on and released, or the core is in reset, in which case
+it is sent at once, nothing changes, and a read fills the staging buffer with zeros. Accesses are
+ordered with the events of the ring: the events accepted before the access are applied before
+it, and those accepted after it are applied after it.
+
+A context write sets the ring's context to the data given, with one exception that keeps the
+return path safe: the slot states and stale bits are not taken from the data. A slot with a fetch
+outstanding stays in state 1 and is marked stale, and every other slot goes to state 0. A read
+returns the context as it is, slot states and stale bits included.
+
+Power sequencer states, STATUS bits 2:0
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - state
+     - meaning
+   * - 0
+     - OFF
+     - slices isolated, in reset and unclocked, n_pwr_req low, n_pwr_good seen low
+   * - 1
+     - WAKE
+     - n_pwr_req high, waiting for n_pwr_good
+   * - 2
+     - CLOCK
+     - slice clock running, isolation on, slice reset held
+   * - 3
+     - RELEASE
+     - isolation off, slice reset held for the last cycles
+   * - 4
+     - ON
+     - slices running
+   * - 5
+     - DRAIN
+     - event ports closed, waiting for the slices, spine and outstanding fetches to empty
+   * - 6
+     - SLEEP
+     - isolation on, slice reset and clock stopped, n_pwr_req low, waiting for n_pwr_good low
+
+Event ports
+-----------
+
+w_db is open (ready can rise) only in state ON with event enable 1. e_cpl0, e_cpl1 and w_ret
+forward to the slices in that case too. Outside it, while the core is out of reset and the
+sequencer is not in DRAIN, e_cpl0, e_cpl1 and w_ret accept and discard, so that no transfer
+left from before a reset, a power-down or BIST reaches a reloaded context. In DRAIN, w_ret stays
+open and forwards to the slices until every fetch accepted on w_fetch has returned, and e_cpl0
+and e_cpl1 are closed. Software sets event enable only after it has reloaded the contexts and
+the host fabric and engines have no earlier transfers left.
+
+Resets
+------
+
+rst_n resets the whole block, the clock divider and the AXI domain included, so n_axi_clk does
+not toggle while rst_n is low, and for a few cycles after. n_axi_aresetn resets the AXI domain
+alone: the register file returns to its reset values, and an access in flight in the core is
+finished and its response discarded. The AXI ready signals stay low until both resets are
+released and no such response is outstanding. No port accepts a transfer while the logic behind
+it is in reset.
+
+Memory BIST
+-----------
+
+Writing BIST_CTRL with select 1 and start 1 runs March C- on all 24 SRAMs at once. Event enable
+is cleared. BIST_STATUS bit 0 rises when every engine has finished. The SRAM contents are lost.
