@@ -1,0 +1,573 @@
+Plan
+====
+
+Muntinlupa-RCM keeps the ring contexts of a USB4 host router. The router has 512 transmit and
+512 receive rings, one for each HopID and direction. Every doorbell from the host, every
+completion from the two DMA engines and every descriptor return changes the context of one ring.
+The rings are spread over eight identical slices. Each slice keeps its contexts in SRAM and the
+live half of its busiest rings in a small fully associative cache, so that events to those rings
+retire at one a cycle. The block runs at 1.2 GHz at SS (0.63 V, 100 C) in ASAP7, and its slices
+sit on a supply that an external regulator switches off when all links sleep.
+
+Status: RTL freeze is not declared yet. The outline below is planned from estimates, and it joins
+the specification's limits at RTL freeze.
+
+Levels
+------
+
+The slice is hardened once and placed eight times. Each level has its own sign-off configuration,
+and the planned 286,000 cells count the eight slices and the top together.
+
+=========  ==========  ======  ==========  =============  ============================================
+level      module      copies  supply      planned cells  macros
+=========  ==========  ======  ==========  =============  ============================================
+slice      rcm_slice   8       VDD_RING    32,000         u_ctx_tx, u_ctx_rx (fakeram7_64x256),
+                                                          u_desc (fakeram_256x128)
+top        rcm_top     1       VDD         30,000 own     u_slice0 to u_slice7 (rcm_slice)
+=========  ==========  ======  ==========  =============  ============================================
+
+Rings and events
+----------------
+
+HopID bits [2:0] select the slice, so consecutive HopIDs land in different slices. Inside a slice
+a ring is named by {direction, HopID[8:3]}, seven bits, so every slice owns 64 transmit and 64
+receive rings. Slice s owns the HopIDs whose bits [2:0] equal s. For example, receive ring 0x15
+belongs to slice 5 and is ring 0x42 inside it.
+
+There are four kinds of event. A doorbell carries a new producer index from the host. A completion
+carries a consumer index and returned credits from an engine. A return carries a fetched
+descriptor into its slot. A release tells the ring that the hand-off unit has read a slot's
+descriptor for a work item. Doorbells and completions come from the ports, returns come from the
+fabric through the prefetch unit, and releases come from inside the slice.
+
+The top turns doorbells and completions into one 33-bit event format. Doorbells enter at the west
+end of the spine and travel east, and completions enter at the east end and travel west. The
+spine stop of each column merges them into the event inputs of its two slices, one event a cycle
+into each slice. Returns travel east on their own bus. The effect of every event on the context,
+and the fetch and hand-off rules that follow it, are given in Interface, section Ring behaviour.
+The reference model (model/rcm_model.py) follows that section event by event.
+
+Slice
+-----
+
+An event first waits in the event queue, which it bypasses when the queue is empty. In stage T it
+is compared with the cache tags and with the rings of the swaps and write-backs in flight, and the
+forwarding source is chosen, all in one cycle. In stage U the 128 live bits are taken from the
+cache entry or forwarded from the event before, the event is applied, and the entry is written
+back. Back-to-back events to one ring therefore retire on consecutive cycles.
+
+A miss hands the event to the swap pipeline. The pipeline reads the incoming ring's context,
+merges that one event, fills the victim's entry and writes the victim's context back. Every later
+event for a ring in flight is parked by the scoreboard and replayed in order, so each event is
+applied exactly once, on one path. The scoreboard keeps a parked count for every ring, and the ring
+counts as in flight until that count is back to zero, so an event that arrives after the fill
+still parks behind the earlier ones.
+
+================  =================  ==================================================================
+unit              module             job
+================  =================  ==================================================================
+event queue       rcm_event_queue    eight-entry input queue with an empty bypass, and the replay queue
+                                     of parked events
+tag match         rcm_tag_match      stage T: tag compare, swaps in flight, forwarding select
+ring cache        rcm_ring_cache     CACHE_ENTRIES entries of tag, 128 live bits and the 128-bit static
+                                     half, with a pseudo-LRU victim
+event update      rcm_event_update   stage U: applies the event, writes the entry, raises fetch and
+                                     hand-off requests
+swap pipeline     rcm_swap           reads, merges, fills and writes back contexts
+scoreboard        rcm_scoreboard     rings with a swap, a write-back or parked events in flight, with a
+                                     parked count each
+prefetch          rcm_prefetch       issues fetches, keeps the stale bits, writes returns into u_desc
+hand-off          rcm_handoff        reads a ready descriptor, sends the work item, raises the release
+context access    rcm_slice_cfg      context reads and writes from the register file, ordered with
+                                     events
+BIST engine       rcm_mbist          March C- on the slice's three SRAMs
+wrappers          rcm_sram_ctx,      SRAM with BIST mux, clock gate with test enable, synchronizer
+                  rcm_sram_desc,
+                  rcm_clock_gate,
+                  rcm_sync
+================  =================  ==================================================================
+
+CACHE_ENTRIES is the sizing parameter of rcm_slice, the one place where it is set. It is planned at
+12 and accepted from 4 to 14. It is set once, at the first synthesis, to bring the slice nearest
+32,000 cells. The top instantiates the slice without overriding it.
+
+Memories
+~~~~~~~~
+
+========  ===============  ==========  ===================================  ==========================
+instance  macro            words x     contents                             address
+                           bits
+========  ===============  ==========  ===================================  ==========================
+u_ctx_tx  fakeram7_64x256  64 x 256    transmit contexts                    HopID[8:3]
+u_ctx_rx  fakeram7_64x256  64 x 256    receive contexts                     HopID[8:3]
+u_desc    fakeram_256x128  256 x 128   two prefetched descriptors a ring    {direction, HopID[8:3],
+                                                                            slot}
+========  ===============  ==========  ===================================  ==========================
+
+The SRAMs have no bit write mask, so a write-back must carry the whole 256-bit word. We therefore
+keep the static half (base, size, HopID, frame-delimiter masks) beside each cache entry. A swap is
+then one read of the incoming context and one write of the victim. When both rings are in the same
+direction the two accesses share one SRAM and take two cycles, which is the specification's rate of
+one swap every two cycles. Re-reading the victim's static half would add a third access and miss
+that rate. The static copies take no part in the associative match or the forwarding path. Read
+data is valid in the cycle after the read is issued, since the SRAM registers its output.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+The protocol models check these rules at the smallest size where requests collide (see Protocol
+models). They hold in every slice:
+
+1. Events to one ring from one source retire in arrival order, across a swap too.
+2. Each event is applied once, by stage U or by the swap merge, never both. The swap merges only
+   the event that missed, and every later one is replayed.
+3. No context read is issued while a write-back of the same ring is in flight. A swap-in of such a
+   ring takes its data from the write-back register.
+4. An entry with an event in stage T or U, or with parked events, is never chosen as a victim.
+5. A context write is ordered with the events of its ring and updates the cache when the ring is
+   resident.
+6. Every {ring, slot} has a stale bit in the prefetch unit (128 x 2 flops). A committed context
+   write sets it for each slot with a fetch outstanding. The slot's return clears it, and a stale
+   return is not written into u_desc but still becomes a return event, marked dropped, which sets
+   the slot to state 0. The slot is not fetched again before that return, because it stays in
+   state 1.
+
+Rule 6 replaces the generation bit of the first plan. A generation bit flipped by every context
+write comes back to its old value after two writes, so a return from before both writes would
+match. A stale bit is set by the first write and stays set through any further ones. The fetch tag
+is {direction, HopID, slot}.
+
+The slice keeps a record of which slots have a fetch outstanding, from the fetch decision until it
+takes the return. Slice reset and the start of BIST clear it. A context write takes state 1 only
+for a slot in that record, so the first write of a ring after a reset, a power-up or BIST sets both
+slots to state 0, whatever the SRAM held.
+
+Fetch and hand-off
+~~~~~~~~~~~~~~~~~~
+
+Stage U (or the swap merge) decides at most one fetch and one hand-off after each event, by the
+rules in Interface, section Ring behaviour. It decides a fetch only while fetch_enable is 1 and the
+prefetch queue has room, and a hand-off only while the hand-off queue has room. Both queues keep a
+count of their free entries, so the decision is exact in the cycle it is made. The fetch address is
+base + 16 x index, modulo 2^64. The hand-off unit reads the slot from u_desc, sends the work item
+on work0\_ for a transmit ring or work1\_ for a receive ring, and raises the release event after the
+read.
+
+Context access
+~~~~~~~~~~~~~~
+
+A context access reaches the slice as a read request (one beat) or a write of eight beats, words
+0 to 7 in order, which commits after word 7. The slice then stops taking events (ev_ready low) and
+drains its queue, pipeline, swaps, parked events and hand-off queue. Returns and releases keep
+flowing during the drain, so that no ring waits on itself. Once all is empty, the slice serves the
+access directly, from the cache entry when the ring is resident and from the SRAM otherwise, and
+then reopens. Because the hand-off queue is drained, no slot is in state 3 when the access is
+served, and a release never meets a slot that a write has cleared.
+
+A write takes every field from the data except the slot states and stale bits. A slot with a fetch
+outstanding stays in state 1 and becomes stale, and the other slot goes to state 0 with its stale
+bit clear. A write answers with one response after it commits. A read answers with eight
+responses, words 0 to 7 in order, on consecutive cycles or not.
+
+The top hands an access to the slice only after every event accepted before the CTX_CMD write has
+entered that slice's event input. Events accepted while the access is in flight may fall on either
+side of it.
+
+Slice ports
+~~~~~~~~~~~
+
+Every output is driven by a flop next to its pin, and every input goes straight into a flop. The
+slice has no asynchronous input besides its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - port
+     - dir
+     - width
+     - fields
+   * - clk
+     - in
+     - 1
+     - slice clock, gated in the top
+   * - rst
+     - in
+     - 1
+     - synchronous reset, active high, from the power sequencer
+   * - ev_valid, ev_ready, ev_data
+     - in, out, in
+     - 1, 1, 33
+     - [15:0] index, [23:16] credits, [30:24] ring {direction, HopID[8:3]}, [32:31] kind (0
+       doorbell, 1 completion)
+   * - ev_idle
+     - out
+     - 1
+     - 1 when queues, pipeline, swaps, prefetch, hand-off and context access are all empty
+   * - ret_valid, ret_ready, ret_data
+     - in, out, in
+     - 1, 1, 136
+     - [127:0] descriptor, [128] slot, [135:129] ring
+   * - fetch_valid, fetch_ready, fetch_data
+     - out, in, out
+     - 1, 1, 72
+     - [63:0] address, [64] slot, [71:65] ring
+   * - fetch_enable
+     - in
+     - 1
+     - 0 during the power-down drain: no new fetch decisions
+   * - work0_valid, work0_ready, work0_data
+     - out, in, out
+     - 1, 1, 182
+     - transmit rings: [127:0] descriptor, [143:128] index, [159:144] start-of-frame mask,
+       [175:160] end-of-frame mask, [181:176] HopID[8:3]
+   * - work1_valid, work1_ready, work1_data
+     - out, in, out
+     - 1, 1, 182
+     - receive rings, fields as work0_data
+   * - cfg_req_valid, cfg_req_ready, cfg_req_data
+     - in, out, in
+     - 1, 1, 44
+     - [31:0] write data, [34:32] word, [41:35] ring, [42] operation (0 read request, 1 write
+       beat), [43] reserved 0
+   * - cfg_resp_valid, cfg_resp_data
+     - out, out
+     - 1, 36
+     - [31:0] read data, [34:32] word, [35] kind (0 write done, 1 read data), with no ready
+       because the top always takes responses
+   * - bist_sel, bist_start
+     - in, in
+     - 1, 1
+     - SRAMs to the BIST engine, start pulse
+   * - bist_done, bist_fail
+     - out, out
+     - 1, 3
+     - done, and a fail bit for each memory m (0 u_ctx_tx, 1 u_ctx_rx, 2 u_desc)
+   * - scan_en, scan_in, scan_out
+     - in, in, out
+     - 1, 4, 4
+     - four chains, outputs tied to 0 in RTL and stitched after placement
+
+Stage U timing
+~~~~~~~~~~~~~~
+
+Stage U is the slice's longest path. The clock period is 833 ps and the setup uncertainty 25 ps,
+which leaves 808 ps. With RVT cells at SS the path was estimated at about 900 ps. In the kit's SS
+Liberty a NAND2 at a mid-table load takes 27 ps in RVT, 22 ps in LVT and 19 ps in SLVT, so LVT
+takes about 19% off the gate delay and brings the path to about 730 ps. Wire delay does not scale
+with the flavour, so that estimate is optimistic. Synthesis therefore uses LVT as the base flavour
+and SLVT on the paths that still miss, within the specification's share of 32% of cells. One-hot
+selects and compares made a cycle early keep the path shallow. The SRAM read path (218 ps clock to
+output, 50 ps setup) rests on a typical-only SRAM model, so its margin is an estimate.
+
+Top
+---
+
+=================  ===============  ==============================================================
+unit               module           job
+=================  ===============  ==============================================================
+host interface     rcm_host_if      west ports, doorbell decode, return routing, fetch output
+spine stop         rcm_spine_stop   one a column (u_stop0 to u_stop3): event merge for its two
+                                    slices, pipeline registers, fetch and work merge points
+work merge         rcm_work_merge   merges the slices' work into the two engines, an equal share a
+                                    slice
+DMA interface      rcm_dma_if       east ports
+register file      rcm_regs         AXI4-Lite slave on axi_clk, registers and context window
+BIST control       rcm_bist_ctrl    starts the slices' engines from BIST_CTRL, gathers BIST_STATUS
+power sequencer    rcm_power_seq    regulator handshake, slice clock enable, isolation, slice reset
+clamps             rcm_iso_clamp    one a slice: an AND gate on every slice output
+clock divider      rcm_clock_div    axi_clk at half the core clock, bypassed in scan_mode
+reset sync         rcm_sync         reset and power-good synchronizers
+=================  ===============  ==============================================================
+
+Column c (0 west to 3 east) holds slice 2c in the bottom row and slice 2c+1, mirrored (MX), in the
+top row. The merges are chains along the spine with one register stop a column, except the fetch
+chain, which is registered every second column to keep the latency budget. To give every slice an
+equal share, a stop weights its upstream input by the number of slices behind it. Engine 0 takes
+transmit work and returns transmit completions, and engine 1 does the same for receive rings. The
+HopID in a fetch tag or work item is the slice's HopID[8:3] with the slice number as bits [2:0].
+
+The top counts the fetches that are outstanding, up with every fetch that w_fetch accepts and down
+with every return that w_ret accepts, forwarded or discarded, never below zero. The power-down
+drain waits for this count to reach zero.
+
+Interfaces
+----------
+
+Every port, payload format, register and the visible ring behaviour are specified in Interface.
+This table gives the groups and their outside budgets.
+
+================  ========  ==================================================  ============  ========
+interface         prefix    ports                                               clock         outside
+================  ========  ==================================================  ============  ========
+host fabric       w\_       w_db (32-bit in), w_fetch (96-bit out),             clk           50%
+                            w_ret (144-bit in), valid and ready each
+DMA engines       e\_       e_work0 and e_work1 (192-bit out), e_cpl0 and        clk           40%
+                            e_cpl1 (64-bit in)
+registers         n_axi\_   AXI4-Lite, 32-bit data, 16-bit address,             n_axi_clk     45%
+                            n_axi_clk out, n_axi_aresetn in
+regulator         n_pwr\_   n_pwr_req out, n_pwr_good in                        asynchronous  bounded
+                                                                                              delay
+clock and test              clk, rst_n, scan_en, scan_mode, scan_in[35:0],      clk           50%
+                            scan_out[35:0]
+================  ========  ==================================================  ============  ========
+
+Clocks, resets and modes
+------------------------
+
+=========  ====================================  ========  ====================================
+clock      source                                period    use
+=========  ====================================  ========  ====================================
+clk        port clk, mid-west                    0.833 ns  core and slices (10 ns in shift)
+axi_clk    generated at the divider, clk / 2     1.667 ns  register file, AXI4-Lite
+n_axi_clk  generated on output port n_axi_clk    1.667 ns  forwarded to the AXI master
+=========  ====================================  ========  ====================================
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% OCV on cells and nets and 10% on the
+SRAMs, whose Liberty is typical only. axi_clk is a generated clock of clk, so the paths between
+them are timed as synchronous paths and need no synchronizer. The divider holds axi_clk still
+while the core is in reset and is bypassed in scan_mode, where axi_clk is clk itself.
+
+=========  ======  ===========================================================
+mode       level   case analysis
+=========  ======  ===========================================================
+func       both    scan_en 0, scan_mode 0, slices on
+func_off   top     slices isolated and their clock gated
+shift      both    scan_en 1, scan_mode 1, clk at 100 MHz
+mbist      both    bist_sel 1 (BIST_CTRL bit 1), clk at 1.2 GHz
+=========  ======  ===========================================================
+
+Every flop has a synchronous reset or none, because the kit's scan flops have no asynchronous
+reset. Each reset is synchronized in its own domain with rcm_sync, and no port accepts a transfer
+while the logic behind it is in reset.
+
+rst_n resets the whole block, the divider and the AXI domain included, so n_axi_clk stops while
+it is low. A divider held in reset gives axi_clk no edges, so a synchronously reset AXI domain
+would see no reset at all if its own synchronizer had started high. The AXI domain's reset is
+therefore made in the clk domain. A counter restarted by the core reset holds the AXI reset
+asserted until axi_clk has run at least four cycles after the divider leaves reset. The AXI reset
+is this signal OR the synchronized n_axi_aresetn.
+
+n_axi_aresetn resets the AXI domain alone, and the core keeps running. A context access that the
+core has already taken is finished there, and its response must not answer a later access. A
+context-access pending flag in the clk domain, reset only by rst_n, is set when an access is
+handed to the core and cleared when its response has come back. After n_axi_aresetn the register
+file discards that response, and the AXI ready signals stay low until both resets are released and
+the flag is clear.
+
+Power
+-----
+
+Domains and clamps
+~~~~~~~~~~~~~~~~~~
+
+VDD feeds the top and stays on. VDD_RING feeds every slice and is switched off by the external
+regulator when all links sleep. A UPF describes both domains and the isolation. The kit has no
+isolation cells, so the clamps are ordinary AND gates in the top, placed beside each slice's pins,
+that hold every slice output at 0. Their enable is iso_n OR scan_mode, because the slices are
+powered in every test mode and their scan outputs must pass in shift. The slices stay in
+synchronous reset until isolation lifts.
+
+Scan must not switch the slices off. The sequencer's flops are on scan chains, so in shift the
+flop behind n_pwr_req follows the scan data. The n_pwr_req port is therefore that flop OR
+scan_mode, and the regulator stays on through every shift and capture.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer and the regulator use a four-phase handshake on n_pwr_req and the synchronized
+n_pwr_good. The state codes are listed in Interface, section Registers.
+
+=======  ====================================================  ====================================
+state    outputs                                               leaves when
+=======  ====================================================  ====================================
+SLEEP    isolated, slice reset, clock stopped, n_pwr_req low   n_pwr_good is seen low: OFF
+OFF      as SLEEP, n_pwr_good seen low                         CONTROL bit 1 is 1: WAKE
+WAKE     n_pwr_req high                                        n_pwr_good is seen high: CLOCK
+CLOCK    slice clock running, isolated, slice reset held       four cycles or more: RELEASE
+RELEASE  isolation off, slice reset held                       two cycles or more: ON
+ON       slices running                                        CONTROL bit 1 is 0: DRAIN
+DRAIN    w_db, e_cpl0, e_cpl1 closed, fetch_enable low         all drained: SLEEP
+=======  ====================================================  ====================================
+
+rst_n puts the sequencer in SLEEP. It then waits for power-good to be low before powering up,
+because the regulator may still be on from before the reset. A wake request is never served from
+a power-good that has not yet fallen. CLOCK lasts four cycles or more because the slices' reset is
+synchronous and needs clock edges.
+
+The drain closes w_db and both completion ports and sets fetch_enable low, so that no new fetch is
+decided. It keeps w_ret open, because the outstanding fetches can only come back through it. It
+ends when every slice reports ev_idle, the spine stops are empty, the count of outstanding fetches
+is zero and no context access is in flight. Only then is iso_n driven low, slice reset asserted,
+the slice clock gated and n_pwr_req dropped.
+
+Power-up, reset and BIST all lose the SRAM contents. Event enable (CONTROL bit 0) is cleared by
+hardware when power-down or BIST starts and by reset. Outside state ON with event enable 1, w_db
+is closed, and while the core is out of reset and the sequencer is not in DRAIN, returns and
+completions are accepted and discarded in the top. So no transfer left from before a reset, a power-down or BIST
+can reach a reloaded context. Software reloads the contexts and sets event enable only when the
+host fabric and the engines hold no transfers from before.
+
+A context access while the slices are not on and released, or while the core is in reset, is
+answered at once with SLVERR and zero data.
+
+Bumps and IR drop
+~~~~~~~~~~~~~~~~~
+
+Supply enters only at bumps on M9 on a 50 um pitch: VDD_RING over the slices and VDD over the
+spine, each alternating with VSS. The die of 538 x 316 um holds about 11 x 6 sites. The row that
+falls in the spine carries VDD and VSS, and the other five rows carry VDD_RING and VSS. The bump
+assignment is generated by script and committed with its generator.
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are the M6 straps.
+The top adds M7 straps and M8 and M9 meshes. For IR analysis each 64x256 SRAM counts 6 mW and each
+256x128 5 mW, so each slice carries 17 mW of SRAM power. The specification allows 3% static drop at
+1.25 times the power of the cache-thrashing workload. Static drop is linear in current, so that is
+2.4% at the workload's power. The levels' drops add, and the budget is shared as 0.4% in the slice
+and 2.0% in the top. The top takes the larger share because the VDD_RING current reaches the slices
+from bumps that alternate with VSS on a 50 um pitch, while a slice fed over its own M6 straps is
+expected to drop about 0.2%.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice holds 4,517 um\ :sup:`2` of SRAM (two 33.25 x 46.8 um context SRAMs and one
+16.72 x 84.0 um descriptor SRAM) and about 4,400 um\ :sup:`2` of cells at 32,000 cells. Placement on
+ASAP7 adds 8 to 24% to the synthesized cell area. Taking 12% gives 4,930 um\ :sup:`2` of cells,
+so 63% utilization needs (4,517 + 4,930) / 0.63 = 15,000 um\ :sup:`2`, about 122 x 123 um. The
+first plan's 110 x 120 um would have been 68% full at synthesis and 70 to 76% after placement.
+The final size is set from the first synthesis.
+
+The descriptor SRAM sits near the pin edge, because returns and work pass through it. The two
+context SRAMs sit at the far corners with their pins (all on one edge of the macro) facing inward.
+The cache and the pipelines fill the middle. The pin edge faces the spine and is horizontal. M6
+is horizontal and M7 belongs to the top, so the 730 or so signal pins are placed on the vertical
+layers M5 and M3, in data-flow order, with the clock pin in the middle of the edge. The M6 straps
+carry only the supply pins. The slice routes up to M6.
+
+Top
+~~~
+
+Two rows of four slices face a spine at mid-height that holds the top's own logic. Top-row slices
+are mirrored (MX), so every slice's pin edge faces the spine. Channels between slices and at the
+die edge are 10 um (at most 12). So the die is 4 x 122 + 5 x 10 = 538 um wide and
+2 x 123 + 50 + 2 x 10 = 316 um tall, 1.70:1 and 170,000 um\ :sup:`2`.
+
+Over the slices only M7 is free for the top, and it runs vertically, so every east-west wire of the
+top runs inside the spine on M2, M4 and M6. The busiest cut is just east of column 0, where we estimate:
+
+========================================  =====
+bus                                       wires
+========================================  =====
+doorbell events east                      38
+completion events west, two engines       76
+returns east                              141
+fetches west                              77
+work east, two engines                    374
+context access request and response       89
+slice scan chains in and out              64
+sequencer, BIST and idle, eight slices    72
+total                                     931
+========================================  =====
+
+M2, M4 and M6 give about 59 horizontal tracks a micron (pitches of 36, 48 and 64 nm). After the
+spine's own cells, rails and straps, we count about 27 a micron as free for through-wires. A 30 um
+spine then gives about 820, too few for 931. A 50 um spine gives about 1,370, so the cut is 68%
+full.
+
+The clock pin is at the west end of the spine, with the w\_ ports around it. The e\_ ports are on
+the east edge, where the two work chains end. The n_axi\_ and n_pwr\_ ports are on the north edge
+and are routed down to the register file on M7. The reset and test pins are on the south edge.
+The top routes up to M7, and M8 and M9 carry power.
+
+Clock tree
+~~~~~~~~~~
+
+The clock runs along the spine from the mid-west pin to the clock pin of each slice and to the
+top's flops. The specification caps insertion delay at 650 ps to every flop, and at 760 ps through
+the divider. The trunk to the far column is about 470 um. We give it 400 ps and the slice's own
+tree 250 ps. The divider's flop and gate take the extra 110 ps of the axi_clk branch. Insertion is
+measured flat, at SS, to every flop of both levels.
+
+Latency
+-------
+
+A doorbell that misses must issue its fetch within 13 cycles when there is no contention. The
+table follows a doorbell to a slice in the far (east) column.
+
+============================================================  =========
+step                                                          edge
+============================================================  =========
+doorbell accepted into the west input register                0
+routed at the spine's west end                                1
+spine stop of the slice's column, about 470 um east           2
+slice event input register                                    3
+stage T finds the miss, the empty queue bypassed              4
+context SRAM samples the address                              5
+read data registered and merged                               6
+fetch request in the slice's output register                  7
+fetch chain, registered every second column                   8, 9
+w_fetch valid                                                 10
+============================================================  =========
+
+That leaves 3 cycles spare. A register stop in every column of the fetch chain would cost two of
+them, and a queue without its bypass a third. Inside the slice the miss takes exactly four cycles,
+from the event input register to the fetch output register. The testbench measures the far column.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a scan flop, and every clock gate is an ICG whose test enable is scan_en. Chains stay
+within one clock and one power domain, are balanced within one flop at each level, and are stitched
+in placement order after global placement, as DFT Scan Chain Design describes. No chain ends on the
+first stage of a synchronizer.
+
+Each slice has four chains (scan_in[3:0] to scan_out[3:0]), which reach the top's ports as bits
+4s + c, through the clamps. The top has four chains of its own (bits 35:32). axi_clk is clk itself
+in scan_mode, so the top's axi_clk flops share the top's chains, with a lockup latch where a chain
+passes between the two branches. A chain of the roughly 900 axi_clk flops alone could not be
+balanced within one flop against the others.
+
+Before synthesis we estimate about 7,000 flops a slice, of which 3,200 are in the cache at 12
+entries, so a slice chain is about 1,750 long. The top has about 4,600 clk flops and 900 axi_clk
+flops, so its chains are about 1,375 long. Top chains must be no longer than slice chains, which
+holds while the top has no more flops than a slice. The synthesized counts replace these figures.
+At 100 MHz a slice chain shifts in about 17.5 us.
+
+Memory BIST
+~~~~~~~~~~~
+
+Every slice has a March C- engine (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) that
+tests its three SRAMs in parallel at 1.2 GHz with solid backgrounds. BIST_CTRL starts all eight
+engines, and BIST_STATUS gathers done and a fail bit for each of the 24 SRAMs. BIST is shown on the
+final netlist, together with a run in which an SRAM model carries a stuck bit and BIST reports it.
+
+Sign-off
+--------
+
+Each level is signed off by the signoff command against its locked limits (rcm_slice and rcm_top).
+The testbench prints three figures that the limits bound.
+
+=========================  ============  =============================================
+figure                     bound         run
+=========================  ============  =============================================
+hit_events_per_kcycle      1000 or more  events to resident rings of slice 0
+swaps_per_kcycle           500 or more   missing events to slice 0, sustained
+miss_fetch_cycles          13 or less    a missing doorbell to an east-column ring
+=========================  ============  =============================================
+
+A rate counts over a window that opens at the first counted event and closes at the last, both
+cycles included, so one event a cycle reads exactly 1000.
+
+The project's own scripts cover what the command does not measure: a scan shift simulation through
+every chain of both levels, a four-state simulation with no unknown control output after reset,
+flat timing across the hierarchy, the slices-off netlist simulation, BIST on the final netlist,
+slice utilization, top channels, the SLVT share, insertion delay, and the IR drop summed over the
+levels. A check in CI holds the placed design and the flow's settings to the floorplan and scan
+targets.
