@@ -92,7 +92,7 @@ Top-level ports
      - out
      - 1
      - async
-     - request to the regulator to switch VDD_RING on
+     - request to the regulator to switch VDD_RING on, held high whenever scan_mode is 1
    * - n_pwr_good
      - in
      - 1
@@ -380,13 +380,20 @@ write a ring's context, or writes CTX_CMD with operation 0 and then reads CTX_DA
 CTX_DATA7. The B response of the CTX_CMD write is sent when the access has finished: OKAY if it
 was done, SLVERR if the slices are not on and released, or the core is in reset, in which case
 it is sent at once, nothing changes, and a read fills the staging buffer with zeros. Accesses are
-ordered with the events of the ring: the events accepted before the access are applied before
-it, and those accepted after it are applied after it.
+ordered with the events of the ring: the events accepted before the CTX_CMD write are applied
+before the access, and those accepted after its B response are applied after it. An event
+accepted while the access is in flight is applied before or after it, and that order is free.
 
 A context write sets the ring's context to the data given, with one exception that keeps the
 return path safe: the slot states and stale bits are not taken from the data. A slot with a fetch
-outstanding stays in state 1 and is marked stale, and every other slot goes to state 0. A read
-returns the context as it is, slot states and stale bits included.
+outstanding stays in state 1 and is marked stale, and every other slot goes to state 0 with its
+stale bit clear. A read returns the context as it is, slot states and stale bits included.
+
+A slot has a fetch outstanding from the fetch decision until a slice takes its return. A reset of
+the slices (rst_n or power-up) and the start of BIST forget every outstanding fetch, so the first
+write of a ring's context after them sets both slots to state 0, whatever the memory held. A
+return that the top discards is not taken by a slice. An access is served only when no slot of its
+ring is in state 3, so a write never cuts a hand-off short.
 
 Power sequencer states, STATUS bits 2:0
 
@@ -427,7 +434,10 @@ sequencer is not in DRAIN, e_cpl0, e_cpl1 and w_ret accept and discard, so that 
 left from before a reset, a power-down or BIST reaches a reloaded context. In DRAIN, w_ret stays
 open and forwards to the slices until every fetch accepted on w_fetch has returned, and e_cpl0
 and e_cpl1 are closed. Software sets event enable only after it has reloaded the contexts and
-the host fabric and engines have no earlier transfers left.
+the host fabric and engines have no earlier transfers left. Software does not clear event enable
+itself while fetches may be outstanding, because a return discarded then leaves its slot in state
+1 (and stale after the next context write) until the slices are next reset. Power-down clears it
+safely, since its drain waits for every return.
 
 Resets
 ------
@@ -437,7 +447,8 @@ not toggle while rst_n is low, and for a few cycles after. n_axi_aresetn resets 
 alone: the register file returns to its reset values, and an access in flight in the core is
 finished and its response discarded. The AXI ready signals stay low until both resets are
 released and no such response is outstanding. No port accepts a transfer while the logic behind
-it is in reset.
+it is in reset. The power sequencer leaves rst_n in SLEEP, with n_pwr_req low, and powers up
+again once n_pwr_good is seen low, if CONTROL bit 1 is 1.
 
 Memory BIST
 -----------
