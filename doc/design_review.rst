@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again later for the
+power, reset and context-write paths. Each row gives a case that failed on the plan as it then
+stood, the fix now in the plan or the interface, and the run that covers it. R1 to R13 come from
+the first review and S1 to S6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Doorbell 11 parks behind the swap of a missing ring, the ring leaves the scoreboard at the
+       fill, doorbell 12 hits and the replayed 11 then sets the producer back to 11.
+     - serious
+     - A parked count per ring, and the ring stays in flight until it is zero.
+     - +test=ordering, protocol models
+   * - R2
+     - Two completions of 4 credits each reach a missing ring, the swap merges both and the replay
+       applies the second again, so the ring counts 12.
+     - serious
+     - The swap merges only the event that missed, and every later one is replayed.
+     - +test=ordering, protocol models
+   * - R3
+     - About 730 slice signal pins cannot be placed on M6 along a horizontal pin edge.
+     - serious
+     - Signal pins on M5 and M3, and the M6 straps carry only supply pins.
+     - placement runs, CI floorplan check
+   * - R4
+     - A 110 x 120 um slice is 68% full at synthesis and 70 to 76% after placement, and eight of
+       them with channels do not fit 480 x 280 um.
+     - serious
+     - Slice about 122 x 123 um and die about 538 x 316 um, both set from the first synthesis.
+     - placement runs, CI floorplan check
+   * - R5
+     - About 930 east-west wires cross the busiest cut against about 820 free tracks in a 30 um
+       spine.
+     - serious
+     - Spine about 50 um, doorbells from the west and completions from the east.
+     - placement runs
+   * - R6
+     - A wake request soon after power-down sees n_pwr_good still high and lifts isolation just
+       before the regulator switches off.
+     - serious
+     - Four-phase handshake. Power-up starts only after power-good is seen low, and reset enters
+       SLEEP.
+     - +test=power
+   * - R7
+     - A doorbell held in the west register through power-down reaches a context that lost its
+       contents and fetches from a wrong address.
+     - serious
+     - Event ports closed and drained before isolation and kept closed until software sets event
+       enable.
+     - +test=power
+   * - R8
+     - A return fetched before a context write restarted the ring matches the new fetch of the
+       same slot, and an old descriptor goes to the engine.
+     - serious
+     - Stale bit per slot (first a generation bit, replaced after S3).
+     - +test=ordering, protocol models
+   * - R9
+     - A context read of an isolated slice, or across an rst_n pulse, waits forever for a
+       response.
+     - serious
+     - SLVERR at once with zero data, and no isolation while an access is in flight.
+     - +test=power, +test=resets
+   * - R10
+     - With a register stop in every column and no queue bypass, the east column's fetch is valid
+       at edge 13.
+     - moderate
+     - Empty-queue bypass and a fetch chain registered every second column (edge 10).
+     - +test=latency
+   * - R11
+     - A chain of the 900 axi_clk flops cannot be balanced within one flop against the clk chains.
+     - moderate
+     - axi_clk is clk in scan_mode, and its flops share the top's chains with lockup latches.
+     - scan shift simulation, CI floorplan check
+   * - R12
+     - In shift, the iso_n flop follows the scan data and the clamps zero the slices' scan
+       outputs.
+     - moderate
+     - Clamp enable is iso_n OR scan_mode.
+     - scan shift simulation
+   * - R13
+     - A divider flop without reset leaves n_axi_clk unknown, and with rst_n on it the AXI reset
+       alone is undefined.
+     - moderate
+     - rst_n resets the whole block, the divider included, and n_axi_aresetn the AXI domain alone.
+     - +test=resets
+   * - S1
+     - Power-down closes w_ret and then waits for a fetch whose return can only come through
+       w_ret, so the drain never ends.
+     - serious
+     - w_ret stays open in DRAIN, and fetch_enable low stops new fetch decisions.
+     - +test=power
+   * - S2
+     - After an rst_n pulse, a return and completions held in the fabric and engines from before
+       the reset reach the reloaded contexts.
+     - serious
+     - The top accepts and discards returns and completions until event enable is set, and
+       software sets it only once no older transfers are left.
+     - +test=resets, +test=power
+   * - S3
+     - Two context writes flip a generation bit back, so a return from before both writes is
+       taken as the new descriptor.
+     - serious
+     - A stale bit set by the first write and cleared only by that slot's return.
+     - +test=ordering, protocol models
+   * - S4
+     - In shift, the flop behind n_pwr_req follows the scan data and can ask the regulator to
+       switch off the slices under test.
+     - serious
+     - n_pwr_req is that flop OR scan_mode.
+     - scan shift simulation
+   * - S5
+     - The divider is held in reset from the first edge, so an AXI reset synchronizer that starts
+       high never delivers a reset to the synchronously reset AXI flops.
+     - serious
+     - The AXI reset is made by a clk-domain counter and lasts at least four axi_clk cycles after
+       the divider starts.
+     - +test=resets
+   * - S6
+     - After n_axi_aresetn alone, the slice's late response to a forgotten context read answers
+       the next read with OKAY.
+     - serious
+     - A pending flag in the clk domain, reset only by rst_n, and AXI ready held low until the old
+       response is discarded.
+     - +test=resets
