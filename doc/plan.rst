@@ -12,8 +12,8 @@ sit on a supply that an external regulator switches off when all links sleep.
 Status: RTL freeze is not declared yet. The outline below is planned from estimates, and it joins
 the specification's limits at RTL freeze.
 
-Levels
-------
+Overview
+--------
 
 The slice is hardened once and placed eight times. Each level has its own sign-off configuration,
 and the planned 286,000 cells count the eight slices and the top together.
@@ -473,8 +473,9 @@ sequencer, BIST and idle, eight slices    72
 total                                     931
 ========================================  =====
 
-M2, M4 and M6 give about 59 horizontal tracks a micron (pitches of 36, 48 and 64 nm). After the
-spine's own cells, rails and straps, we count about 27 a micron as free for through-wires. A 30 um
+M2, M4 and M6 give about 62 horizontal tracks a micron (seven M2 tracks in each 270 nm cell row,
+and pitches of 48 and 64 nm on M4 and M6). After the spine's own cells, rails and straps, we count
+about 27 a micron, or 44%, as free for through-wires. A 30 um
 spine then gives about 820, too few for 931. A 50 um spine gives about 1,370, so the cut is 68%
 full.
 
