@@ -1,0 +1,43 @@
+# rcm_slice: the hardened slice, signed off alone before the top
+include = "signoff/rcm_slice.limits.toml"
+design = "designs/rcm_slice.json"
+
+[files]
+synth = "build/rcm_slice/synth/rcm_slice.v"
+def = "build/rcm_slice/out/rcm_slice.def"
+gds = "build/rcm_slice/out/rcm_slice.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcm_slice_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rcm_slice_mbist.sdc"]
+
+# Slice ports: every port is registered next to its pin, and the top's spine register sits at most one
+# channel away, so the slice keeps 40% of the period for the pin-to-register wire and the top takes 60%.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched in placement order"
