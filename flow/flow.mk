@@ -1,0 +1,140 @@
+# Stage targets of both levels: synthesis, then the flow's make with the team's settings and hooks.
+# Each stage is redone when the content of its inputs changes (scripts/stamp.py), and the flow's
+# own make then restarts from that stage.
+
+include tools/tools.mk
+
+FLOW_MAKE := $(FLOW_HOME)/Makefile
+STAMP := python3 scripts/stamp.py
+LEVELS := rcm_slice rcm_top
+
+# Liberty of each corner: LVT first, since the first file sets the units, then SLVT and RVT,
+# and the SRAM views (typical only) last
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+asap7_corner = $(foreach vt,LVT SLVT RVT,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram_256x128.lib
+LIBERTY_slow := $(call asap7_corner,SS)
+LIBERTY_typical := $(call asap7_corner,TT)
+LIBERTY_fast := $(call asap7_corner,FF)
+
+# RTL, package first; the slice is a black box at the top
+RTL_COMMON := rtl/rcm_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+RTL_SLICE := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
+RTL_TOP := $(RTL_SLICE) $(sort $(wildcard rtl/top/*.sv))
+BLACKBOXES_rcm_slice :=
+BLACKBOXES_rcm_top := rcm_slice
+RTL_rcm_slice := $(RTL_SLICE)
+RTL_rcm_top := $(RTL_TOP)
+
+# Constraints that synthesis and the flow read, with the files they source
+SDC_rcm_slice := constraints/rcm_slice_flow.sdc
+SDC_rcm_top := constraints/rcm_top_func.sdc
+SDC_FILES_rcm_slice := $(wildcard constraints/rcm_slice_*.sdc)
+SDC_FILES_rcm_top := $(wildcard constraints/rcm_top_*.sdc constraints/rcm_top_*.tcl)
+
+# The flow's barred cells, given on the command line because the platform sets them after
+# the design's settings: its own list, DFFHQx4 (no scan twin) and the scan flops and clock
+# gates, which only the scan script and the RTL place.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+define synth_rules
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth/$(1).v
+
+build/$(1)/stamps/synth.hash: FORCE
+	@$$(STAMP) $$@ $$(RTL_$(1)) $$(SDC_FILES_$(1)) $$(SYNTH_TOOL_FILES) flow/flow.mk --text "$$(THREADS)"
+
+build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.hash
+	mkdir -p build/$(1)/synth
+	$$(call synthesize,$(1),$$(RTL_$(1)),$$(SDC_$(1)),$$(BLACKBOXES_$(1)),$$@,build/$(1)/synth)
+	grep -E "cells|area|slack" build/$(1)/synth/results.txt || true
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Flow stages. The flow starts from the synthesized netlist: its own synthesis is marked
+# old (-o), and its first database is removed whenever the netlist changes.
+define flow_rules
+FLOW_WORK_$(1) := $(CURDIR)/build/$(1)/flow
+RESULTS_$(1) := $$(FLOW_WORK_$(1))/results/asap7/$(1)/base
+FLOW_$(1) = $$(MAKE) --no-print-directory -f $$(FLOW_MAKE) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(FLOW_WORK_$(1)) \
+	NUM_CORES=$$(THREADS) OPENROAD_EXE=$$(ROUTER_EXE) DONT_USE_CELLS="$$(FLOW_DONT_USE)" \
+	-o $$(RESULTS_$(1))/1_2_yosys.v -o $$(RESULTS_$(1))/1_2_yosys.sdc
+
+$$(RESULTS_$(1))/1_2_yosys.v: build/$(1)/synth/$(1).v
+	mkdir -p $$(RESULTS_$(1))
+	cp $$< $$@
+	cp $$(SDC_$(1)) $$(RESULTS_$(1))/1_2_yosys.sdc
+	rm -f $$(RESULTS_$(1))/1_synth.odb $$(RESULTS_$(1))/1_synth.sdc
+
+build/$(1)/stamps/floorplan.hash: FORCE
+	@$$(STAMP) $$@ flow/$(1)/config.mk $$(SDC_FILES_$(1)) flow/flow.mk \
+		$$(wildcard flow/$(1)/*.tcl flow/scripts/$(subst rcm_,,$(1))_floorplan.tcl \
+		flow/scripts/$(subst rcm_,,$(1))_pins.tcl flow/scripts/$(subst rcm_,,$(1))_macros.tcl \
+		flow/scripts/$(subst rcm_,,$(1))_grid.tcl flow/scripts/scan.tcl)
+build/$(1)/stamps/place.hash: FORCE
+	@$$(STAMP) $$@ $$(wildcard flow/scripts/$(subst rcm_,,$(1))_place.tcl flow/scripts/scan.tcl)
+build/$(1)/stamps/cts.hash: FORCE
+	@$$(STAMP) $$@ $$(wildcard flow/scripts/$(subst rcm_,,$(1))_cts.tcl)
+build/$(1)/stamps/route.hash: FORCE
+	@$$(STAMP) $$@ $$(wildcard flow/scripts/$(subst rcm_,,$(1))_route.tcl)
+
+$$(RESULTS_$(1))/2_floorplan.odb: $$(RESULTS_$(1))/1_2_yosys.v build/$(1)/stamps/floorplan.hash
+	$$(FLOW_$(1)) clean_floorplan
+	$$(FLOW_$(1)) floorplan
+$$(RESULTS_$(1))/3_place.odb: $$(RESULTS_$(1))/2_floorplan.odb build/$(1)/stamps/place.hash
+	$$(FLOW_$(1)) clean_place
+	$$(FLOW_$(1)) place
+$$(RESULTS_$(1))/4_cts.odb: $$(RESULTS_$(1))/3_place.odb build/$(1)/stamps/cts.hash
+	$$(FLOW_$(1)) clean_cts
+	$$(FLOW_$(1)) cts
+$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/4_cts.odb build/$(1)/stamps/route.hash
+	$$(FLOW_$(1)) clean_route
+	$$(FLOW_$(1)) route
+$$(RESULTS_$(1))/6_final.odb: $$(RESULTS_$(1))/5_route.odb
+	$$(FLOW_$(1)) clean_finish
+	$$(FLOW_$(1)) finish
+
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
+floorplan-$(1): $$(RESULTS_$(1))/2_floorplan.odb
+place-$(1): build/$(1)/out/placed.def
+cts-$(1): $$(RESULTS_$(1))/4_cts.odb
+route-$(1): $$(RESULTS_$(1))/5_route.odb
+final-$(1): build/$(1)/out/$(1).def
+
+# Canonical outputs, as DEF for the tools that can't read the flow's database
+build/$(1)/out/placed.def: $$(RESULTS_$(1))/3_place.odb
+	mkdir -p build/$(1)/out
+	$$(call router_script,flow/scripts/write_def.tcl,$$<,$$@)
+build/$(1)/out/$(1).def: $$(RESULTS_$(1))/6_final.odb
+	mkdir -p build/$(1)/out
+	$$(call router_script,flow/scripts/write_def.tcl,$$<,$$@)
+	cp $$(RESULTS_$(1))/6_final.gds build/$(1)/out/$(1).gds
+	cp $$(RESULTS_$(1))/6_final.v build/$(1)/out/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
+
+# Slice views for the top: an abstract and one timing view a corner, each corner in a session
+# of its own, from the routed slice once it exists and from the placed one until then.
+SLICE_VIEW_SOURCE := $(if $(wildcard $(RESULTS_rcm_slice)/6_final.odb),$(RESULTS_rcm_slice)/6_final.odb,$(RESULTS_rcm_slice)/3_place.odb)
+SLICE_VIEW_SPEF := $(if $(wildcard $(RESULTS_rcm_slice)/6_final.odb),$(RESULTS_rcm_slice)/6_final.spef)
+SLICE_VIEWS := $(foreach corner,slow typical fast,build/rcm_slice/out/rcm_slice_$(corner).lib)
+
+.PHONY: views-slice
+views-slice: $(SLICE_VIEWS) build/rcm_slice/out/rcm_slice.lef
+
+build/rcm_slice/out/rcm_slice_%.lib: $(SLICE_VIEW_SOURCE) constraints/rcm_slice_views.sdc flow/scripts/slice_views.tcl
+	mkdir -p build/rcm_slice/out
+	VIEW_CORNER=$* VIEW_LIBERTY="$(LIBERTY_$*)" VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW_TREE=$(if $(SLICE_VIEW_SPEF),1,0) \
+	$(call router_script,flow/scripts/slice_views.tcl,$<,$@) > build/rcm_slice/out/views_$*.log 2>&1 \
+		|| { tail -20 build/rcm_slice/out/views_$*.log; false; }
+
+build/rcm_slice/out/rcm_slice.lef: build/rcm_slice/out/rcm_slice_slow.lib

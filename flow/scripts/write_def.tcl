@@ -1,0 +1,3 @@
+# Layout database to DEF, for tools that read DEF only
+read_db $::env(LAYOUT_IN)
+write_def $::env(LAYOUT_OUT)
