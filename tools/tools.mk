@@ -9,16 +9,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 # Place and route: the flow's make runs laypnr wherever it would run openroad
 ROUTER_EXE := /usr/local/bin/laypnr
 
-# Slow-corner Liberty in the order synthesis reads it: LVT first, since the first
-# file sets the units, then SLVT and RVT, and the SRAM views last.
-ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-asap7_slow = $(ASAP7_LIB)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-             $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-             $(ASAP7_LIB)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-             $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
-             $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
-SYNTH_LIBERTY := $(call asap7_slow,LVT) $(call asap7_slow,SLVT) $(call asap7_slow,RVT) \
-                 $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram_256x128.lib
+# Slow-corner Liberty of flow/flow.mk: LVT first, since the first file sets the units,
+# then SLVT and RVT, and the SRAM views last
+SYNTH_LIBERTY = $(LIBERTY_slow)
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SYNTH_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
