@@ -1,0 +1,54 @@
+// Small first-in first-out queue, head read straight from its entries
+
+module rcm_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]      entry [DEPTH];
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS:0]   count;
+
+  assign head_valid = count != '0;
+  assign head_data = entry[read_index];
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= read_index + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // entries
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= push_data;
+    end
+  end
+
+endmodule
