@@ -1,0 +1,261 @@
+#!/bin/bash
+# The own simulations in poppy: slices-off, four-state, BIST, scan shift, and their bad cases
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-3}
+BUILD=${BUILD:-build/sims}
+NETLIST_TOP=${NETLIST_TOP:-build/rcm_top/out/rcm_top.v}
+NETLIST_SLICE=${NETLIST_SLICE:-build/rcm_slice/out/rcm_slice.v}
+CHAINS_TOP=${CHAINS_TOP:-build/rcm_top/out/scan_chains.txt}
+CHAINS_SLICE=${CHAINS_SLICE:-build/rcm_slice/out/scan_chains.txt}
+CELLS=${CELLS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
+
+# Sequencer state in the top netlist, for the slices-off bench (the RTL's is its default)
+NETLIST_STATE=${NETLIST_STATE:-}
+
+POPPY="poppy sim --threads $THREADS --build-threads $THREADS"
+SLICE_OUTPUTS=ev_ready,ev_idle,ret_ready,fetch_valid,fetch_data,work0_valid,work0_data,work1_valid,work1_data,cfg_req_ready,cfg_resp_valid,cfg_resp_data,bist_done,bist_fail,scan_out
+
+RTL_FILES=(rtl/rcm_pkg.sv rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv tb/models/*.sv
+           -v "$CELLS/asap7sc7p5t_AO_RVT_TT_201020.v")
+
+fail() {
+  echo "FAIL $*"
+  exit 1
+}
+
+# Cell models for every threshold flavour, made from the kit's RVT models outside the repository
+cell_models() {
+  local folder=$BUILD/cells
+  mkdir -p "$folder"
+  for flavour in R L SL; do
+    for model in "$CELLS"/asap7sc7p5t_*_RVT_TT_*.v "$CELLS/empty.v"; do
+      [ -f "$model" ] || fail "cell model $model missing"
+      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$model" \
+        > "$folder/$(basename "$model" .v)_$flavour.v"
+    done
+  done
+  NETLIST_CELLS=()
+  for model in "$folder"/*.v; do
+    NETLIST_CELLS+=(-v "$model")
+  done
+}
+
+need_netlists() {
+  for netlist in "$@"; do
+    [ -f "$netlist" ] || fail "no netlist: $netlist missing"
+  done
+}
+
+# Prints the bench's last summary line and returns its status
+summary() {
+  local log=$1
+  local status=$2
+  grep -E '^(PASS|FAIL|UNKNOWN|[0-9]+ passed)|watchdog|FATAL|error' "$log" | grep -v '^PASS' | tail -40
+  grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" | tail -1 | grep -q . \
+    || { echo "FAIL no result line in $log"; return 1; }
+  return "$status"
+}
+
+run_offsim() {
+  local mode=$1
+  local folder=$BUILD/offsim_$mode
+  local files
+  local defines=()
+  local check=()
+  mkdir -p "$folder"
+
+  if [ "$mode" = rtl ]; then
+    files=("${RTL_FILES[@]}")
+
+    # Flop and memory bits of the top, for the unknown check
+    yosys -q -p "read_slang --top rcm_top --blackboxed-module rcm_slice \
+        --blackboxed-module ICGx1_ASAP7_75t_R --blackboxed-module AO22x1_ASAP7_75t_R \
+        $(printf '%s ' rtl/rcm_pkg.sv rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv tb/models/*.sv) \
+        $CELLS/asap7sc7p5t_AO_RVT_TT_201020.v; hierarchy -top rcm_top; proc; opt_clean; \
+        write_json $folder/rcm_top.json" > "$folder/state_bits.log" 2>&1 \
+      || { tail -20 "$folder/state_bits.log"; fail "offsim: the top's flops could not be listed"; }
+    python3 scripts/list_state_bits.py "$folder/rcm_top.json" rcm_top "$folder/state_bits.txt" \
+      || fail "offsim: the top's flops could not be listed"
+    check=(--only "$folder/state_bits.txt")
+  else
+    need_netlists "$NETLIST_TOP" "$NETLIST_SLICE"
+    [ -n "$NETLIST_STATE" ] || fail "offsim: NETLIST_STATE (the sequencer state in the netlist) not set"
+    cell_models
+    sed 's/^\(\s*module\s\+\)rcm_slice\b/\1rcm_slice_core/' "$NETLIST_SLICE" > "$folder/rcm_slice_core.v"
+    files=("$NETLIST_TOP" "$folder/rcm_slice_core.v" tests/offsim/rcm_slice_standin.sv
+           tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv "${NETLIST_CELLS[@]}")
+    defines=(+define+NETLIST "+define+SEQUENCER_STATE=$NETLIST_STATE" -nospecify)
+    check=(--cell-flops)
+  fi
+
+  $POPPY --top offsim_tb -I tests/offsim "${defines[@]}" +define+DUMP_FILE=\"$folder/offsim.vcd\" \
+    tests/offsim/offsim_tb.sv "${files[@]}" ${OFFSIM_EXTRA:-} +vcd_arrays > "$folder/sim.log" 2>&1
+  local bench=$?
+  summary "$folder/sim.log" $bench
+  bench=$?
+
+  [ -f "$folder/offsim.vcd" ] || fail "offsim: no signal dump"
+  python3 scripts/check_unknowns.py "$folder/offsim.vcd" --scope offsim_tb.dut \
+    --window offsim_tb.check_window --ports "$SLICE_OUTPUTS" "${check[@]}" > "$folder/unknowns.log" 2>&1
+  local unknowns=$?
+  grep -E '^(UNKNOWN|unknown check|[0-9]+ passed)' "$folder/unknowns.log" | tail -30
+
+  local bench_line
+  local check_line
+  bench_line=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$folder/sim.log" | tail -1)
+  check_line=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$folder/unknowns.log" | tail -1)
+  echo "offsim $mode: bench ${bench_line:-no result}; always-on flops ${check_line:-no result}"
+  [ $bench -eq 0 ] && [ $unknowns -eq 0 ]
+}
+
+run_fourstate() {
+  local mode=$1
+  local folder=$BUILD/fourstate_$mode
+  local files
+  local defines=()
+  mkdir -p "$folder"
+  if [ "$mode" = rtl ]; then
+    files=("${RTL_FILES[@]}")
+  else
+    need_netlists "$NETLIST_TOP" "$NETLIST_SLICE"
+    cell_models
+    files=("$NETLIST_TOP" "$NETLIST_SLICE" tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
+           "${NETLIST_CELLS[@]}")
+    defines=(-nospecify)
+  fi
+  $POPPY --top fourstate_tb -I tests/offsim "${defines[@]}" tests/fourstate/fourstate_tb.sv \
+    "${files[@]}" ${FOURSTATE_EXTRA:-} > "$folder/sim.log" 2>&1
+  summary "$folder/sim.log" $?
+}
+
+run_bistsim() {
+  local mode=$1
+  local folder=$BUILD/bistsim_$mode
+  local files
+  local defines=()
+  mkdir -p "$folder"
+  if [ "$mode" = rtl ]; then
+    files=("${RTL_FILES[@]}")
+  else
+    need_netlists "$NETLIST_TOP" "$NETLIST_SLICE"
+    cell_models
+    files=("$NETLIST_TOP" "$NETLIST_SLICE" tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
+           "${NETLIST_CELLS[@]}")
+    defines=(-nospecify)
+  fi
+  $POPPY --top bistsim_tb -I tests/offsim "${defines[@]}" tests/bistsim/bistsim_tb.sv \
+    "${files[@]}" ${BISTSIM_EXTRA:-} > "$folder/sim.log" 2>&1
+  summary "$folder/sim.log" $?
+}
+
+run_scansim() {
+  local level=$1
+  local folder=$BUILD/scansim_$level
+  local files
+  local defines=()
+  mkdir -p "$folder"
+
+  # Chains exist only in the stitched netlists, with their lengths in the chain reports
+  if [ "$level" = rcm_slice ]; then
+    [ -f "$NETLIST_SLICE" ] && [ -f "$CHAINS_SLICE" ] \
+      || fail "scansim rcm_slice: no stitched netlist ($NETLIST_SLICE with $CHAINS_SLICE)"
+    cp "$CHAINS_SLICE" "$folder/chains.txt"
+    files=("$NETLIST_SLICE")
+    defines=(+define+SLICE_LEVEL)
+  else
+    [ -f "$NETLIST_TOP" ] && [ -f "$CHAINS_TOP" ] && [ -f "$NETLIST_SLICE" ] && [ -f "$CHAINS_SLICE" ] \
+      || fail "scansim rcm_top: no stitched netlist ($NETLIST_TOP and $NETLIST_SLICE with $CHAINS_TOP and $CHAINS_SLICE)"
+    python3 scripts/scan_chain_lengths.py "$CHAINS_TOP" "$CHAINS_SLICE" "$folder/chains.txt" \
+      || fail "scansim rcm_top: chain reports unreadable"
+    files=("$NETLIST_TOP" "$NETLIST_SLICE")
+  fi
+  cell_models
+  $POPPY --top scansim_tb "${defines[@]}" -nospecify tests/scansim/scansim_tb.sv "${files[@]}" \
+    tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv "${NETLIST_CELLS[@]}" \
+    +chains="$folder/chains.txt" > "$folder/sim.log" 2>&1
+  summary "$folder/sim.log" $?
+}
+
+# Bad inputs must fail and their good twins pass
+run_cases() {
+  local folder=$BUILD/cases
+  local wrong=0
+  mkdir -p "$folder"
+
+  expect() {
+    local wanted=$1
+    local name=$2
+    shift 2
+    "$@" > "$folder/$name.log" 2>&1
+    local status=$?
+    if { [ "$wanted" = fail ] && [ $status -ne 0 ]; } || { [ "$wanted" = pass ] && [ $status -eq 0 ]; }; then
+      echo "case $name: ${wanted}ed as expected"
+    else
+      echo "case $name: expected to $wanted, did not (see $folder/$name.log)"
+      wrong=$((wrong + 1))
+    fi
+  }
+
+  expect fail offsim_leaky_clamp \
+    env BUILD="$folder/leaky" RTL_CLAMP=tests/cases/offsim_leaky_clamp.sv "$0" offsim-leaky
+  expect fail fourstate_no_reset \
+    $POPPY --top fourstate_tb -I tests/offsim -f tests/cases/fourstate_no_reset.f \
+    tests/fourstate/fourstate_tb.sv "${RTL_FILES[@]}"
+  expect pass bistsim_stuck_bit_reported \
+    $POPPY --top bistsim_tb -I tests/offsim -f tests/cases/bistsim_stuck_bit.f \
+    tests/bistsim/bistsim_tb.sv "${RTL_FILES[@]}"
+  expect fail bistsim_stuck_bit_unexpected \
+    $POPPY --top bistsim_tb -I tests/offsim -f tests/cases/bistsim_stuck_bit.f -U EXPECT_FAIL \
+    tests/bistsim/bistsim_tb.sv "${RTL_FILES[@]}"
+  expect pass scansim_good_chains \
+    $POPPY --top scansim_tb +define+SLICE_LEVEL tests/scansim/scansim_tb.sv \
+    tests/cases/scansim_slice_chains.sv +chains=tests/cases/scansim_chains.txt
+  expect fail scansim_broken_chain \
+    $POPPY --top scansim_tb +define+SLICE_LEVEL +define+BROKEN_CHAIN tests/scansim/scansim_tb.sv \
+    tests/cases/scansim_slice_chains.sv +chains=tests/cases/scansim_chains.txt
+  expect fail scansim_wrong_length \
+    $POPPY --top scansim_tb +define+SLICE_LEVEL tests/scansim/scansim_tb.sv \
+    tests/cases/scansim_slice_chains.sv +chains=tests/cases/scansim_chains_wrong_length.txt
+  expect fail scansim_no_netlist \
+    env NETLIST_SLICE="$folder/none.v" CHAINS_SLICE="$folder/none.txt" BUILD="$folder/none" \
+    "$0" scansim rcm_slice
+
+  [ $wrong -eq 0 ]
+}
+
+case "${1:-}" in
+  offsim)
+    run_offsim "${2:-rtl}"
+    ;;
+  offsim-leaky)
+    RTL_FILES=("${RTL_FILES[@]/rtl\/top\/rcm_iso_clamp.sv/$RTL_CLAMP}")
+    run_offsim rtl
+    ;;
+  fourstate)
+    run_fourstate "${2:-rtl}"
+    ;;
+  bistsim)
+    run_bistsim "${2:-rtl}"
+    ;;
+  scansim)
+    run_scansim "${2:-rcm_top}"
+    ;;
+  cases)
+    run_cases
+    ;;
+  all)
+    failures=0
+    for run in "offsim rtl" "fourstate rtl" "bistsim rtl" "scansim rcm_slice" "scansim rcm_top" "cases"; do
+      echo "== $run"
+      "$0" $run || failures=$((failures + 1))
+    done
+    echo "$((6 - failures)) passed, $failures failed"
+    [ $failures -eq 0 ]
+    ;;
+  *)
+    echo "usage: $0 offsim|fourstate|bistsim [rtl|netlist] | scansim rcm_slice|rcm_top | cases | all"
+    exit 2
+    ;;
+esac
