@@ -1,0 +1,13 @@
+# Top constraints for placement, tree and routing at 1.2 GHz
+set period 833
+source constraints/rcm_top_clocks.tcl
+source constraints/rcm_top_variation.tcl
+
+# The AXI domain runs on the divided clock. scan_en stays free, unlike in the modes' files, so
+# that the flow repairs hold on the shift paths too, at the functional clock.
+set_case_analysis 0 [get_ports scan_mode]
+
+set west_share 50
+set east_share 40
+set axi_share 45
+source constraints/rcm_top_ports.tcl
