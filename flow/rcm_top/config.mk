@@ -1,0 +1,37 @@
+# Top level: eight hardened slices around the spine, on ASAP7
+export DESIGN_NAME = rcm_top
+export DESIGN_NICKNAME = rcm_top
+export PLATFORM = asap7
+
+TOP_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_VIEWS ?= $(TOP_HOME)/build/rcm_slice/out
+export VERILOG_FILES = $(TOP_HOME)/build/rcm_top/synth/rcm_top.v
+export SDC_FILE = $(TOP_HOME)/constraints/rcm_top_flow.sdc
+
+# Libraries: the slow corner for synthesis and placement, the fast one for hold
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rcm_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rcm_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcm_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcm_slice_fast.lib
+
+# Floorplan: die from the slice abstract, 10 um channels and a 50 um spine
+export TOP_CHANNEL = 10
+export TOP_SPINE = 50
+export PRE_FLOORPLAN_TCL = $(TOP_HOME)/flow/scripts/top_die.tcl
+export POST_FLOORPLAN_TCL = $(TOP_HOME)/flow/scripts/top_floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_HOME)/flow/scripts/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_HOME)/flow/scripts/top_macros.tcl
+export TAPCELL_TCL = $(TOP_HOME)/flow/scripts/top_tapcell.tcl
+export PDN_TCL = $(TOP_HOME)/flow/scripts/top_grid.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Placement: the top's own chains are stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOME)/flow/scripts/top_place.tcl
+
+# Routing: signals up to M7, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
