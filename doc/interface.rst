@@ -105,9 +105,9 @@ Top-level ports
      - scan shift enable, test mode
    * - scan_in, scan_out
      - in, out
-     - 36, 36
+     - 38, 38
      - clk
-     - scan chains: bits 4s+c are chain c of slice s, bits 35:32 are the top's chains
+     - scan chains: bits 4s+c are chain c of slice s, bits 37:32 are the top's six chains
 
 Payload formats
 ---------------

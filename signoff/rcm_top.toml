@@ -40,7 +40,7 @@ sdc = ["constraints/rcm_top_mbist.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in[35]", "scan_in[34]", "scan_in[33]", "scan_in[32]", "scan_out[35]", "scan_out[34]", "scan_out[33]", "scan_out[32]"]
+ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_in[36]", "scan_in[37]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]", "scan_out[37]"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in after the floorplan and stitched in placement order"
 
