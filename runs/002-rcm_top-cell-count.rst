@@ -1,0 +1,25 @@
+Top cell count
+==============
+
+The top was synthesized at commit 8bef136 with ``rcm_slice`` as a black box and the
+top's functional constraints, on the same libraries and register policy as the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells of the top's own
+     - 39,073
+   * - registers
+     - 10,265
+   * - cell area
+     - 5,736 um2
+   * - estimated slack at 833 ps
+     - -134 ps
+
+The count is 30% over the plan's 30,000, and the top has no sizing parameter, so the
+figure stands as it is. Synthesis also warned that scan_mode reaches the clock and reset
+of flops in the register file and the synchronizers by two opposing ways (SV-265), and
+that a register of the divided clock's own edge reads the divider (SV-258); both were
+passed to the top's RTL.
