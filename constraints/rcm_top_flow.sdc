@@ -7,6 +7,12 @@ source constraints/rcm_top_variation.tcl
 # that the flow repairs hold on the shift paths too, at the functional clock.
 set_case_analysis 0 [get_ports scan_mode]
 
+# scan_en changes only between shift and capture, and settles within a shift period of 10 ns.
+# The flow times it over that period, so that the enable tree is built for 10 ns and not 833 ps.
+set_multicycle_path -setup 12 -from [get_ports scan_en]
+# Hold stays at the launch edge, as for any other port
+set_multicycle_path -hold 11 -from [get_ports scan_en]
+
 set west_share 50
 set east_share 40
 set axi_share 45

@@ -29,8 +29,21 @@ export PDN_TCL = $(TOP_HOME)/flow/scripts/top_grid.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-# Placement: the top's own chains are stitched after global placement
+# Placement: the spine is four times the top's cell area, and at the stock density of 0.6 its middle
+# overflowed the global router's horizontal capacity; 0.4 spreads the cells along it. The top's own
+# chains are stitched after global placement.
+export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOME)/flow/scripts/top_place.tcl
+
+# Tree: port budgets are set again from the built tree before timing repair, so the flow's own
+# repair after the tree is skipped
+export TOP_SDC = $(TOP_HOME)/constraints/rcm_top_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_HOME)/flow/scripts/top_cts.tcl
+
+# Repair at both corners, with a small hold margin
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
 
 # Routing: signals up to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2

@@ -14,9 +14,11 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 
-# M7 runs over the slices and the spine alike, so every 10.8 um holds a strap of each supply and two
-# of VSS. VDD_RING reaches the slices' M6 pins from these, VDD the spine's rails.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 10.8 -offset 2.0 \
+# M7 runs over the slices and the spine alike, so every 21.6 um holds a strap of each supply and two
+# of VSS. VDD_RING reaches the slices' M6 pins from these, VDD the spine's rails. Each strap that
+# meets a rail takes a via stack through M3 to M6, which blocks the spine's horizontal tracks, so
+# the straps are no denser than the drop needs.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 21.6 -offset 2.0 \
   -nets {VDD VSS VDD_RING VSS}
 
 # M8 follows the rows of the floorplan: VDD_RING over the slices, VDD over the spine

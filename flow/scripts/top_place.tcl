@@ -1,8 +1,8 @@
-# Top placement hook: the top's own four chains, stitched in placement order after global placement
+# Top placement hook: the top's own six chains, stitched in placement order after global placement
 source [file join [file dirname [info script]] scan.tcl]
 
 set chains {}
-for {set chain 32} {$chain < 36} {incr chain} {
+for {set chain 32} {$chain < 38} {incr chain} {
   lappend chains [list scan_in\[$chain\] scan_out\[$chain\]]
 }
 

@@ -1,0 +1,8 @@
+# Top tree hook: port budgets move to the mean clock arrival of the built tree, then timing repair
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
