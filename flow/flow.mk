@@ -30,10 +30,17 @@ BLACKBOXES_rcm_top := rcm_slice
 RTL_rcm_slice := $(RTL_SLICE)
 RTL_rcm_top := $(RTL_TOP)
 
-# Constraints that synthesis and the flow read, with the files they source
-SDC_rcm_slice := constraints/rcm_slice_flow.sdc
-SDC_rcm_top := constraints/rcm_top_func.sdc
-SDC_FILES_rcm_slice := $(wildcard constraints/rcm_slice_*.sdc)
+# Hardened blocks' timing views, beside the kit's Liberty
+MACRO_LIBERTY_slow_rcm_top := build/rcm_slice/out/rcm_slice_slow.lib
+MACRO_LIBERTY_fast_rcm_top := build/rcm_slice/out/rcm_slice_fast.lib
+
+# Constraints that synthesis and the flow read, with the files they source. The flow's leave
+# scan_en free, so that shift paths get hold repair.
+SYNTH_SDC_rcm_slice := constraints/rcm_slice_flow.sdc
+SYNTH_SDC_rcm_top := constraints/rcm_top_func.sdc
+FLOW_SDC_rcm_slice := constraints/rcm_slice_flow.sdc
+FLOW_SDC_rcm_top := constraints/rcm_top_flow.sdc
+SDC_FILES_rcm_slice := $(addprefix constraints/rcm_slice_,flow.sdc clock.sdc ports.sdc)
 SDC_FILES_rcm_top := $(wildcard constraints/rcm_top_*.sdc constraints/rcm_top_*.tcl)
 
 # The flow's barred cells, given on the command line because the platform sets them after
@@ -50,17 +57,18 @@ define synth_rules
 synth-$(1): build/$(1)/synth/$(1).v
 
 build/$(1)/stamps/synth.hash: FORCE
-	@$$(STAMP) $$@ $$(RTL_$(1)) $$(SDC_FILES_$(1)) $$(SYNTH_TOOL_FILES) flow/flow.mk --text "$$(THREADS)"
+	@$$(STAMP) $$@ $$(RTL_$(1)) $$(SDC_FILES_$(1)) $$(SYNTH_TOOL_FILES) --text "$$(BLACKBOXES_$(1))"
 
 build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.hash
 	mkdir -p build/$(1)/synth
-	$$(call synthesize,$(1),$$(RTL_$(1)),$$(SDC_$(1)),$$(BLACKBOXES_$(1)),$$@,build/$(1)/synth)
+	@echo "synthesis of $(1)"
+	@$$(call synthesize,$(1),$$(RTL_$(1)),$$(SYNTH_SDC_$(1)),$$(BLACKBOXES_$(1)),$$@,build/$(1)/synth)
 	grep -E "cells|area|slack" build/$(1)/synth/results.txt || true
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Flow stages. The flow starts from the synthesized netlist: its own synthesis is marked
-# old (-o), and its first database is removed whenever the netlist changes.
+# old (-o), and its first database is removed whenever the netlist's content changes.
 define flow_rules
 FLOW_WORK_$(1) := $(CURDIR)/build/$(1)/flow
 RESULTS_$(1) := $$(FLOW_WORK_$(1))/results/asap7/$(1)/base
@@ -69,23 +77,32 @@ FLOW_$(1) = $$(MAKE) --no-print-directory -f $$(FLOW_MAKE) \
 	NUM_CORES=$$(THREADS) OPENROAD_EXE=$$(ROUTER_EXE) DONT_USE_CELLS="$$(FLOW_DONT_USE)" \
 	-o $$(RESULTS_$(1))/1_2_yosys.v -o $$(RESULTS_$(1))/1_2_yosys.sdc
 
-$$(RESULTS_$(1))/1_2_yosys.v: build/$(1)/synth/$(1).v
+build/$(1)/stamps/netlist.hash: build/$(1)/synth/$(1).v
+	@$$(STAMP) $$@ $$<
+
+$$(RESULTS_$(1))/1_2_yosys.v: build/$(1)/stamps/netlist.hash
 	mkdir -p $$(RESULTS_$(1))
-	cp $$< $$@
-	cp $$(SDC_$(1)) $$(RESULTS_$(1))/1_2_yosys.sdc
+	cp build/$(1)/synth/$(1).v $$@
+	cp $$(FLOW_SDC_$(1)) $$(RESULTS_$(1))/1_2_yosys.sdc
 	rm -f $$(RESULTS_$(1))/1_synth.odb $$(RESULTS_$(1))/1_synth.sdc
 
+# A level's settings are flow/LEVEL/config.mk with a file for each stage (floorplan.mk, place.mk,
+# cts.mk, route.mk), and its hook scripts flow/scripts/SHORT_*.tcl; those named for a later stage
+# count there, the rest (floorplan, pins, macros, grid and what they source) for the floorplan.
+HOOKS_$(1) := $$(wildcard flow/scripts/$(subst rcm_,,$(1))_*.tcl)
+LATER_HOOKS_$(1) := $$(foreach stage,place cts route final views,$$(filter flow/scripts/$(subst rcm_,,$(1))_$$(stage)%,$$(HOOKS_$(1))))
+
 build/$(1)/stamps/floorplan.hash: FORCE
-	@$$(STAMP) $$@ flow/$(1)/config.mk $$(SDC_FILES_$(1)) flow/flow.mk \
-		$$(wildcard flow/$(1)/*.tcl flow/scripts/$(subst rcm_,,$(1))_floorplan.tcl \
-		flow/scripts/$(subst rcm_,,$(1))_pins.tcl flow/scripts/$(subst rcm_,,$(1))_macros.tcl \
-		flow/scripts/$(subst rcm_,,$(1))_grid.tcl flow/scripts/scan.tcl)
+	@$$(STAMP) $$@ flow/$(1)/config.mk $$(wildcard flow/$(1)/floorplan.mk) $$(SDC_FILES_$(1)) \
+		$$(filter-out $$(LATER_HOOKS_$(1)),$$(HOOKS_$(1))) \
+		flow/scripts/scan.tcl --text "$$(FLOW_DONT_USE)"
 build/$(1)/stamps/place.hash: FORCE
-	@$$(STAMP) $$@ $$(wildcard flow/scripts/$(subst rcm_,,$(1))_place.tcl flow/scripts/scan.tcl)
+	@$$(STAMP) $$@ $$(wildcard flow/$(1)/place.mk) $$(filter flow/scripts/$(subst rcm_,,$(1))_place%,$$(HOOKS_$(1))) \
+		flow/scripts/scan.tcl
 build/$(1)/stamps/cts.hash: FORCE
-	@$$(STAMP) $$@ $$(wildcard flow/scripts/$(subst rcm_,,$(1))_cts.tcl)
+	@$$(STAMP) $$@ $$(wildcard flow/$(1)/cts.mk) $$(filter flow/scripts/$(subst rcm_,,$(1))_cts%,$$(HOOKS_$(1)))
 build/$(1)/stamps/route.hash: FORCE
-	@$$(STAMP) $$@ $$(wildcard flow/scripts/$(subst rcm_,,$(1))_route.tcl)
+	@$$(STAMP) $$@ $$(wildcard flow/$(1)/route.mk) $$(filter flow/scripts/$(subst rcm_,,$(1))_route%,$$(HOOKS_$(1)))
 
 $$(RESULTS_$(1))/2_floorplan.odb: $$(RESULTS_$(1))/1_2_yosys.v build/$(1)/stamps/floorplan.hash
 	$$(FLOW_$(1)) clean_floorplan
@@ -105,10 +122,19 @@ $$(RESULTS_$(1))/6_final.odb: $$(RESULTS_$(1))/5_route.odb
 
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 floorplan-$(1): $$(RESULTS_$(1))/2_floorplan.odb
-place-$(1): build/$(1)/out/placed.def
-cts-$(1): $$(RESULTS_$(1))/4_cts.odb
-route-$(1): $$(RESULTS_$(1))/5_route.odb
-final-$(1): build/$(1)/out/$(1).def
+place-$(1): build/$(1)/out/placed.def build/$(1)/reports/3_place.txt
+cts-$(1): $$(RESULTS_$(1))/4_cts.odb build/$(1)/reports/4_cts.txt
+route-$(1): $$(RESULTS_$(1))/5_route.odb build/$(1)/reports/5_route.txt
+final-$(1): build/$(1)/out/$(1).def build/$(1)/reports/6_final.txt
+
+# Slack, area and Vt mix of each saved stage, at both corners
+build/$(1)/reports/%.txt: $$(RESULTS_$(1))/%.odb flow/scripts/report_timing.tcl
+	mkdir -p build/$(1)/reports
+	LIBERTY_SLOW="$$(LIBERTY_slow) $$(MACRO_LIBERTY_slow_$(1))" LIBERTY_FAST="$$(LIBERTY_fast) $$(MACRO_LIBERTY_fast_$(1))" \
+	LAYOUT_SDC=$$(RESULTS_$(1))/$$*.sdc $$(call router_script,flow/scripts/report_timing.tcl,$$<,$$@) > $$@.log 2>&1 \
+		|| { tail -20 $$@.log; false; }
+	mv $$@.log $$@
+	grep -E "^(stage|setup_|hold_|cells|slvt_|Design area)" $$@
 
 # Canonical outputs, as DEF for the tools that can't read the flow's database
 build/$(1)/out/placed.def: $$(RESULTS_$(1))/3_place.odb
@@ -138,3 +164,21 @@ build/rcm_slice/out/rcm_slice_%.lib: $(SLICE_VIEW_SOURCE) constraints/rcm_slice_
 		|| { tail -20 build/rcm_slice/out/views_$*.log; false; }
 
 build/rcm_slice/out/rcm_slice.lef: build/rcm_slice/out/rcm_slice_slow.lib
+
+# The slice's floorplan and scan targets on its placed design, and the bad case that the
+# check must catch
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+FLOORPLAN_LEF := $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef)
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/rcm_slice/config.mk $(addprefix --lef ,$(FLOORPLAN_LEF))
+
+.PHONY: check-floorplan-slice check-floorplan-cases
+check-floorplan-slice: build/rcm_slice/out/placed.def
+	$(CHECK_FLOORPLAN) --def $<
+
+check-floorplan-cases:
+	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_slice_bad.def \
+		--expect "ev_data[0] on the south edge" --expect "ev_data[0] on M4" \
+		--expect "u_ctx_tx.u_sram is turned R90" --expect "u_desc.u_sram (R0) has its pins on its west side" \
+		--expect "crowding_buffer lies within the halo" --expect "supply pin VDD on M5" \
+		--expect "ends at scan_out[1]" --expect "scan_in[1] has no net" --expect "utilization"

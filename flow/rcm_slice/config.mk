@@ -1,4 +1,4 @@
-# Slice flow settings, by stage
+# Slice flow settings; each stage's own are in the file of its name
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 export DESIGN_NAME = rcm_slice
@@ -21,25 +21,9 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
-
-# Floorplan: outline from the synthesized area for 63% after placement
-export DIE_AREA = 0 0 122.04 123.12
-export CORE_AREA = 1.08 1.08 120.96 122.04
-export POST_FLOORPLAN_TCL = $(ROOT)/flow/scripts/slice_floorplan.tcl
-export IO_CONSTRAINTS = $(ROOT)/flow/scripts/slice_pins.tcl
-export MACRO_PLACEMENT_TCL = $(ROOT)/flow/scripts/slice_macros.tcl
-export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 1.08
-export PDN_TCL = $(ROOT)/flow/scripts/slice_grid.tcl
-
-# Routing layers: the slice ends at M6, which carries its supply pins
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
-
-# Placement
-export PLACE_DENSITY = 0.70
-export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scripts/slice_place.tcl
-
-# Timing repair
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+include $(ROOT)/flow/rcm_slice/floorplan.mk
+include $(ROOT)/flow/rcm_slice/place.mk
+include $(ROOT)/flow/rcm_slice/cts.mk

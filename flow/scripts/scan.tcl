@@ -30,6 +30,20 @@ proc scan::new_cell {master_name name near} {
   return $cell
 }
 
+# A port's buffer, at its pin and pulled inside the core for detailed placement to legalize
+proc scan::new_port_buffer {port name} {
+  variable buffer_master
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+  set pin [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc scan::new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -91,7 +105,8 @@ proc scan::clock_root {flop} {
   }
 }
 
-# The net that a scan input port feeds, past an input buffer that drives nothing else
+# The net behind a scan input port's buffer. The flow buffered the ports before the chains
+# existed, so a port that fed nothing then gets its buffer here, and its loads move behind it.
 proc scan::input_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set loads {}
@@ -101,15 +116,23 @@ proc scan::input_net {port} {
     }
   }
   if {[llength $loads] == 1 && [string match BUF* [scan::master_of [lindex $loads 0]]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  return $net
+  set name [regsub -all {\W} $port _]
+  set buffered [scan::new_net ${name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [scan::new_port_buffer $port ${name}_input_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
 }
 
 # Hands a scan output port to a new driver: the tie cell that the RTL's constant left
 # there is removed, and a buffer after the last flop drives the port.
-proc scan::drive_output {port source_net near} {
-  variable buffer_master
+proc scan::drive_output {port source_net} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set source [scan::driver $net]
   while {$source ne "" && [string match BUF* [scan::master_of $source]]} {
@@ -122,7 +145,7 @@ proc scan::drive_output {port source_net near} {
   if {$source ne ""} {
     odb::dbInst_destroy [$source getInst]
   }
-  set buffer [scan::new_cell $buffer_master scan_out_buffer_[regsub -all {\W} $port _] $near]
+  set buffer [scan::new_port_buffer $port [regsub -all {\W} $port _]_output_buffer]
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
 }
@@ -226,7 +249,7 @@ proc scan::stitch {chains enable {not_last {}} {north 1}} {
       set previous_flop $flop
       set previous_root $root
     }
-    scan::drive_output $out_port $previous_net $previous_flop
+    scan::drive_output $out_port $previous_net
     lappend report [format "chain %d %s %s flops %d lockups %d first %s last %s" \
       $chain $in_port $out_port [llength $order] $lockups \
       [[lindex $order 0] getName] [[lindex $order end] getName]]

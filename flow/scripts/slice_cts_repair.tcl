@@ -1,0 +1,11 @@
+# Slice tree hook: the port budgets count from the mean clock arrival of the built tree, so
+# the constraints are read again before setup and hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
