@@ -76,7 +76,7 @@ Top-level ports
      - out
      - 1
      -
-     - forwarded AXI clock, clk divided by 2 (600 MHz)
+     - forwarded AXI clock, 600 MHz: every second pulse of clk, so it is high for a quarter of its period; held low while rst_n is low and for eight of its cycles after
    * - n_axi_aresetn
      - in
      - 1
