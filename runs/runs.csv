@@ -4,3 +4,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 003,2026-12-21,8bef136,rcm_slice,place,-234,-606979,2,,,10488,32936,122.04 x 123.12 um at 72%; scan_en tree to 8777 SE pins timed at speed with a 60% port budget
 004,2026-12-21,41fa590,rcm_slice,synth,-1,,,,,9762,32440,CACHE_ENTRIES 14 (the lead's choice); 10068 registers; estimated slack at 833 ps
 005,2026-12-21,41fa590,rcm_slice,place,41.8,0,5.2,,,10782,35250,133.38 x 133.38 um at 62.6%; scan_en and bist_sel with the whole period in the flow; setup repair after detailed placement; SLVT 3.4%
+006,2026-12-21,69fb60f,rcm_slice,cts,23.7,0,10.0,,,10982,36684,SLVT tree buffers; insertion 193-213 ps; skew 20 ps; SLVT 2.5%

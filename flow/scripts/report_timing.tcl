@@ -52,7 +52,12 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -dig
 report_checks -path_delay min -group_path_count 5 -format end
 
 # Paths out of and into the macros, which show their clock arrival against the registers'
-set macros [get_cells -filter "is_macro == 1" *]
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [get_cells [$inst getName]]
+  }
+}
 if {[llength $macros]} {
   report_checks -path_delay max -from $macros -group_path_count 3 -endpoint_path_count 1 -digits 1
   report_checks -path_delay max -to $macros -group_path_count 3 -endpoint_path_count 1 -digits 1
