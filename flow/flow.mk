@@ -172,8 +172,12 @@ FLOORPLAN_LEF := $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_
 	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef)
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/rcm_slice/config.mk $(addprefix --lef ,$(FLOORPLAN_LEF))
 
-.PHONY: check-floorplan-slice check-floorplan-cases
+.PHONY: check-floorplan-slice check-floorplan-final-slice check-floorplan-cases
 check-floorplan-slice: build/rcm_slice/out/placed.def
+	$(CHECK_FLOORPLAN) --def $<
+
+# The routed slice too, which also shows whether any wire runs above the slice's top layer
+check-floorplan-final-slice: build/rcm_slice/out/rcm_slice.def
 	$(CHECK_FLOORPLAN) --def $<
 
 check-floorplan-cases:

@@ -23,3 +23,8 @@ figure stands as it is. Synthesis also warned that scan_mode reaches the clock a
 of flops in the register file and the synchronizers by two opposing ways (SV-265), and
 that a register of the divided clock's own edge reads the divider (SV-258); both were
 passed to the top's RTL.
+
+The top's RTL was reworked after that. At commit 3a3ab23, with six scan chains of its own
+and the AXI clock made by a clock gate, the top synthesizes to 26,147 cells of its own
+(10,347 registers, 4,579 um2), 13% under the estimate, and the layout estimate misses
+833 ps by 17 ps on the path from the core reset register to ``w_ret_ready`` (run 009).

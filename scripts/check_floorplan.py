@@ -21,7 +21,7 @@ CHAINS = 4
 SCAN_ENABLE = "scan_en"
 SCAN_FLOP = re.compile(r"^SDFH")
 PASSING = re.compile(r"^(BUF|HB)")
-INVERTING = re.compile(r"^INV")
+INVERTING = re.compile(r"^(INV|CKINV)")
 LOCKUP = re.compile(r"^DLL")
 SYNCHRONIZER_FIRST = re.compile(r"(^|\.)u_sync\w*\.stage(\\?\[0\\?\]|_0_)")
 
