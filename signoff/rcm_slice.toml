@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched in placement order"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_data[43]", "ev_data[32]"]
+reason = "reserved bits of the event kind and the access request; the top drives them 0 and the slice ignores them"
