@@ -11,7 +11,16 @@ set_case_analysis 0 [get_ports scan_mode]
 # The flow times it over that period, so that the enable tree is built for 10 ns and not 833 ps.
 set_multicycle_path -setup 12 -from [get_ports scan_en]
 # Hold stays at the launch edge, as for any other port
-set_multicycle_path -hold 11 -from [get_ports scan_en]
+set_multicycle_path -hold -end 11 -from [get_ports scan_en]
+
+# Scan inputs of the flops, which exist once the floorplan has swapped them in, carry data only in
+# shift at 10 ns. Their setup is timed over that period, and their hold as for any other path.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs]} {
+  set_multicycle_path -setup 12 -to $scan_inputs
+  # Hold stays at the launch edge, so the flow repairs it on the chains
+  set_multicycle_path -hold -end 11 -to $scan_inputs
+}
 
 set west_share 50
 set east_share 40

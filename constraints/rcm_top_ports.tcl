@@ -44,16 +44,12 @@ set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max $budget $outputs
 set_output_delay {*}$core -min 0 $outputs
 
-# Resets and regulator
-set budget [expr {0.5 * $period}]
+# Resets and regulator: asynchronous, so they have no budget outside. Their delays are zero on a
+# plain clock edge, and the bounds below time the wires inside.
 set core_asynchronous [get_ports {rst_n n_pwr_good}]
-set_input_delay {*}$core -max $budget $core_asynchronous
-set_input_delay {*}$core -min 0 $core_asynchronous
-set_output_delay {*}$core -max $budget [get_ports n_pwr_req]
-set_output_delay {*}$core -min 0 [get_ports n_pwr_req]
-set budget [expr {$axi_share / 100.0 * $axi_period}]
-set_input_delay {*}$axi -max $budget [get_ports n_axi_aresetn]
-set_input_delay {*}$axi -min 0 [get_ports n_axi_aresetn]
+set_input_delay 0 -clock clk $core_asynchronous
+set_output_delay 0 -clock clk [get_ports n_pwr_req]
+set_input_delay 0 -clock n_axi_clk [get_ports n_axi_aresetn]
 
 # rst_n and n_pwr_good change with no clock and reach only the first stage of a synchronizer.
 # The bound of one period keeps that stage near its pin.

@@ -7,6 +7,7 @@ TOP_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SLICE_VIEWS ?= $(TOP_HOME)/build/rcm_slice/out
 export VERILOG_FILES = $(TOP_HOME)/build/rcm_top/synth/rcm_top.v
 export SDC_FILE = $(TOP_HOME)/constraints/rcm_top_flow.sdc
+export TOP_SDC = $(SDC_FILE)
 
 # Libraries: the slow corner for synthesis and placement, the fast one for hold
 export ASAP7_USE_VT = LVT SLVT RVT
@@ -37,9 +38,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_HOME)/flow/scripts/top_place.tcl
 
 # Tree: port budgets are set again from the built tree before timing repair, so the flow's own
 # repair after the tree is skipped
-export TOP_SDC = $(TOP_HOME)/constraints/rcm_top_flow.sdc
+export PRE_CTS_TCL = $(TOP_HOME)/flow/scripts/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_HOME)/flow/scripts/top_cts.tcl
+export POST_CTS_TCL = $(TOP_HOME)/flow/scripts/top_cts_repair.tcl
 
 # Repair at both corners, with a small hold margin
 export HOLD_SLACK_MARGIN = 10

@@ -1,6 +1,7 @@
 # Top tree hook: port budgets move to the mean clock arrival of the built tree, then timing repair
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
