@@ -60,8 +60,8 @@ module bistsim_tb;
   logic         n_pwr_good = 0;
   logic         scan_en = 0;
   logic         scan_mode = 0;
-  logic [35:0]  scan_in = '0;
-  logic [35:0]  scan_out;
+  logic [37:0]  scan_in = '0;
+  logic [37:0]  scan_out;
 
   rcm_top dut (.*);
 
@@ -74,6 +74,14 @@ module bistsim_tb;
   defparam `STUCK_PATH.FAULT_WORD = `STUCK_WORD;
   defparam `STUCK_PATH.FAULT_BIT = `STUCK_BIT;
   defparam `STUCK_PATH.FAULT_VALUE = `STUCK_VALUE;
+`endif
+
+  // A flat slice netlist keeps the wrapper's hierarchy in one escaped name, which a define
+  // cannot carry, so the receive context SRAM is named here
+`ifdef STUCK_SLICE
+  defparam `STUCK_SLICE.\u_ctx_rx.u_sram .FAULT_WORD = `STUCK_WORD;
+  defparam `STUCK_SLICE.\u_ctx_rx.u_sram .FAULT_BIT = `STUCK_BIT;
+  defparam `STUCK_SLICE.\u_ctx_rx.u_sram .FAULT_VALUE = `STUCK_VALUE;
 `endif
 
   // Regulator: power-good follows the request after 30 cycles

@@ -52,8 +52,8 @@ module fourstate_tb;
   logic         n_pwr_good = 0;
   logic         scan_en = 0;
   logic         scan_mode = 0;
-  logic [35:0]  scan_in = '0;
-  logic [35:0]  scan_out;
+  logic [37:0]  scan_in = '0;
+  logic [37:0]  scan_out;
 
   rcm_top dut (.*);
 
@@ -128,6 +128,7 @@ module fourstate_tb;
 
   initial begin
     int reset_cycles;
+    int dump_depth;
     logic [31:0] data;
     logic [31:0] status;
     int polls;
@@ -135,9 +136,11 @@ module fourstate_tb;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
       reset_cycles = 16;
     end
-    if ($test$plusargs("dump")) begin
+    // A netlist is flat, so depth 1 of dut holds its every net but none of the cells'
+    if ($value$plusargs("dump_depth=%d", dump_depth)) begin
       $dumpfile("fourstate.vcd");
-      $dumpvars(0, fourstate_tb);
+      $dumpvars(1, fourstate_tb);
+      $dumpvars(dump_depth, fourstate_tb.dut);
     end
 
     // Both resets from unknown state, with the clock running
@@ -156,6 +159,12 @@ module fourstate_tb;
     repeat (200) @(posedge clk);
     reg_read(16'h0000, data);
     result("id_after_reset", data === 32'h52434d01, $sformatf("ID %h", data));
+    if (failed > 0) begin
+      result("controls_known_after_reset", unknown_cycles == 0,
+             $sformatf("%0d cycles with an unknown control output", unknown_cycles));
+      $display("%0d passed, %0d failed", passed, failed);
+      $fatal(1, "no register access after reset");
+    end
 
     // Power-up follows from reset; the outputs stay known through it
     polls = 0;

@@ -75,8 +75,8 @@ module offsim_tb;
   logic         n_pwr_good = 0;
   logic         scan_en = 0;
   logic         scan_mode = 0;
-  logic [35:0]  scan_in = '0;
-  logic [35:0]  scan_out;
+  logic [37:0]  scan_in = '0;
+  logic [37:0]  scan_out;
 
   rcm_top dut (.*);
 
@@ -646,7 +646,14 @@ module offsim_tb;
     if (!$test$plusargs("no_dump")) begin
       $dumpfile(`ifdef DUMP_FILE `DUMP_FILE `else "offsim.vcd" `endif);
       $dumpvars(1, offsim_tb);
+
+      // A netlist is flat: depth 2 holds the top's nets and its cells' pins, and leaves out
+      // the cells inside the slice stand-ins
+`ifdef NETLIST
+      $dumpvars(2, offsim_tb.dut);
+`else
       $dumpvars(0, offsim_tb.dut);
+`endif
     end
 
     // Reset of both domains
@@ -657,6 +664,10 @@ module offsim_tb;
     repeat (40) @(posedge clk);
     reg_read(ID, data);
     result("id_after_reset", data === 32'h52434d01, $sformatf("ID %h", data));
+    if (failed > 0) begin
+      $display("%0d passed, %0d failed", passed, failed);
+      $fatal(1, "no register access after reset");
+    end
     check_window = 1;
 
     // Power-up from reset, since CONTROL bit 1 resets to 1

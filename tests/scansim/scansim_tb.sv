@@ -8,7 +8,7 @@ module scansim_tb;
 `ifdef SLICE_LEVEL
   localparam int CHAINS = 4;
 `else
-  localparam int CHAINS = 36;
+  localparam int CHAINS = 38;
 `endif
 
   logic clk = 0;
