@@ -86,19 +86,19 @@ run_offsim() {
     sed 's/^\(\s*module\s\+\)rcm_slice\b/\1rcm_slice_core/' "$NETLIST_SLICE" > "$folder/rcm_slice_core.v"
     files=("$NETLIST_TOP" "$folder/rcm_slice_core.v" tests/offsim/rcm_slice_standin.sv
            tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv "${NETLIST_CELLS[@]}")
-    defines=(+define+NETLIST "+define+SEQUENCER_STATE=$NETLIST_STATE" -nospecify)
+    defines=(+define+NETLIST "+define+SEQUENCER_STATE=$NETLIST_STATE" -nospecify -initreg random:1)
     check=(--cell-flops)
   fi
 
   $POPPY --top offsim_tb -I tests/offsim "${defines[@]}" +define+DUMP_FILE=\"$folder/offsim.vcd\" \
-    tests/offsim/offsim_tb.sv "${files[@]}" ${OFFSIM_EXTRA:-} +vcd_arrays > "$folder/sim.log" 2>&1
+    tests/offsim/offsim_tb.sv "${files[@]}" --x-initial 0 +vcd_arrays > "$folder/sim.log" 2>&1
   local bench=$?
   summary "$folder/sim.log" $bench
   bench=$?
 
   [ -f "$folder/offsim.vcd" ] || fail "offsim: no signal dump"
   python3 scripts/check_unknowns.py "$folder/offsim.vcd" --scope offsim_tb.dut \
-    --window offsim_tb.check_window --ports "$SLICE_OUTPUTS" "${check[@]}" > "$folder/unknowns.log" 2>&1
+    --window offsim_tb.check_window --ports "$SLICE_OUTPUTS" --strict "${check[@]}" > "$folder/unknowns.log" 2>&1
   local unknowns=$?
   grep -E '^(UNKNOWN|unknown check|[0-9]+ passed)' "$folder/unknowns.log" | tail -30
 
@@ -126,7 +126,7 @@ run_fourstate() {
     defines=(-nospecify)
   fi
   $POPPY --top fourstate_tb -I tests/offsim "${defines[@]}" tests/fourstate/fourstate_tb.sv \
-    "${files[@]}" ${FOURSTATE_EXTRA:-} > "$folder/sim.log" 2>&1
+    "${files[@]}" > "$folder/sim.log" 2>&1
   summary "$folder/sim.log" $?
 }
 
@@ -145,9 +145,19 @@ run_bistsim() {
            "${NETLIST_CELLS[@]}")
     defines=(-nospecify)
   fi
+  local stuck=tests/cases/bistsim_stuck_bit.f
+  [ "$mode" = rtl ] || stuck=tests/cases/bistsim_stuck_bit_netlist.f
+
+  # Clean SRAMs, then one stuck cell that BIST_STATUS must report
   $POPPY --top bistsim_tb -I tests/offsim "${defines[@]}" tests/bistsim/bistsim_tb.sv \
-    "${files[@]}" ${BISTSIM_EXTRA:-} > "$folder/sim.log" 2>&1
+    "${files[@]}" > "$folder/sim.log" 2>&1
   summary "$folder/sim.log" $?
+  local clean=$?
+  $POPPY --top bistsim_tb -I tests/offsim "${defines[@]}" -f "$stuck" tests/bistsim/bistsim_tb.sv \
+    "${files[@]}" > "$folder/stuck.log" 2>&1
+  summary "$folder/stuck.log" $?
+  local reported=$?
+  [ $clean -eq 0 ] && [ $reported -eq 0 ]
 }
 
 run_scansim() {
@@ -203,9 +213,6 @@ run_cases() {
   expect fail fourstate_no_reset \
     $POPPY --top fourstate_tb -I tests/offsim -f tests/cases/fourstate_no_reset.f \
     tests/fourstate/fourstate_tb.sv "${RTL_FILES[@]}"
-  expect pass bistsim_stuck_bit_reported \
-    $POPPY --top bistsim_tb -I tests/offsim -f tests/cases/bistsim_stuck_bit.f \
-    tests/bistsim/bistsim_tb.sv "${RTL_FILES[@]}"
   expect fail bistsim_stuck_bit_unexpected \
     $POPPY --top bistsim_tb -I tests/offsim -f tests/cases/bistsim_stuck_bit.f -U EXPECT_FAIL \
     tests/bistsim/bistsim_tb.sv "${RTL_FILES[@]}"
