@@ -84,13 +84,14 @@ module bistsim_tb;
   defparam `STUCK_SLICE.\u_ctx_rx.u_sram .FAULT_VALUE = `STUCK_VALUE;
 `endif
 
-  // Regulator: power-good follows the request after 30 cycles
+  // Regulator: power-good follows the request, sampled on the clock after reset, by 30 cycles
   initial begin
+    wait (rst_n === 1'b1);
     forever begin
-      wait (n_pwr_req === 1'b1);
+      do @(posedge clk); while (n_pwr_req !== 1'b1);
       repeat (30) @(posedge clk);
       n_pwr_good = 1;
-      wait (n_pwr_req !== 1'b1);
+      do @(posedge clk); while (n_pwr_req === 1'b1);
       repeat (30) @(posedge clk);
       n_pwr_good = 0;
     end

@@ -120,16 +120,19 @@ module offsim_tb;
   int rise_cycles = 30;
   int fall_cycles = 60;
 
+  // It samples n_pwr_req on the clock and only once reset has released, since the request flop
+  // holds a random value until the first clock edge of reset
   initial begin
+    wait (rst_n === 1'b1);
     forever begin
-      wait (n_pwr_req === 1'b1);
+      do @(posedge clk); while (n_pwr_req !== 1'b1);
       repeat (rise_cycles) @(posedge clk);
       #(0.3ns);
       vdd_ring = 1;
       repeat (3) @(posedge clk);
       #(0.3ns);
       n_pwr_good = 1;
-      wait (n_pwr_req === 1'b0);
+      do @(posedge clk); while (n_pwr_req !== 1'b0);
       repeat (fall_cycles) @(posedge clk);
       #(0.3ns);
       n_pwr_good = 0;
