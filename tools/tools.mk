@@ -37,3 +37,4 @@ SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 
 # $(call router_script,SCRIPT,INPUT,OUTPUT): a flow script run alone, on one layout
 router_script = LAYOUT_IN=$(2) LAYOUT_OUT=$(3) $(ROUTER_EXE) -exit -no_init -threads $(THREADS) $(1)
+include tools/equiv.mk

@@ -1,0 +1,63 @@
+# Equivalence of each level's last netlist with its RTL: gatesyn writes the reference, eqcheck proves it
+
+# The including makefile keeps its own default goal
+equiv_default_goal := $(.DEFAULT_GOAL)
+
+EQUIV_EXE := eqcheck
+EQUIV_REF_EXE := gatesyn
+EQUIV_JOB := tools/equiv_job.py
+EQUIV_LEVELS := rcm_slice rcm_top
+EQUIV_THREADS ?= 4
+EQUIV_MEMORY_GB := 12
+
+# The routed netlist once the flow has finished, else the latest one in the flow's results
+equiv_netlist = $(firstword $(wildcard build/$(1)/out/$(1).v) $(lastword $(sort $(wildcard $(RESULTS_$(1))/*.v))))
+
+# Scan is held off, and the chains' outputs leave both designs, since the RTL ties them to 0
+EQUIV_REMOVED_PORTS := scan_out
+EQUIV_CONSTANTS_rcm_slice := scan_en=0
+EQUIV_CONSTANTS_rcm_top := scan_en=0 scan_mode=0
+
+EQUIV_CLOCKS_rcm_slice := clk
+EQUIV_CLOCKS_rcm_top := clk
+EQUIV_CONTROL_RULE_rcm_slice := on
+EQUIV_CONTROL_RULE_rcm_top := on
+
+# Wall budgets: about ten times the first proofs
+EQUIV_WALL_rcm_slice := 1800
+EQUIV_WALL_rcm_top := 1800
+
+# Bad case: the output buffer of one port turned into an inverter, which must be found
+EQUIV_BAD_OUTPUT_rcm_slice := ev_ready
+EQUIV_BAD_OUTPUT_rcm_top := w_db_ready
+
+# $(call equivalence,LEVEL,FOLDER,EXPECTED EXIT,EXTRA JOB OPTIONS). eqcheck refuses a path through a
+# link and inputs in its working folder, so it runs in the real folder with the inputs in in/.
+equivalence = netlist="$(call equiv_netlist,$(1))"; \
+	work=$$(readlink -f build)/$(1)/$(2); \
+	if [ -z "$$netlist" ]; then echo "FAIL no netlist of $(1)"; exit 1; fi; \
+	echo "equivalence of $(1): $$netlist against its RTL in $$work"; \
+	rm -rf $$work && mkdir -p $$work/in || exit 1; \
+	$(EQUIV_REF_EXE) ref --top $(1) $(addprefix --lib ,$(LIBERTY_slow)) $(addprefix --blackbox ,$(BLACKBOXES_$(1))) \
+		$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
+		--findings $$work/in/ref.findings -o $$work/in/ref.v $(RTL_$(1)) > $$work/ref.log 2>&1 \
+		|| { tail -20 $$work/ref.log; echo "FAIL reference of $(1)"; exit 1; }; \
+	python3 $(EQUIV_JOB) --top $(1) --netlist $$netlist --work $$work --liberty $(LIBERTY_slow) \
+		--clock $(EQUIV_CLOCKS_$(1)) --constant $(EQUIV_CONSTANTS_$(1)) --remove-port $(EQUIV_REMOVED_PORTS) \
+		--control-rule $(EQUIV_CONTROL_RULE_$(1)) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_$(1)) \
+		--memory $(EQUIV_MEMORY_GB) $(4) || exit 1; \
+	start=$$(date +%s); \
+	(cd $$work && $(EQUIV_EXE) --config job.yaml > run.log 2>&1); \
+	status=$$?; \
+	grep -h "Verdict" $$work/run.log | tail -1 | cut -c 1-1500; \
+	echo "eqcheck exit $$status in $$(( $$(date +%s) - start )) s, expected $(3)"; \
+	test $$status -eq $(3)
+
+.PHONY: $(addprefix equiv-,$(EQUIV_LEVELS)) $(addprefix equiv-bad-,$(EQUIV_LEVELS))
+$(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
+	@$(call equivalence,$*,equiv,0,)
+
+$(addprefix equiv-bad-,$(EQUIV_LEVELS)): equiv-bad-%:
+	@$(call equivalence,$*,equiv_bad,1,--invert-output $(EQUIV_BAD_OUTPUT_$*))
+
+.DEFAULT_GOAL := $(equiv_default_goal)
