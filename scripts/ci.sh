@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks of every landing: models and own scripts, sign-off of function and constraints, and the
-# flow at full size through detailed routing at both levels, with the equivalence of the last netlist
+# flow at full size through detailed routing and GDS at both levels, with the equivalence of the last netlist
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,9 +32,9 @@ step top-function signoff run signoff/rcm_top.toml --only lock,design,bench,muta
   --out build/ci/rcm_top_function
 
 # The flow at full size, slice first since the top places its views
-step slice-flow make --no-print-directory route-rcm_slice THREADS="$threads"
+step slice-flow make --no-print-directory final-rcm_slice THREADS="$threads"
 step slice-views make --no-print-directory views-slice THREADS="$threads"
-step top-flow make --no-print-directory route-rcm_top THREADS="$threads"
+step top-flow make --no-print-directory final-rcm_top THREADS="$threads"
 
 # Constraints and taps on the placed layouts, and the floorplan and scan targets
 step slice-early signoff run signoff/rcm_slice.toml --early build/rcm_slice/out/placed.def -j "$threads"
