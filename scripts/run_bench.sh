@@ -11,7 +11,13 @@ runs=(
   "+test=hits"
   "+test=swaps"
   "+test=latency"
+  "+test=resets"
+  "+test=power"
+  "+test=ordering"
   "+test=bist"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+  "+test=cfg"
 )
 mkdir -p "$out"
 
