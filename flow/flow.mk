@@ -178,7 +178,7 @@ check-floorplan-slice: build/rcm_slice/out/placed.def
 
 # The routed slice too, which also shows whether any wire runs above the slice's top layer
 check-floorplan-final-slice: build/rcm_slice/out/rcm_slice.def
-	$(CHECK_FLOORPLAN) --def $<
+	$(CHECK_FLOORPLAN) --routed --def $<
 
 check-floorplan-cases:
 	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_slice_bad.def \

@@ -210,7 +210,7 @@ def check_outline(check, design, settings):
         check.fail(f"outline: the die is {design.die}, the settings give {tuple(die)}")
 
 
-def check_utilization(check, design, lef, settings):
+def check_utilization(check, design, lef, settings, judged):
     core = [float(v) for v in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -228,7 +228,7 @@ def check_utilization(check, design, lef, settings):
         return
     percent = 100.0 * used / core_area
     check.note(f"utilization: {percent:.1f}% of the core ({used:.0f} of {core_area:.0f} um2)")
-    if abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
+    if judged and abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
         check.fail(f"utilization: {percent:.1f}%, the target is {UTILIZATION_PCT}% within {UTILIZATION_TOLERANCE} points")
 
 
@@ -402,6 +402,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of the slice")
     parser.add_argument("--settings", required=True, help="the slice's flow settings (config.mk)")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed slice: the tree and repair have added cells since placement, so the "
+                             "utilization, whose target is the placed one, is only reported")
     parser.add_argument("--expect", action="append", default=[],
                         help="for a bad case: a failure that must be reported; the run then passes only if each is")
     args = parser.parse_args()
@@ -413,7 +416,7 @@ def main():
 
     check_settings(check, settings)
     check_outline(check, design, settings)
-    check_utilization(check, design, lef, settings)
+    check_utilization(check, design, lef, settings, not args.routed)
     check_macros(check, design, lef, settings)
     check_pins(check, design)
     check_chains(check, design)

@@ -21,7 +21,6 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
-export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 include $(ROOT)/flow/rcm_slice/floorplan.mk

@@ -5,3 +5,4 @@ export CTS_ARGS = -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROOT)/flow/scripts/slice_cts_repair.tcl
 export SLICE_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
