@@ -165,25 +165,29 @@ build/rcm_slice/out/rcm_slice_%.lib: $(SLICE_VIEW_SOURCE) constraints/rcm_slice_
 
 build/rcm_slice/out/rcm_slice.lef: build/rcm_slice/out/rcm_slice_slow.lib
 
-# The slice's floorplan and scan targets on its placed design, and the bad case that the
+# Each level's floorplan and scan targets on its placed design, and the bad case that the
 # check must catch
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
-FLOORPLAN_LEF := $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef)
-CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/rcm_slice/config.mk $(addprefix --lef ,$(FLOORPLAN_LEF))
+CELL_LEF := $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
+FLOORPLAN_LEF_rcm_slice := $(CELL_LEF) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef
+FLOORPLAN_LEF_rcm_top := $(CELL_LEF) build/rcm_slice/out/rcm_slice.lef
+check_floorplan = python3 scripts/check_floorplan.py --settings flow/$(1)/config.mk $(addprefix --lef ,$(FLOORPLAN_LEF_$(1)))
 
-.PHONY: check-floorplan-slice check-floorplan-final-slice check-floorplan-cases
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-final-slice check-floorplan-cases
 check-floorplan-slice: build/rcm_slice/out/placed.def
-	$(CHECK_FLOORPLAN) --def $<
+	$(call check_floorplan,rcm_slice) --def $<
+
+check-floorplan-top: build/rcm_top/out/placed.def
+	$(call check_floorplan,rcm_top) --def $<
 
 # The routed slice too, which also shows whether any wire runs above the slice's top layer
 check-floorplan-final-slice: build/rcm_slice/out/rcm_slice.def
-	$(CHECK_FLOORPLAN) --routed --def $<
+	$(call check_floorplan,rcm_slice) --routed --def $<
 
 check-floorplan-cases:
-	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_slice_bad.def \
+	$(call check_floorplan,rcm_slice) --def tests/cases/floorplan_slice_bad.def \
 		--expect "ev_data[0] on the south edge" --expect "ev_data[0] on M4" \
 		--expect "u_ctx_tx.u_sram is turned R90" --expect "u_desc.u_sram (R0) has its pins on its west side" \
 		--expect "crowding_buffer lies within the halo" --expect "supply pin VDD on M5" \
 		--expect "ends at scan_out[1]" --expect "scan_in[1] has no net" --expect "utilization"
--include flow/measure.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed slice and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed level and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import gzip
@@ -8,16 +8,33 @@ import re
 import sys
 from collections import defaultdict
 
-# Targets of the slice, from the plan's floorplan and test sections
-UTILIZATION_PCT = 63.0
-UTILIZATION_TOLERANCE = 3.0
-PIN_EDGE = "north"
-SIGNAL_LAYERS = {"M3", "M5"}
-SUPPLY_LAYER = "M6"
-TOP_ROUTING_LAYER = "M6"
+# Targets of each level, from the plan's floorplan and test sections. Pin groups are port
+# prefixes, each with the die edges it may use; ports of no group may use any edge.
+TARGETS = {
+    "rcm_slice": {
+        "utilization": (63.0, 3.0),
+        "pin_groups": [("", {"north"})],
+        "signal_layers": {"M3", "M5"},
+        "supply_layer": "M6",
+        "top_layer": "M6",
+        "clock": ("north", 2.0),
+        "macros": "pins inward",
+        "chains": [(f"scan_in[{c}]", f"scan_out[{c}]") for c in range(4)],
+    },
+    "rcm_top": {
+        "utilization": None,
+        "pin_groups": [("w_", {"west"}), ("e_", {"east"}), ("n_axi_", {"north"}), ("n_pwr_", {"north"}),
+                       ("clk", {"west"})],
+        "signal_layers": None,
+        "supply_layer": "M9",
+        "top_layer": "M7",
+        "clock": ("west", 30.0),
+        "macros": "slice rows",
+        "channel_um": 12.0,
+        "chains": [(f"scan_in[{c}]", f"scan_out[{c}]") for c in range(32, 38)],
+    },
+}
 CLOCK_PORT = "clk"
-CLOCK_FROM_MIDDLE_UM = 2.0
-CHAINS = 4
 SCAN_ENABLE = "scan_en"
 SCAN_FLOP = re.compile(r"^SDFH")
 PASSING = re.compile(r"^(BUF|HB)")
@@ -67,6 +84,7 @@ class Def:
         opener = gzip.open if str(path).endswith(".gz") else open
         with opener(path, "rt") as handle:
             text = handle.read()
+        self.name = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M).group(1)
         self.units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
         die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
         self.die = tuple(int(v) / self.units for v in die.groups())
@@ -194,12 +212,13 @@ class Check:
         self.notes.append(text)
 
 
-def check_settings(check, settings):
+def check_settings(check, settings, targets):
     layer = settings.get("MAX_ROUTING_LAYER")
+    top = targets["top_layer"]
     if layer is None:
         check.fail("routing: the flow's settings give no MAX_ROUTING_LAYER")
-    elif LAYER_ORDER.index(layer) > LAYER_ORDER.index(TOP_ROUTING_LAYER):
-        check.fail(f"routing: MAX_ROUTING_LAYER is {layer}, above {TOP_ROUTING_LAYER}")
+    elif LAYER_ORDER.index(layer) > LAYER_ORDER.index(top):
+        check.fail(f"routing: MAX_ROUTING_LAYER is {layer}, above {top}")
     else:
         check.note(f"routing: signals up to {layer}")
 
@@ -210,8 +229,11 @@ def check_outline(check, design, settings):
         check.fail(f"outline: the die is {design.die}, the settings give {tuple(die)}")
 
 
-def check_utilization(check, design, lef, settings, judged):
-    core = [float(v) for v in settings["CORE_AREA"].split()]
+def check_utilization(check, design, lef, settings, judged, target):
+    if "CORE_AREA" not in settings:
+        core = [design.die[0], design.die[1], design.die[2], design.die[3]]
+    else:
+        core = [float(v) for v in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     missing = set()
@@ -228,15 +250,16 @@ def check_utilization(check, design, lef, settings, judged):
         return
     percent = 100.0 * used / core_area
     check.note(f"utilization: {percent:.1f}% of the core ({used:.0f} of {core_area:.0f} um2)")
-    if judged and abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
-        check.fail(f"utilization: {percent:.1f}%, the target is {UTILIZATION_PCT}% within {UTILIZATION_TOLERANCE} points")
+    if judged and target and abs(percent - target[0]) > target[1]:
+        check.fail(f"utilization: {percent:.1f}%, the target is {target[0]}% within {target[1]} points")
 
 
-def check_macros(check, design, lef, settings):
+def check_macros(check, design, lef, settings, targets):
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
     middle = (design.die[0] + design.die[2]) / 2
     keepouts = []
+    boxes = {}
     for name, (master, location, orient) in sorted(design.components.items()):
         if lef.kind.get(master) != "BLOCK":
             continue
@@ -244,9 +267,13 @@ def check_macros(check, design, lef, settings):
             check.fail(f"macros: {name} is not placed")
             continue
         if orient not in ("R0", "MY", "MX", "R180"):
-            check.fail(f"macros: {name} is turned {orient}, so its M4 pins cross their tracks")
+            check.fail(f"macros: {name} is turned {orient}, so its pins cross their tracks")
             continue
         box = placed_box(lef, master, location, orient)
+        boxes[name] = (box, orient)
+        keepouts.append((name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)))
+        if targets["macros"] != "pins inward":
+            continue
         side = pin_side(lef, master, orient)
         centre = (box[0] + box[2]) / 2
         inward = box[0] < middle < box[2] or (side == "east") == (centre < middle)
@@ -254,7 +281,8 @@ def check_macros(check, design, lef, settings):
             check.fail(f"macros: {name} ({orient}) has its pins on its {side} side, away from the middle")
         else:
             check.note(f"macros: {name} {orient} at {location}, pins on its {side} side")
-        keepouts.append((name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)))
+    if targets["macros"] == "slice rows":
+        check_slice_rows(check, design, boxes, targets["channel_um"])
     for name, (master, location, orient) in design.components.items():
         if lef.kind.get(master) == "BLOCK" or location is None or master not in lef.size:
             if location is None and lef.kind.get(master) != "BLOCK":
@@ -266,34 +294,83 @@ def check_macros(check, design, lef, settings):
                 check.fail(f"keep-outs: {name} lies within the halo of {macro}")
 
 
-def check_pins(check, design):
+def check_slice_rows(check, design, boxes, channel):
+    """Slices 2c and 2c+1 in column c, west to east, the lower one R0 and the upper one MX so
+    that both pin edges face the spine, with channels of at most the given width."""
+    slices = {int(found.group(1)): value for name, value in boxes.items()
+              if (found := re.fullmatch(r"u_slice(\d+)", name))}
+    if sorted(slices) != list(range(8)):
+        check.fail(f"macros: slices {sorted(slices)} placed, not u_slice0 to u_slice7")
+        return
     x1, y1, x2, y2 = design.die
+    for column in range(4):
+        (lower, lower_orient), (upper, upper_orient) = slices[2 * column], slices[2 * column + 1]
+        if lower_orient != "R0" or upper_orient != "MX":
+            check.fail(f"macros: column {column} has u_slice{2 * column} {lower_orient} and "
+                       f"u_slice{2 * column + 1} {upper_orient}, not R0 below and MX above")
+        if not lower[3] <= upper[1] or abs(lower[0] - upper[0]) > 0.001:
+            check.fail(f"macros: u_slice{2 * column + 1} does not stand right above u_slice{2 * column}")
+        if column and slices[2 * column - 2][0][2] >= lower[0]:
+            check.fail(f"macros: column {column} is not east of column {column - 1}")
+    gaps = [("west edge", slices[0][0][0] - x1), ("east edge", x2 - slices[6][0][2])]
+    gaps += [(f"columns {c - 1} and {c}", slices[2 * c][0][0] - slices[2 * c - 2][0][2]) for c in range(1, 4)]
+    gaps += [("south edge", min(slices[2 * c][0][1] for c in range(4)) - y1),
+             ("north edge", y2 - max(slices[2 * c + 1][0][3] for c in range(4)))]
+    for where, gap in gaps:
+        if gap > channel + 0.001:
+            check.fail(f"macros: the channel at the {where} is {gap:.2f} um, over {channel} um")
+    spine = min(slices[2 * c + 1][0][1] for c in range(4)) - max(slices[2 * c][0][3] for c in range(4))
+    check.note("macros: channels " + ", ".join(f"{where} {gap:.2f}" for where, gap in gaps)
+               + f" um; spine {spine:.2f} um")
+
+
+def edge_of(box, die):
+    x1, y1, x2, y2 = die
+    edges = [edge for edge, on in (("north", box[3] >= y2 - 0.001), ("south", box[1] <= y1 + 0.001),
+                                    ("west", box[0] <= x1 + 0.001), ("east", box[2] >= x2 - 0.001)) if on]
+    return edges[0] if edges else "inside"
+
+
+def check_pins(check, design, targets):
+    x1, y1, x2, y2 = design.die
+    layers = targets["signal_layers"]
+    top = LAYER_ORDER.index(targets["top_layer"])
+    supply = defaultdict(int)
     for name, (use, ports) in sorted(design.pins.items()):
         if not ports:
             check.fail(f"pins: {name} is not placed")
             continue
+        groups = [edges for prefix, edges in targets["pin_groups"] if name.startswith(prefix)]
         for layer, box in ports:
             if use in ("POWER", "GROUND"):
-                if layer != SUPPLY_LAYER:
-                    check.fail(f"pins: supply pin {name} on {layer}, not on {SUPPLY_LAYER}")
+                if layer != targets["supply_layer"]:
+                    supply[(name, layer)] += 1
                 continue
-            edges = {"north": box[3] >= y2 - 0.001, "south": box[1] <= y1 + 0.001,
-                     "west": box[0] <= x1 + 0.001, "east": box[2] >= x2 - 0.001}
-            if not edges[PIN_EDGE]:
-                side = [edge for edge, on in edges.items() if on] or ["inside"]
-                check.fail(f"pins: {name} on the {side[0]} edge, not on the {PIN_EDGE} edge")
-            if layer not in SIGNAL_LAYERS:
-                check.fail(f"pins: {name} on {layer}, not on {' or '.join(sorted(SIGNAL_LAYERS))}")
+            edge = edge_of(box, design.die)
+            if groups and edge not in groups[0]:
+                check.fail(f"pins: {name} on the {edge} edge, not on the {' or '.join(sorted(groups[0]))} edge")
+            elif edge == "inside":
+                check.fail(f"pins: {name} lies inside the die")
+            if layers and layer not in layers:
+                check.fail(f"pins: {name} on {layer}, not on {' or '.join(sorted(layers))}")
+            elif LAYER_ORDER.index(layer) > top:
+                check.fail(f"pins: {name} on {layer}, above {targets['top_layer']}")
+    for (name, layer), count in sorted(supply.items()):
+        check.fail(f"pins: supply pin {name} on {layer}, not on {targets['supply_layer']} ({count} shapes)")
     if CLOCK_PORT in design.pins and design.pins[CLOCK_PORT][1]:
+        edge, limit = targets["clock"]
         box = design.pins[CLOCK_PORT][1][0][1]
-        offset = abs((box[0] + box[2]) / 2 - (x1 + x2) / 2)
-        if offset > CLOCK_FROM_MIDDLE_UM:
-            check.fail(f"pins: {CLOCK_PORT} lies {offset:.1f} um from the middle of the edge")
+        if edge in ("north", "south"):
+            offset = abs((box[0] + box[2]) / 2 - (x1 + x2) / 2)
+        else:
+            offset = abs((box[1] + box[3]) / 2 - (y1 + y2) / 2)
+        if offset > limit:
+            check.fail(f"pins: {CLOCK_PORT} lies {offset:.1f} um from the middle of the {edge} edge, over {limit} um")
     elif CLOCK_PORT not in design.pins:
         check.fail(f"pins: no {CLOCK_PORT} port")
 
 
-def check_chains(check, design):
+def check_chains(check, design, targets):
     masters = {name: master for name, (master, _, _) in design.components.items()}
     flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
     if not flops:
@@ -331,8 +408,7 @@ def check_chains(check, design):
 
     lengths = {}
     chained = set()
-    for chain in range(CHAINS):
-        port_in, port_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
+    for chain, (port_in, port_out) in enumerate(targets["chains"]):
         net = design.net_of.get(("PIN", port_in))
         if net is None:
             check.fail(f"chains: {port_in} has no net")
@@ -399,11 +475,11 @@ def check_chains(check, design):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of the slice")
-    parser.add_argument("--settings", required=True, help="the slice's flow settings (config.mk)")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of the level")
+    parser.add_argument("--settings", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--routed", action="store_true",
-                        help="a routed slice: the tree and repair have added cells since placement, so the "
+                        help="a routed level: the tree and repair have added cells since placement, so the "
                              "utilization, whose target is the placed one, is only reported")
     parser.add_argument("--expect", action="append", default=[],
                         help="for a bad case: a failure that must be reported; the run then passes only if each is")
@@ -413,16 +489,20 @@ def main():
     design = Def(args.def_file)
     settings = read_settings(args.settings)
     check = Check()
+    if design.name not in TARGETS:
+        sys.exit(f"floorplan check: no targets for the design {design.name}")
+    targets = TARGETS[design.name]
 
-    check_settings(check, settings)
+    check_settings(check, settings, targets)
     check_outline(check, design, settings)
-    check_utilization(check, design, lef, settings, not args.routed)
-    check_macros(check, design, lef, settings)
-    check_pins(check, design)
-    check_chains(check, design)
-    above = {layer for layer in design.routed_layers if LAYER_ORDER.index(layer) > LAYER_ORDER.index(TOP_ROUTING_LAYER)}
+    check_utilization(check, design, lef, settings, not args.routed, targets["utilization"])
+    check_macros(check, design, lef, settings, targets)
+    check_pins(check, design, targets)
+    check_chains(check, design, targets)
+    top = LAYER_ORDER.index(targets["top_layer"])
+    above = {layer for layer in design.routed_layers if LAYER_ORDER.index(layer) > top}
     if above:
-        check.fail(f"routing: signal wires on {sorted(above)}, above {TOP_ROUTING_LAYER}")
+        check.fail(f"routing: signal wires on {sorted(above)}, above {targets['top_layer']}")
 
     for line in check.notes:
         print(line)
