@@ -43,6 +43,7 @@ step slice-floorplan make --no-print-directory check-floorplan-slice
 step top-floorplan make --no-print-directory check-floorplan-top
 
 # Slack, router violations and unrouted nets that signoff/pending does not list
+step measure-cases make --no-print-directory measure-cases
 step slice-result python3 scripts/check_flow.py rcm_slice
 step top-result python3 scripts/check_flow.py rcm_top
 
