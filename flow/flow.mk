@@ -191,4 +191,3 @@ check-floorplan-cases:
 		--expect "u_ctx_tx.u_sram is turned R90" --expect "u_desc.u_sram (R0) has its pins on its west side" \
 		--expect "crowding_buffer lies within the halo" --expect "supply pin VDD on M5" \
 		--expect "ends at scan_out[1]" --expect "scan_in[1] has no net" --expect "utilization"
--include flow/measure.mk
