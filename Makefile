@@ -6,6 +6,7 @@ SHELL := /bin/bash
 # Stage rules for both levels and the tool commands
 -include flow/flow.mk
 -include flow/measure.mk
+-include flow/handoff.mk
 
 .PHONY: all model bench test-model ci signoff signoff-slice signoff-top
 
