@@ -156,10 +156,11 @@ module offsim_tb;
   end
 
   // Slice outputs unknown while unpowered, and after power-up until the first clock edge with
-  // slice reset high, since a powered-up slice holds random state until its synchronous reset
+  // slice reset high, since a powered-up slice holds random state until its synchronous reset.
+  // Before rst_n rises the clamps themselves are undefined, so the slices start unknown then.
   logic [7:0] reset_seen = '0;
   logic [7:0] slice_unknown;
-  assign slice_unknown = ~reset_seen | {8{~vdd_ring}};
+  assign slice_unknown = {8{rst_n}} & (~reset_seen | {8{~vdd_ring}});
 
   always @(negedge vdd_ring) begin
     reset_seen = '0;

@@ -86,7 +86,7 @@ module rcm_slice (
 
   // Supply model
   // Outputs are unknown while VDD_RING is off, and after it returns until the first clock edge
-  // with rst high, since the slice's reset is synchronous.
+  // with rst high, since the slice's reset is synchronous. They start so when rst_n rises.
   logic reset_seen = 0;
   logic unknown;
 
@@ -100,7 +100,7 @@ module rcm_slice (
     end
   end
 
-  assign unknown = !offsim_tb.vdd_ring || !reset_seen;
+  assign unknown = offsim_tb.rst_n && (!offsim_tb.vdd_ring || !reset_seen);
 
   assign ev_ready = unknown ? 1'bx : core_ev_ready;
   assign ev_idle = unknown ? 1'bx : core_ev_idle;
