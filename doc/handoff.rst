@@ -1,0 +1,93 @@
+Hand-off views
+==============
+
+Muntinlupa-RCM is handed over as two hard macros, rcm_slice and rcm_top with eight slices inside,
+together with the power intent, the bumps and the pin orders that the chip needs around them.
+``make handoff`` collects every view from the final layouts and from sign-off into
+``build/handoff``, one folder a kind of view, and writes a checksum of each file to
+``MANIFEST.txt`` there. A view that is missing stops the target with its name, so a partial
+hand-off is never written as a whole one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files in build/handoff
+     - where it comes from
+   * - GDS
+     - ``gds/rcm_slice.gds``, ``gds/rcm_top.gds``
+     - each level's final layout (``build/LEVEL/out``). The target fails if the top's GDS has no
+       rcm_slice layout merged into it.
+   * - LEF
+     - ``lef/rcm_slice.lef``, ``lef/rcm_top.lef``
+     - the abstract that the router writes from each level's final layout
+   * - Liberty
+     - ``lib/LEVEL_slow.lib``, ``_typical``, ``_fast``
+     - one timing model a corner, each written in a session of its own from an SDC without a
+       driving cell
+   * - netlist
+     - ``netlist/rcm_slice.v``, ``netlist/rcm_top.v``
+     - the final routed netlists with the scan chains stitched
+   * - SPEF
+     - ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - sign-off's extraction of the final layout (``build/signoff/LEVEL/parasitics``). The target
+       fails when these files are missing or older than the level's final DEF.
+   * - SDC
+     - ``constraints/``
+     - each level's mode files (func, shift and mbist, and func_off at the top) with the files
+       that they source
+   * - UPF
+     - ``upf/rcm_top.upf``
+     - written by hand, see below
+   * - bump assignment
+     - ``bumps/rcm_top_bumps.csv``
+     - ``scripts/gen_bumps.py`` on the top's final DEF, with the spine height of the top's flow
+       settings. It must equal the committed ``flow/rcm_top/bumps.csv``.
+   * - pin orders
+     - ``pins/rcm_slice.txt``, ``pins/rcm_top.txt``
+     - ``scripts/pin_order.py`` on each final DEF. They must equal the committed copies in
+       ``doc/pins``.
+   * - slices-off simulation
+     - ``offsim/sim.log``, ``offsim/unknowns.log``
+     - the slices-off run on the final top netlist, taken when it has run. When it has not, the
+       manifest says so in a line of its own.
+
+Pin orders
+----------
+
+A pin order file lists every signal pin of one level, edge by edge (west, north, east, south). On
+the north and south edges the pins run from west to east and on the west and east edges from south
+to north. Each line gives the edge, the index along that edge, the pin, its layer and its centre
+in um. Supply pins are left out, because the slice's are its M6 straps in its LEF and the top's are
+the bumps. The committed copies are ``doc/pins/rcm_slice.txt``, taken from the routed slice, and
+``doc/pins/rcm_top.txt``, taken from the placed top (the pins are fixed at the floorplan).
+
+Power intent
+------------
+
+The UPF describes two power domains. PD_TOP holds the top's own logic on VDD, which is always on,
+and PD_RING holds u_slice0 to u_slice7 on VDD_RING. VDD_RING has the supply states ON and OFF. It
+is switched by the external regulator, so the block has no power switch. Both supplies have the
+same voltage and need no level shifters, and no state is retained while the slices are off.
+
+Each slice has one isolation strategy on its outputs with a clamp value of 0, placed in the parent.
+The kit has no isolation cells, so the strategies point at the clamps that the RTL already has
+(u_clamp0 to u_clamp7, AND gates of rcm_iso_clamp) through their enable net ``pass``, which is
+``iso_n`` OR ``scan_mode`` and active low. A tool that reads this UPF must not insert cells of its
+own.
+
+The UPF was read into OpenROAD (``read_upf`` after reading the placed top's DEF). OpenROAD
+accepted both domains and the eight strategies with their signal, sense, clamp value, location and
+outputs. It does not know the supply commands (``upf_version``, ``create_supply_port``,
+``create_supply_net``, ``connect_supply_net``, ``create_supply_set``, ``associate_supply_set``,
+``add_power_state``) nor the options ``-elements`` and ``-isolation_supply`` of ``set_isolation``,
+so these were only run as Tcl and are unchecked. OpenROAD also does not look the names up in the
+design. The names follow the RTL's hierarchy. The synthesized top is flat, so in its netlist the
+clamps are plain AND gates without the u_clampN names, and the UPF is meant for the RTL.
+
+Known gaps
+----------
+
+The mode files of both levels source sign-off's SDC helper for the port budgets, which lies outside
+the repository. The top's abstract and timing views have no build rule yet, so ``make handoff``
+stops at ``build/rcm_top/out/rcm_top.lef`` until they do.
