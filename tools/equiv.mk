@@ -23,7 +23,8 @@ EQUIV_CLOCKS_rcm_top := clk
 EQUIV_CONTROL_RULE_rcm_slice := on
 EQUIV_CONTROL_RULE_rcm_top := on
 
-# Wall budgets: about ten times the first proofs
+# Wall budgets. Below about 1,000 s the slice's search gives up its first part early and ends with
+# no answer; at 1,800 s both levels pass in under a minute.
 EQUIV_WALL_rcm_slice := 1800
 EQUIV_WALL_rcm_top := 1800
 
