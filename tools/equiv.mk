@@ -28,7 +28,7 @@ EQUIV_CONTROL_RULE_rcm_top := on
 EQUIV_WALL_rcm_slice := 1800
 EQUIV_WALL_rcm_top := 1800
 
-# Bad case: the output buffer of one port turned into an inverter, which must be found
+# Bad case: one output port driven through an added inverter, which the check must find
 EQUIV_BAD_OUTPUT_rcm_slice := ev_ready
 EQUIV_BAD_OUTPUT_rcm_top := w_db_ready
 
