@@ -1,0 +1,308 @@
+Own simulations
+===============
+
+Muntinlupa-RCM switches its eight slices off while the top stays on, resets two clock domains
+apart, tests its 24 SRAMs with a March BIST and shifts 38 scan chains at the top. The main
+testbench runs in two states and cannot see unknown values, so four simulations of our own cover
+what it leaves out. All four run in the four-state simulator, on the RTL now and on the final
+netlists once they exist. ``tools/run_sims.sh`` holds their command lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulation
+     - bench
+     - what it shows
+   * - slices-off
+     - ``tests/offsim/offsim_tb.sv``
+     - with every slice output unknown while VDD_RING is off, no top output and no always-on
+       flop goes unknown, the closed ports take nothing, and power-up resumes traffic
+   * - four-state reset
+     - ``tests/fourstate/fourstate_tb.sv``
+     - from an unknown start, no control output is unknown once the resets have acted
+   * - BIST
+     - ``tests/bistsim/bistsim_tb.sv``
+     - BIST started from BIST_CTRL finishes without a fail, and reports a stuck SRAM bit
+   * - scan shift
+     - ``tests/scansim/scansim_tb.sv``
+     - a random pattern comes out of every chain after exactly the chain's length
+
+Every bench prints one line per check and ends with ``N passed, N failed``. It exits non-zero on
+any failure and on its own time-out.
+
+Running
+-------
+
+``tools/run_sims.sh all`` runs the three RTL simulations, the scan shift at both levels and the
+bad cases, with at most three threads. A single simulation runs as
+``tools/run_sims.sh offsim rtl`` (or ``fourstate``, ``bistsim``, with ``rtl`` or ``netlist``), and
+the scan shift as ``tools/run_sims.sh scansim rcm_slice`` or ``rcm_top``. Logs and signal dumps go
+to ``build/sims``.
+
+The netlist runs read these files, each of which a variable can replace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - contents
+   * - NETLIST_TOP
+     - build/rcm_top/out/rcm_top.v
+     - final top netlist, with rcm_slice as a black box
+   * - NETLIST_SLICE
+     - build/rcm_slice/out/rcm_slice.v
+     - final slice netlist
+   * - CHAINS_TOP, CHAINS_SLICE
+     - build/LEVEL/out/scan_chains.txt
+     - chain report of each level
+   * - NETLIST_STATE
+     - none
+     - the sequencer state in the top netlist, as an expression (slices-off bench only)
+   * - CELLS
+     - the kit's Verilog cell models
+     - models of the standard cells, copied for the LVT and SLVT names into build/sims/cells
+
+The SRAM macros are simulated with the models in ``tb/models``. The sequencer state is read from
+the flops that keep the RTL's names, whose outputs are inverted. For the synthesized top it was
+``{~offsim_tb.dut.\u_power_seq.state[2]$_SDFF_PP1_ .QN, ...}`` with the bits 1 and 0 alike.
+
+Slices-off
+----------
+
+Slice model
+~~~~~~~~~~~
+
+The bench models VDD_RING with a regulator that follows n_pwr_req after 30 cycles and drops
+n_pwr_good together with the supply. While the supply is off, every output of every slice is
+unknown. After it returns, the outputs stay unknown until the first clock edge at which the
+slice's reset is high, because a slice that has just been powered holds random state until its
+synchronous reset acts. Before rst_n rises the clamps themselves are undefined, so the slices
+start unknown when it rises. Power loss also fills the three SRAMs of every slice with random
+words, so that a ring whose context was not reloaded cannot give the expected fetches.
+
+In the RTL the bench forces the outputs of ``u_slice0`` to ``u_slice7``. In the netlist the slice
+is a black box, so the run renames the slice netlist to ``rcm_slice_core`` and wraps it in the
+stand-in ``tests/offsim/rcm_slice_standin.sv``, which drives unknown outputs in the same cases.
+
+The only unknown values in the run must come from the slices. The RTL therefore starts with every
+register at zero and the netlist with every flop at a random value. The start from unknown state
+is the four-state reset bench's subject.
+
+Sequence
+~~~~~~~~
+
+1. Reset, power-up from reset, and a context load for nine rings (one transmit ring in every
+   slice and one receive ring) and two rings with fetching disabled.
+2. Traffic on the nine rings: 54 doorbells, each fetch returned by the host model and each work
+   item completed by the engine model, with the fetch addresses and work items checked.
+3. Four more doorbells, whose returns the host holds back, then power-down with CONTROL bit 1 at
+   0. From then until event enable is set again, a doorbell and a completion are offered in every
+   cycle, returns for the disabled rings in every cycle outside DRAIN, and context reads back to
+   back.
+4. The held returns are released in DRAIN, and the sequencer goes to SLEEP.
+5. A wake request (CONTROL bit 1 at 1) while n_pwr_good is still high, which the regulator keeps
+   high for 300 cycles.
+6. Slices off, then power-up. One ring's context is reloaded, event enable is set, a doorbell
+   must give its fetch and the return its work item.
+7. Further power cycles, each with a context read placed a cycle later after power-good rises,
+   until reads have been taken in CLOCK and in RELEASE.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - outputs_known
+     - no top output is unknown in any cycle after reset
+   * - always-on flops
+     - no flop of the top is unknown in any cycle after reset (see below)
+   * - traffic_before_power_down
+     - all 54 fetches and work items arrive, with the right addresses, slots and descriptors
+   * - drain_holds_for_returns, drain_waited_for_returns
+     - DRAIN lasts while returns are held, ends after they arrive, and n_pwr_req then falls
+   * - drain_ends_under_context_accesses
+     - DRAIN ends within 2,000 cycles although context reads arrive back to back
+   * - event_enable_cleared
+     - CONTROL bit 0 reads 0 after the power-down
+   * - no_doorbell_while_closed, no_completion_in_drain
+     - w_db takes no doorbell from six cycles after the CONTROL write until event enable is set
+       again, and e_cpl0 and e_cpl1 take nothing in DRAIN
+   * - wake_waits_for_power_good_low
+     - the sequencer stays in SLEEP with n_pwr_req low until n_pwr_good falls (review finding R6)
+   * - four_phase_handshake
+     - n_pwr_req never rises while n_pwr_good is still high from the previous cycle
+   * - context_access_state_0 to _6
+     - at least one context read is taken in each sequencer state, and each answers OKAY in ON
+       and DRAIN and SLVERR elsewhere, with zeros in CTX_DATA0 to 7 (review finding R9)
+   * - refusal_at_once
+     - every SLVERR comes within 8 AXI cycles of the write
+   * - reload_after_power_up, doorbell_gives_fetch, return_gives_work
+     - traffic resumes after the reload and event enable
+   * - axi_completes
+     - no AXI access waits longer than its time-out
+
+A read is attributed to the state at the AXI edge that takes the CTX_CMD write. When the state
+changes between that edge and the response, either answer is accepted.
+
+The flop check reads the signal dump after the run (``scripts/check_unknowns.py``). In the RTL
+the flops and memories of the top are listed from the RTL by the synthesis front end
+(``scripts/list_state_bits.py``), with the slice as a black box. In the netlist they are the flop
+cells outside the slice stand-ins, found by their pins. Any of them that is unknown at any time
+after reset fails.
+
+Four-state reset
+----------------
+
+The bench starts rcm_top with every register and SRAM word unknown, the clock running and both
+resets low for 16 cycles. From 64 cycles after the resets rise, it checks in every cycle that no
+control output is unknown. These are w_db_ready, w_fetch_valid, w_ret_ready, e_work0_valid,
+e_work1_valid, e_cpl0_ready, e_cpl1_ready, n_axi_clk, n_axi_awready, n_axi_wready, n_axi_bvalid,
+n_axi_arready, n_axi_rvalid and n_pwr_req. A data output counts only while its valid is high, and
+scan_out only in scan mode, which this bench does not enter. The run goes through the power-up
+that follows reset, reads ID and STATUS, and then resets the AXI domain alone with n_axi_aresetn
+in the middle of the run while the check goes on.
+
+BIST
+----
+
+The bench powers the slices up, writes BIST_CTRL with select and then with select and start,
+polls BIST_STATUS until bit 0 is set and expects exactly 0x00000001. A second run puts a stuck
+cell into one SRAM model with the models' FAULT_WORD, FAULT_BIT and FAULT_VALUE parameters, set
+by defparam from the case file: word 17, bit 200 of the receive context SRAM of slice 3, stuck at
+1. It expects 0x00040003, which is done, fail and the fail bit 8 + 3 x 3 + 1.
+
+Scan shift
+----------
+
+The bench sets scan_mode and scan_en, drives a random pattern into every chain at 100 MHz for the
+longest chain plus 64 cycles, and compares each chain's output with the pattern delayed by the
+chain's length. The kit's scan flops have inverted outputs, so a chain may invert. The first
+compared bit sets the chain's polarity, and every later bit must agree with it. Every chain needs
+at least 32 compared bits without a mismatch or an unknown.
+
+The lengths come from the chain reports that stitching writes, one line ``chain N length L`` for
+each chain of its level. The slice report lists chains 0 to 3. The top report lists its own
+chains 32 to 37, and may list 0 to 31. ``scripts/scan_chain_lengths.py`` joins the two, since top
+port 4s + c reaches chain c of slice s through the clamps. A line that does not parse, a missing
+chain or a missing report fails the run. Until stitched netlists exist, the run fails with "no
+stitched netlist".
+
+Bad cases
+---------
+
+Each check has been seen to fail on a bad input. The inputs are kept in ``tests/cases`` and
+``tools/run_sims.sh cases`` runs them. The run passes only when each case fails as expected and
+each good case passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - expected and seen
+   * - offsim_leaky_clamp
+     - ``offsim_leaky_clamp.sv``, a clamp without the gate on fetch_valid
+     - the bench fails (51 of 58 checks) and the flop check finds 93 of 842 top signals unknown
+   * - fourstate_no_reset
+     - ``fourstate_no_reset.f``, no reset at all
+     - control outputs unknown, no register access, fails
+   * - bistsim_stuck_bit_unexpected
+     - ``bistsim_stuck_bit.f`` without its expected fail bit
+     - BIST_STATUS 0x00040003 against 0x00000001, fails
+   * - scansim_broken_chain
+     - ``scansim_slice_chains.sv`` with a cut in chain 1, and ``scansim_chains.txt``
+     - chain 1 fails
+   * - scansim_wrong_length
+     - the same chains with ``scansim_chains_wrong_length.txt`` (chain 3 one flop longer)
+     - chain 3 fails
+   * - scansim_no_netlist
+     - no slice netlist
+     - "no stitched netlist", fails
+   * - scansim_good_chains
+     - ``scansim_slice_chains.sv`` with ``scansim_chains.txt``
+     - passes, chain 2 inverted
+
+Results
+-------
+
+The RTL runs below are of a clean checkout of commit 4e031c8, whose RTL is that of b9c554c. The
+final netlists and the chain reports do not exist yet, so no run on a final netlist has been made
+and the scan shift fails as intended.
+The netlist runs were made on the synthesized netlists of both levels (``build/LEVEL/synth``),
+which have no scan chains and no placement, to prove the netlist set-up. They are not the
+hand-off runs. The slices-off run took about 20 minutes on these netlists and 6 seconds on the
+RTL, and the others a few seconds each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulation
+     - RTL
+     - synthesized netlists
+     - final netlists
+   * - slices-off, bench
+     - 24 passed, 1 failed (drain_ends_under_context_accesses)
+     - 24 passed, 1 failed (the same check)
+     - not run
+   * - slices-off, always-on flops
+     - 842 signals (flop bits and memories), none unknown
+     - 10,347 flop cells, none unknown
+     - not run
+   * - four-state reset
+     - 7 passed, 0 failed
+     - 7 passed, 0 failed
+     - not run
+   * - BIST, clean SRAMs
+     - 3 passed, 0 failed, done after about 2,600 cycles
+     - 3 passed, 0 failed
+     - not run
+   * - BIST, stuck bit
+     - reported as 0x00040003
+     - reported as 0x00040003
+     - not run
+   * - scan shift, rcm_slice and rcm_top
+     - not applicable
+     - not applicable
+     - fails, no stitched netlist
+   * - bad cases
+     - each as expected
+     -
+     -
+
+Context accesses hold off the power-down
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one failing check is a finding, and it stays in as a listed miss. When a context read follows
+each B response by one AXI cycle, DRAIN does not end. The bench waits 2,000 cycles, and an
+earlier run of the same bench held DRAIN for the whole 190 us until its time-out. The drain ends
+only when every slice reports ev_idle and no access is in flight in the same cycle, and a slice
+is busy serving each read for some cycles after its response. With one more idle AXI cycle
+between reads, DRAIN ended after 39 cycles. The specification lets software make accesses during
+DRAIN and does not bound the time of a power-down, so either the drain must refuse or hold new
+accesses, or the specification must say that software stops them. After recording the miss, the
+bench pauses its reads until SLEEP and goes on.
+
+Unknown flops without reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From an unknown start the RTL holds 272 top signals unknown after reset (data registers, queue
+entries and a few flags such as the context-access engine's ``writing``), because those flops
+have no reset, as the plan allows. That is why the slices-off run starts from known flops. In the
+netlist such a flop feeds control logic through gates, which propagate an unknown where the RTL's
+``if`` takes one branch. An earlier synthesized top, run in the four-state bench, left n_pwr_req
+and the AXI ready outputs unknown after reset for that reason and because the sequencer read the
+AXI domain's CONTROL flop before the AXI reset had acted. The current top holds the AXI domain's
+controls away from the core until that reset has acted, and its synthesized netlist passes.
+
+Regulator model
+~~~~~~~~~~~~~~~
+
+The request flop behind n_pwr_req holds a random value until the first clock edge of rst_n. A
+regulator model that followed the port from time zero powered the slices up unasked, dropped the
+supply later while the slices were on, and so made their outputs unknown in state ON. The
+benches' regulators therefore sample n_pwr_req on the clock once rst_n has risen. The
+regulator of the chip needs the same care, or the request must be defined while rst_n is low.
