@@ -32,6 +32,7 @@ RTL_rcm_top := $(RTL_TOP)
 
 # Hardened blocks' timing views, beside the kit's Liberty
 MACRO_LIBERTY_slow_rcm_top := build/rcm_slice/out/rcm_slice_slow.lib
+MACRO_LIBERTY_typical_rcm_top := build/rcm_slice/out/rcm_slice_typical.lib
 MACRO_LIBERTY_fast_rcm_top := build/rcm_slice/out/rcm_slice_fast.lib
 
 # Constraints that synthesis and the flow read, with the files they source. The flow's leave
@@ -125,7 +126,7 @@ floorplan-$(1): $$(RESULTS_$(1))/2_floorplan.odb
 place-$(1): build/$(1)/out/placed.def build/$(1)/reports/3_place.txt
 cts-$(1): $$(RESULTS_$(1))/4_cts.odb build/$(1)/reports/4_cts.txt
 route-$(1): $$(RESULTS_$(1))/5_route.odb build/$(1)/reports/5_route.txt
-final-$(1): build/$(1)/out/$(1).def build/$(1)/reports/6_final.txt
+final-$(1): build/$(1)/out/$(1).def build/$(1)/out/$(1).spef build/$(1)/reports/6_final.txt
 
 # Slack, area and Vt mix of each saved stage, at both corners
 build/$(1)/reports/%.txt: $$(RESULTS_$(1))/%.odb flow/scripts/report_timing.tcl
@@ -145,25 +146,39 @@ build/$(1)/out/$(1).def: $$(RESULTS_$(1))/6_final.odb
 	$$(call router_script,flow/scripts/write_def.tcl,$$<,$$@)
 	cp $$(RESULTS_$(1))/6_final.gds build/$(1)/out/$(1).gds
 	cp $$(RESULTS_$(1))/6_final.v build/$(1)/out/$(1).v
+build/$(1)/out/$(1).spef: $$(RESULTS_$(1))/6_final.odb
+	mkdir -p build/$(1)/out
+	cp $$(RESULTS_$(1))/6_final.spef $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
 
-# Slice views for the top: an abstract and one timing view a corner, each corner in a session
-# of its own, from the routed slice once it exists and from the placed one until then.
-SLICE_VIEW_SOURCE := $(if $(wildcard $(RESULTS_rcm_slice)/6_final.odb),$(RESULTS_rcm_slice)/6_final.odb,$(RESULTS_rcm_slice)/3_place.odb)
-SLICE_VIEW_SPEF := $(if $(wildcard $(RESULTS_rcm_slice)/6_final.odb),$(RESULTS_rcm_slice)/6_final.spef)
-SLICE_VIEWS := $(foreach corner,slow typical fast,build/rcm_slice/out/rcm_slice_$(corner).lib)
+# Views of each level: an abstract and one timing view a corner, each corner in a session of its
+# own, from the routed level once it exists and from the placed one until then. The slice's are
+# for the top, written from constraints without a driving cell; the top's are for hand-off.
+VIEW_SDC_rcm_slice := constraints/rcm_slice_views.sdc
+VIEW_SDC_rcm_top := constraints/rcm_top_func.sdc
 
-.PHONY: views-slice
-views-slice: $(SLICE_VIEWS) build/rcm_slice/out/rcm_slice.lef
+define views_rules
+VIEW_SOURCE_$(1) := $$(if $$(wildcard $$(RESULTS_$(1))/6_final.odb),$$(RESULTS_$(1))/6_final.odb,$$(RESULTS_$(1))/3_place.odb)
+VIEW_SPEF_$(1) := $$(if $$(wildcard $$(RESULTS_$(1))/6_final.odb),$$(RESULTS_$(1))/6_final.spef)
 
-build/rcm_slice/out/rcm_slice_%.lib: $(SLICE_VIEW_SOURCE) constraints/rcm_slice_views.sdc flow/scripts/slice_views.tcl
-	mkdir -p build/rcm_slice/out
-	VIEW_CORNER=$* VIEW_LIBERTY="$(LIBERTY_$*)" VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW_TREE=$(if $(SLICE_VIEW_SPEF),1,0) \
-	$(call router_script,flow/scripts/slice_views.tcl,$<,$@) > build/rcm_slice/out/views_$*.log 2>&1 \
-		|| { tail -20 build/rcm_slice/out/views_$*.log; false; }
+.PHONY: views-$(1)
+views-$(1): $(foreach corner,slow typical fast,build/$(1)/out/$(1)_$(corner).lib) build/$(1)/out/$(1).lef
 
-build/rcm_slice/out/rcm_slice.lef: build/rcm_slice/out/rcm_slice_slow.lib
+build/$(1)/out/$(1)_%.lib: $$(VIEW_SOURCE_$(1)) $$(VIEW_SDC_$(1)) flow/scripts/views.tcl
+	mkdir -p build/$(1)/out
+	VIEW_DESIGN=$(1) VIEW_SDC=$$(VIEW_SDC_$(1)) VIEW_CORNER=$$* VIEW_SPEF=$$(VIEW_SPEF_$(1)) \
+	VIEW_TREE=$$(if $$(VIEW_SPEF_$(1)),1,0) VIEW_LIBERTY="$$(LIBERTY_$$*) $$(MACRO_LIBERTY_$$*_$(1))" \
+	$$(call router_script,flow/scripts/views.tcl,$$<,$$@) > build/$(1)/out/views_$$*.log 2>&1 \
+		|| { tail -20 build/$(1)/out/views_$$*.log; false; }
+
+build/$(1)/out/$(1).lef: build/$(1)/out/$(1)_slow.lib
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+
+.PHONY: views-slice views-top
+views-slice: views-rcm_slice
+views-top: views-rcm_top
 
 # Each level's floorplan and scan targets on its placed design, and the bad case that the
 # check must catch
