@@ -8,7 +8,7 @@ SHELL := /bin/bash
 -include flow/measure.mk
 -include flow/handoff.mk
 
-.PHONY: all model bench test-model ci signoff signoff-slice signoff-top
+.PHONY: all model bench sims test-model ci signoff signoff-slice signoff-top
 
 all: final-rcm_top
 
@@ -23,6 +23,10 @@ bench:
 # Reference model tests
 test-model:
 	python3 -m pytest -q tests
+
+# The project's own simulations: slices-off, four-state, BIST and scan shift
+sims:
+	bash tools/run_sims.sh all
 
 # What CI runs on every landing
 ci:
