@@ -51,32 +51,35 @@ Slice
 -----
 
 An event first waits in the event queue, which it bypasses when the queue is empty. In stage T it
-is compared with the cache tags and with the rings of the swaps and write-backs in flight, and the
-forwarding source is chosen, all in one cycle. In stage U the 128 live bits are taken from the
-cache entry or forwarded from the event before, the event is applied, and the entry is written
-back. Back-to-back events to one ring therefore retire on consecutive cycles.
+is compared with the cache tags and with the rings of the swaps in flight, and the forwarding
+source is chosen, all in one cycle. In stage U the 128 live bits are taken from the cache entry or
+forwarded from the event before, the event is applied, and the entry is written back.
+Back-to-back events to one ring therefore retire on consecutive cycles.
 
-A miss hands the event to the swap pipeline. The pipeline reads the incoming ring's context,
-merges that one event, fills the victim's entry and writes the victim's context back. Every later
-event for a ring in flight is parked by the scoreboard and replayed in order, so each event is
-applied exactly once, on one path. The scoreboard keeps a parked count for every ring, and the ring
-counts as in flight until that count is back to zero, so an event that arrives after the fill
-still parks behind the earlier ones.
+A miss starts a swap. The victim's whole context, its live bits and the static copy beside them,
+goes into the write-back register, and the incoming ring's context is read from its SRAM. The read
+data enters stage U, which merges the event that missed with its own logic and fills the entry.
+Every later event for a ring in flight is parked by the scoreboard and replayed in order, so each
+event is applied exactly once, on one path. The scoreboard keeps a parked count for every ring,
+and the ring counts as in flight until that count is back to zero, so an event that arrives after
+the fill still parks behind the earlier ones.
 
 ================  =================  ==================================================================
 unit              module             job
 ================  =================  ==================================================================
-event queue       rcm_event_queue    eight-entry input queue with an empty bypass, and the replay queue
-                                     of parked events
-tag match         rcm_tag_match      stage T: tag compare, swaps in flight, forwarding select
+event queue       rcm_event_queue    eight-entry input queue with an empty bypass, four-entry return
+                                     and release queues, and the eight-entry replay queue of parked
+                                     events
+tag match         rcm_tag_match      stage T: picks the next event, tag compare, swaps in flight,
+                                     forwarding select, room check
 ring cache        rcm_ring_cache     CACHE_ENTRIES entries of tag, 128 live bits and the 128-bit static
                                      half, with a pseudo-LRU victim
-event update      rcm_event_update   stage U: applies the event, writes the entry, raises fetch and
-                                     hand-off requests
-swap pipeline     rcm_swap           reads, merges, fills and writes back contexts
-scoreboard        rcm_scoreboard     rings with a swap, a write-back or parked events in flight, with a
-                                     parked count each
-prefetch          rcm_prefetch       issues fetches, keeps the stale bits, writes returns into u_desc
+event update      rcm_event_update   stage U: applies the event or merges the missed one, writes or
+                                     fills the entry, raises fetch and hand-off requests
+swap pipeline     rcm_swap           reads the incoming context, writes the victim back
+scoreboard        rcm_scoreboard     entries locked by a swap, parked counts, the write-back in flight
+prefetch          rcm_prefetch       issues fetches, keeps the outstanding and stale records, writes
+                                     returns into u_desc
 hand-off          rcm_handoff        reads a ready descriptor, sends the work item, raises the release
 context access    rcm_slice_cfg      context reads and writes from the register file, ordered with
                                      events
@@ -87,9 +90,10 @@ wrappers          rcm_sram_ctx,      SRAM with BIST mux, clock gate with test en
                   rcm_sync
 ================  =================  ==================================================================
 
-CACHE_ENTRIES is the sizing parameter of rcm_slice, the one place where it is set. It is planned at
-12 and accepted from 4 to 14. It is set once, at the first synthesis, to bring the slice nearest
-32,000 cells. The top instantiates the slice without overriding it.
+CACHE_ENTRIES is the sizing parameter of rcm_slice, the one place where it is set. It was planned
+at 12 and is accepted from 4 to 14. It was set once, at the first synthesis, to the value that
+brings the slice nearest 32,000 cells. That synthesis gave 22,360 cells at 4 entries, 27,638 at 12
+and 29,590 at 14, so CACHE_ENTRIES is 14. The top instantiates the slice without overriding it.
 
 Memories
 ~~~~~~~~
@@ -116,23 +120,41 @@ Ordering rules
 ~~~~~~~~~~~~~~
 
 The protocol models check these rules at the smallest size where requests collide (see Protocol
-models). They hold in every slice:
+models). Several were found necessary by a counterexample there. They hold in every slice:
 
 1. Events to one ring from one source retire in arrival order, across a swap too.
-2. Each event is applied once, by stage U or by the swap merge, never both. The swap merges only
-   the event that missed, and every later one is replayed.
-3. No context read is issued while a write-back of the same ring is in flight. A swap-in of such a
-   ring takes its data from the write-back register.
-4. An entry with an event in stage T or U, or with parked events, is never chosen as a victim.
-5. A context write is ordered with the events of its ring and updates the cache when the ring is
-   resident.
-6. Every {ring, slot} has a stale bit in the prefetch unit (128 x 2 flops). A committed context
-   write sets it for each slot with a fetch outstanding. The slot's return clears it, and a stale
-   return is not written into u_desc but still becomes a return event, marked dropped, which sets
-   the slot to state 0. The slot is not fetched again before that return, because it stays in
-   state 1.
+2. The scoreboard marks a ring from its swap until its fill, and counts the events parked for it.
+   A new event for a marked ring, or for one with a non-zero count, is parked. The ring stays in
+   flight until the mark is clear and the count is back to zero.
+3. Each event is applied once, by stage U or by the swap merge, never both. The swap merges only
+   the event that missed, and every parked event is replayed.
+4. A replay is taken only for a resident ring. An entry whose ring has parked events, a swap
+   pending or an event in stage U is never chosen as a victim, so every replay hits.
+5. A miss that cannot start a swap (the read stage busy, no entry free to evict, or its own ring
+   just chosen as a victim) stays at the head of its queue and is not parked.
+6. Stage T takes a ready replay whenever the head of the event queue cannot go.
+7. A swap-in never reads a ring whose current data is elsewhere. No context read is issued while a
+   write-back of the same ring is in flight, and a ring that has just been chosen as a victim is
+   read only once its data is in the SRAM or in the write-back register.
+8. Stage T selects forwarding when the event in stage U is for the same entry. Stage U then takes
+   its own previous result, because the data read in T is one write old.
+9. Stage U and the swap merge examine the fetch and hand-off rules after every event. An event
+   that needs a fetch or a hand-off waits while that queue is full, and the rule is never skipped.
+10. Returns have a queue of their own, and a hand-off never waits on a release that cannot be
+    applied. In the message model releases are a pending flag per ring and slot, taken in any
+    order, and stage T takes any queue head that can go.
+11. A context access closes only the ev\_ port. Events already queued, returns and releases keep
+    flowing, and the access is served once the queues, stages T and U, the swap pipeline, the
+    write-back register and the hand-off queue are empty and no return is being taken.
+12. A context write is ordered with the events of its ring and updates the cache when the ring is
+    resident. Every {ring, slot} has a stale bit in the prefetch unit (128 x 2 flops). A committed
+    context write sets it for each slot with a fetch outstanding. The slot's return clears it, and
+    a stale return is not written into u_desc but still becomes a return event, marked dropped,
+    which sets the slot to state 0 and clears the context's stale bit. The slot is not fetched
+    again before that return, because it stays in state 1, and a second write before the return
+    keeps it stale.
 
-Rule 6 replaces the generation bit of the first plan. A generation bit flipped by every context
+Rule 12 replaces the generation bit of the first plan. A generation bit flipped by every context
 write comes back to its old value after two writes, so a return from before both writes would
 match. A stale bit is set by the first write and stays set through any further ones. The fetch tag
 is {direction, HopID, slot}.
@@ -142,32 +164,77 @@ takes the return. Slice reset and the start of BIST clear it. A context write ta
 for a slot in that record, so the first write of a ring after a reset, a power-up or BIST sets both
 slots to state 0, whatever the SRAM held.
 
+Swaps and stage T as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage T starts no swap while the swap's read stage is busy, so swaps start at most every second
+cycle. The victim's write goes to its SRAM in the cycle of the incoming read when the two rings
+are in different directions, and in the next cycle when they share an SRAM. Any later swap reads
+at least two cycles after the earlier one, so the victim's write always lands first. A swap-in
+therefore never reads from the write-back register, and the bypass that the models keep as a guard
+(a swap-in taking its data from the write-back register) is not built. An assertion in the swap
+pipeline checks that no read goes out while a write-back of the same ring is pending.
+
+An event for a ring that has just been chosen as a victim finds no tag, because the entry already
+carries the incoming ring's tag. It misses and waits at its queue head for the next swap slot
+(rule 5) instead of parking, and its read then finds the victim's data in the SRAM (rule 7).
+
+The read data is registered into stage U, and in the next cycle stage U applies the missed event,
+fills the entry and pushes any fetch or hand-off. No hit enters stage U with the read data. For a
+miss this gives the latency of the table in Latency: the SRAM samples the address at edge 5, the
+read data is registered at edge 6, and the fetch request is in the fetch output register at
+edge 7.
+
+Stage T picks one candidate a cycle, in the order: a ready replay, the release queue, the return
+queue, the event queue. It lets the pick through only when the fetch queue and the hand-off queue
+have room for one request each for it and for every event already past T (in stage U or in the
+swap's two stages). Stage U therefore always has room and never holds an event or skips a rule,
+which meets rule 9. The price is that a stalled w_fetch or work port holds up every event of the
+slice, returns and releases included, once its queue is full. The neighbours must therefore not
+make their fetch or work acceptance wait for the block to take a return or a completion
+(Interface, section Requirements on the neighbours).
+
+The RTL keeps releases in a four-entry queue, and the hand-off unit reads a descriptor only when
+that queue has room for the release. This is not the form of rule 10 that the message model
+checked (pending flags taken in any order), and no model covers the fixed pick order or the
+bounded release queue.
+
+The slice takes at most one return every second cycle. Its ret_ready is registered and falls for
+a cycle after each return it takes.
+
 Fetch and hand-off
 ~~~~~~~~~~~~~~~~~~
 
 Stage U (or the swap merge) decides at most one fetch and one hand-off after each event, by the
-rules in Interface, section Ring behaviour. It decides a fetch only while fetch_enable is 1 and the
-prefetch queue has room, and a hand-off only while the hand-off queue has room. Both queues keep a
-count of their free entries, so the decision is exact in the cycle it is made. The fetch address is
-base + 16 x index, modulo 2^64. The hand-off unit reads the slot from u_desc, sends the work item
-on work0\_ for a transmit ring or work1\_ for a receive ring, and raises the release event after the
-read.
+rules in Interface, section Ring behaviour. It decides a fetch only while fetch_enable is 1. The
+fetch and hand-off queues keep a count of their free entries, and stage T admits an event only
+while both counts cover it, so every decision is exact in the cycle it is made. The fetch address
+is base + 16 x index, modulo 2^64. The hand-off unit reads the slot from u_desc, sends the work
+item on work0\_ for a transmit ring or work1\_ for a receive ring, and raises the release event
+after the read.
 
 Context access
 ~~~~~~~~~~~~~~
 
 A context access reaches the slice as a read request (one beat) or a write of eight beats, words
-0 to 7 in order, which commits after word 7. The slice then stops taking events (ev_ready low) and
-drains its queue, pipeline, swaps, parked events and hand-off queue. Returns and releases keep
-flowing during the drain, so that no ring waits on itself. Once all is empty, the slice serves the
-access directly, from the cache entry when the ring is resident and from the SRAM otherwise, and
-then reopens. Because the hand-off queue is drained, no slot is in state 3 when the access is
-served, and a release never meets a slot that a write has cleared.
+0 to 7 in order, which commits after word 7. The access then goes through three steps:
 
-A write takes every field from the data except the slot states and stale bits. A slot with a fetch
-outstanding stays in state 1 and becomes stale, and the other slot goes to state 0 with its stale
-bit clear. A write answers with one response after it commits. A read answers with eight
-responses, words 0 to 7 in order, on consecutive cycles or not.
+1. Drain. The slice stops taking events (ev_ready low) and waits until its event, return, release
+   and replay queues, stages T and U, the swap pipeline, the scoreboard and the hand-off request
+   queue are empty. Returns and releases keep flowing, so that no ring waits on itself.
+2. Hold. The slice holds returns in their input register and waits one more quiet cycle, so that
+   neither the tags nor the outstanding record can change under the access.
+3. Access. The slice reads or writes the ring's context directly, in its cache entry when the ring
+   is resident and in the SRAM otherwise, and then reopens.
+
+Because the hand-off queue is drained, no slot is in state 3 when the access is served, and a
+release never meets a slot that a write has cleared.
+
+A write takes every field from the data except the slot states and stale bits, which come from the
+prefetch unit's outstanding record. A slot with a fetch outstanding stays in state 1 and becomes
+stale, and the other slot goes to state 0 with its stale bit clear. A write answers with one
+response after it commits. A read answers with eight responses, words 0 to 7 in order, on
+consecutive cycles or not.
 
 The top hands an access to the slice only after every event accepted before the CTX_CMD write has
 entered that slice's event input. Events accepted while the access is in flight may fall on either
@@ -177,7 +244,9 @@ Slice ports
 ~~~~~~~~~~~
 
 Every output is driven by a flop next to its pin, and every input goes straight into a flop. The
-slice has no asynchronous input besides its clock.
+ready inputs fetch_ready, work0_ready and work1_ready also drive the enables of the output and skid
+registers that they pace, so that a stream moves an item in every cycle in which ready is high,
+without bubbles. The slice has no asynchronous input besides its clock.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +267,8 @@ slice has no asynchronous input besides its clock.
    * - ev_valid, ev_ready, ev_data
      - in, out, in
      - 1, 1, 33
-     - [15:0] index, [23:16] credits, [30:24] ring {direction, HopID[8:3]}, [32:31] kind (0
-       doorbell, 1 completion)
+     - [15:0] index, [23:16] credits, [30:24] ring {direction, HopID[8:3]}, [31] kind (0
+       doorbell, 1 completion), [32] reserved, ignored
    * - ev_idle
      - out
      - 1
@@ -499,20 +568,20 @@ Latency
 A doorbell that misses must issue its fetch within 13 cycles when there is no contention. The
 table follows a doorbell to a slice in the far (east) column.
 
-============================================================  =========
-step                                                          edge
-============================================================  =========
-doorbell accepted into the west input register                0
-routed at the spine's west end                                1
-spine stop of the slice's column, about 470 um east           2
-slice event input register                                    3
-stage T finds the miss, the empty queue bypassed              4
-context SRAM samples the address                              5
-read data registered and merged                               6
-fetch request in the slice's output register                  7
-fetch chain, registered every second column                   8, 9
-w_fetch valid                                                 10
-============================================================  =========
+========================================================================  =========
+step                                                                      edge
+========================================================================  =========
+doorbell accepted into the west input register                            0
+routed at the spine's west end                                            1
+spine stop of the slice's column, about 470 um east                       2
+slice event input register                                                3
+stage T finds the miss, the empty queue bypassed                          4
+context SRAM samples the address                                          5
+read data registered into stage U                                         6
+event merged, entry filled, fetch request in the slice's output register  7
+fetch chain, registered every second column                               8, 9
+w_fetch valid                                                             10
+========================================================================  =========
 
 That leaves 3 cycles spare. A register stop in every column of the fetch chain would cost two of
 them, and a queue without its bypass a third. Inside the slice the miss takes exactly four cycles,
