@@ -50,6 +50,7 @@ step top-result python3 scripts/check_flow.py rcm_top
 # Equivalence of each level's last netlist with its RTL
 step slice-equivalence make --no-print-directory equiv-rcm_slice THREADS="$threads"
 step top-equivalence make --no-print-directory equiv-rcm_top THREADS="$threads"
+step equivalence-bad-cases make --no-print-directory equiv-bad-rcm_slice equiv-bad-rcm_top
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
