@@ -9,22 +9,26 @@ live half of its busiest rings in a small fully associative cache, so that event
 retire at one a cycle. The block runs at 1.2 GHz at SS (0.63 V, 100 C) in ASAP7, and its slices
 sit on a supply that an external regulator switches off when all links sleep.
 
-Status: RTL freeze is not declared yet. The outline below is planned from estimates, and it joins
-the specification's limits at RTL freeze.
+Status: RTL freeze is not declared yet. The sizes below are those of the design as built, and the
+outline joins the specification's limits at RTL freeze.
 
 Overview
 --------
 
-The slice is hardened once and placed eight times. Each level has its own sign-off configuration,
-and the planned 286,000 cells count the eight slices and the top together.
+The slice is hardened once and placed eight times. Each level has its own sign-off configuration.
+The specification's 286,000 cells count the eight slices and the top together. As synthesized, the
+design has 8 x 32,874 + 26,147 = 289,139 cells. Placement, the clock trees and timing repair bring
+it to about 352,000 after routing (38,476 in each slice and 44,552 of the top's own).
 
-=========  ==========  ======  ==========  =============  ============================================
-level      module      copies  supply      planned cells  macros
-=========  ==========  ======  ==========  =============  ============================================
-slice      rcm_slice   8       VDD_RING    32,000         u_ctx_tx, u_ctx_rx (fakeram7_64x256),
-                                                          u_desc (fakeram_256x128)
-top        rcm_top     1       VDD         30,000 own     u_slice0 to u_slice7 (rcm_slice)
-=========  ==========  ======  ==========  =============  ============================================
+=========  ==========  ======  ==========  =========  ===========  ======================================
+level      module      copies  supply      planned    synthesized  macros
+                                           cells      cells
+=========  ==========  ======  ==========  =========  ===========  ======================================
+slice      rcm_slice   8       VDD_RING    32,000     32,874       u_ctx_tx, u_ctx_rx (fakeram7_64x256),
+                                                                   u_desc (fakeram_256x128)
+top        rcm_top     1       VDD         30,000     26,147 own   u_slice0 to u_slice7 (rcm_slice)
+                                           own
+=========  ==========  ======  ==========  =========  ===========  ======================================
 
 Rings and events
 ----------------
@@ -324,10 +328,16 @@ Stage U is the slice's longest path. The clock period is 833 ps and the setup un
 which leaves 808 ps. With RVT cells at SS the path was estimated at about 900 ps. In the kit's SS
 Liberty a NAND2 at a mid-table load takes 27 ps in RVT, 22 ps in LVT and 19 ps in SLVT, so LVT
 takes about 19% off the gate delay and brings the path to about 730 ps. Wire delay does not scale
-with the flavour, so that estimate is optimistic. Synthesis therefore uses LVT as the base flavour
-and SLVT on the paths that still miss, within the specification's share of 32% of cells. One-hot
-selects and compares made a cycle early keep the path shallow. The SRAM read path (218 ps clock to
-output, 50 ps setup) rests on a typical-only SRAM model, so its margin is an estimate.
+with the flavour, so that estimate is optimistic. Synthesis therefore offers LVT and SLVT besides
+RVT, within the specification's share of 32% of cells. One-hot selects and compares made a cycle
+early keep the path shallow. The SRAM read path (218 ps clock to output, 50 ps setup) rests on a
+typical-only SRAM model, so its margin is an estimate.
+
+As built, stage U takes the compares that its rules need from its registered inputs, in parallel
+with the event, so its depth is one adder and a few selects. The routed slice meets 833 ps with
+93% of its cells RVT, 5% LVT and 1.9% SLVT, and sign-off's worst setup slack at SS is +28 ps. That
+path is not in stage U. It runs from work0_ready through five gates to the work output register,
+the ready-to-enable path of Slice ports.
 
 Top
 ---
@@ -360,6 +370,9 @@ The top counts the fetches that are outstanding, up with every fetch that w_fetc
 with every return that w_ret accepts, forwarded or discarded, never below zero. The power-down
 drain waits for this count to reach zero.
 
+The top's own logic synthesizes to 26,147 cells, 10,347 of them registers, against the estimate
+of 30,000.
+
 Interfaces
 ----------
 
@@ -377,8 +390,8 @@ registers         n_axi\_   AXI4-Lite, 32-bit data, 16-bit address,             
                             n_axi_clk out, n_axi_aresetn in
 regulator         n_pwr\_   n_pwr_req out, n_pwr_good in                        asynchronous  bounded
                                                                                               delay
-clock and test              clk, rst_n, scan_en, scan_mode, scan_in[35:0],      clk           50%
-                            scan_out[35:0]
+clock and test              clk, rst_n, scan_en, scan_mode, scan_in[37:0],      clk           50%
+                            scan_out[37:0]
 ================  ========  ==================================================  ============  ========
 
 Clocks, resets and modes
@@ -484,8 +497,8 @@ Bumps and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Supply enters only at bumps on M9 on a 50 um pitch: VDD_RING over the slices and VDD over the
-spine, each alternating with VSS. The die of 538 x 316 um holds about 11 x 6 sites. The row that
-falls in the spine carries VDD and VSS, and the other five rows carry VDD_RING and VSS. The bump
+spine, each alternating with VSS. The die of 583.5 x 346.8 um holds 12 x 7 sites. The row on the
+spine's axis carries VDD and VSS, and the other six rows carry VDD_RING and VSS. The bump
 assignment is generated by script and committed with its generator.
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are the M6 straps.
@@ -504,11 +517,15 @@ Slice
 ~~~~~
 
 The slice holds 4,517 um\ :sup:`2` of SRAM (two 33.25 x 46.8 um context SRAMs and one
-16.72 x 84.0 um descriptor SRAM) and about 4,400 um\ :sup:`2` of cells at 32,000 cells. Placement on
-ASAP7 adds 8 to 24% to the synthesized cell area. Taking 12% gives 4,930 um\ :sup:`2` of cells,
-so 63% utilization needs (4,517 + 4,930) / 0.63 = 15,000 um\ :sup:`2`, about 122 x 123 um. The
-first plan's 110 x 120 um would have been 68% full at synthesis and 70 to 76% after placement.
-The final size is set from the first synthesis.
+16.72 x 84.0 um descriptor SRAM). The outline was sized from the first synthesis at 14 entries,
+which had 5,352 um\ :sup:`2` of cells. Placement added 16% (ASAP7 placements add 8 to 24%), to
+6,195 um\ :sup:`2` of cells and 69 um\ :sup:`2` of taps. Utilization of 63% after placement
+then needs (4,517 + 6,195 + 69) / 0.63 = 17,110 um\ :sup:`2` of core. On the row and site grid
+that is a core of 131.22 x 131.22 um (17,219 um\ :sup:`2`, 62.6% full), and a margin of 1.08 um
+on every side for the pins and the grid gives an outline of 133.38 x 133.38 um.
+
+The slice as now built has 32,874 cells after synthesis and 38,476 after routing. It fills the
+core to 63.1% placed and 64.9% routed, within 3 points of 63%.
 
 The descriptor SRAM sits near the pin edge, because returns and work pass through it. The two
 context SRAMs sit at the far corners with their pins (all on one edge of the macro) facing inward.
@@ -522,8 +539,9 @@ Top
 
 Two rows of four slices face a spine at mid-height that holds the top's own logic. Top-row slices
 are mirrored (MX), so every slice's pin edge faces the spine. Channels between slices and at the
-die edge are 10 um (at most 12). So the die is 4 x 122 + 5 x 10 = 538 um wide and
-2 x 123 + 50 + 2 x 10 = 316 um tall, 1.70:1 and 170,000 um\ :sup:`2`.
+die edge are 10 um (at most 12), and measure 9.90 to 10.08 um as placed. The spine is 60 um tall
+(see below). So the die is 4 x 133.38 + 5 x 10 = 583.52 um wide and 2 x 133.38 + 60 + 2 x 10 =
+346.76 um tall, 1.68:1 and 202,300 um\ :sup:`2`.
 
 Over the slices only M7 is free for the top, and it runs vertically, so every east-west wire of the
 top runs inside the spine on M2, M4 and M6. The busiest cut is just east of column 0, where we estimate:
@@ -544,23 +562,33 @@ total                                     931
 
 M2, M4 and M6 give about 62 horizontal tracks a micron (seven M2 tracks in each 270 nm cell row,
 and pitches of 48 and 64 nm on M4 and M6). After the spine's own cells, rails and straps, we count
-about 27 a micron, or 44%, as free for through-wires. A 30 um
-spine then gives about 820, too few for 931. A 50 um spine gives about 1,370, so the cut is 68%
-full.
+about 27 a micron, or 44%, as free for through-wires. A 30 um spine then gives about 820, too few
+for 931, and a 50 um spine about 1,370, so the cut would be 68% full.
 
-The clock pin is at the west end of the spine, with the w\_ ports around it. The e\_ ports are on
-the east edge, where the two work chains end. The n_axi\_ and n_pwr\_ ports are on the north edge
-and are routed down to the register file on M7. The reset and test pins are on the south edge.
-The top routes up to M7, and M8 and M9 carry power.
+The global router found less room than this count. At 50 um the middle of the spine overflowed
+its horizontal capacity by about 2,100 tracks, because the top's own nets between its units and
+the via stacks down to the slices' pins use the same layers. The spine is therefore 60 um, which
+by the count above gives about 1,620 tracks for the 931 wires (57%), and placement spreads the
+top's cells along it at a density of 0.3.
+
+The clock pin is in the middle of the west edge, on the spine's axis, with the w\_ ports, rst_n,
+scan_en and scan_mode around it on M4 and M6. The e\_ ports are on the east edge, also level with
+the spine, where the two work chains end. The n_axi\_ and n_pwr\_ ports are on the north edge on
+M7 and are routed down to the register file. The scan ports sit on the die edge beyond their
+chains: those of the top-row slices on the north edge, and those of the bottom-row slices and the
+top's own six chains on the south edge, all on M7. A chain output taken to the west edge from the
+east column would have needed about 470 um of wire within its output budget. The top routes up to
+M7, and M8 and M9 carry power.
 
 Clock tree
 ~~~~~~~~~~
 
 The clock runs along the spine from the mid-west pin to the clock pin of each slice and to the
 top's flops. The specification caps insertion delay at 650 ps to every flop, and at 760 ps through
-the divider. The trunk to the far column is about 470 um. We give it 400 ps and the slice's own
-tree 250 ps. The divider's flop and gate take the extra 110 ps of the axi_clk branch. Insertion is
-measured flat, at SS, to every flop of both levels.
+the divider. The east column's clock pins are about 507 um from the west edge. We give the trunk
+400 ps and the slice's own tree 250 ps. As built, the slice's tree reaches its flops in 191 to
+216 ps at SS, which leaves the trunk about 434 ps. The axi_clk branch passes the divider's clock
+gate and may take 110 ps more. Insertion is measured flat, at SS, to every flop of both levels.
 
 Latency
 -------
@@ -573,7 +601,7 @@ step                                                                      edge
 ========================================================================  =========
 doorbell accepted into the west input register                            0
 routed at the spine's west end                                            1
-spine stop of the slice's column, about 470 um east                       2
+spine stop of the slice's column, about 500 um east                       2
 slice event input register                                                3
 stage T finds the miss, the empty queue bypassed                          4
 context SRAM samples the address                                          5
@@ -599,16 +627,15 @@ in placement order after global placement, as DFT Scan Chain Design describes. N
 first stage of a synchronizer.
 
 Each slice has four chains (scan_in[3:0] to scan_out[3:0]), which reach the top's ports as bits
-4s + c, through the clamps. The top has four chains of its own (bits 35:32). axi_clk is clk itself
+4s + c, through the clamps. The top has six chains of its own (bits 37:32). axi_clk is clk itself
 in scan_mode, so the top's axi_clk flops share the top's chains, with a lockup latch where a chain
 passes between the two branches. A chain of the roughly 900 axi_clk flops alone could not be
 balanced within one flop against the others.
 
-Before synthesis we estimate about 7,000 flops a slice, of which 3,200 are in the cache at 12
-entries, so a slice chain is about 1,750 long. The top has about 4,600 clk flops and 900 axi_clk
-flops, so its chains are about 1,375 long. Top chains must be no longer than slice chains, which
-holds while the top has no more flops than a slice. The synthesized counts replace these figures.
-At 100 MHz a slice chain shifts in about 17.5 us.
+Top chains must be no longer than slice chains. The slice has about 10,070 scan flops, so its four
+chains are about 2,517 long. The top has 10,347 registers of its own, about as many as a slice, so it
+needs more chains than a slice. With four, a top chain would be about 2,590 long. With six it is
+1,724 or 1,725, which the stitched top shows. At 100 MHz a slice chain shifts in about 25.2 us.
 
 Memory BIST
 ~~~~~~~~~~~
