@@ -355,8 +355,9 @@ register file      rcm_regs         AXI4-Lite slave on axi_clk, registers and co
 BIST control       rcm_bist_ctrl    starts the slices' engines from BIST_CTRL, gathers BIST_STATUS
 power sequencer    rcm_power_seq    regulator handshake, slice clock enable, isolation, slice reset
 clamps             rcm_iso_clamp    one a slice: an AND gate on every slice output
-clock divider      rcm_clock_div    axi_clk at half the core clock, bypassed in scan_mode
-reset sync         rcm_sync         reset and power-good synchronizers
+clock divider      rcm_clock_div    axi_clk and n_axi_clk from two clock gates on clk
+reset sync         rcm_reset_sync,  reset and power-good synchronizers
+                   rcm_sync
 =================  ===============  ==============================================================
 
 Column c (0 west to 3 east) holds slice 2c in the bottom row and slice 2c+1, mirrored (MX), in the
@@ -397,18 +398,33 @@ clock and test              clk, rst_n, scan_en, scan_mode, scan_in[37:0],      
 Clocks, resets and modes
 ------------------------
 
-=========  ====================================  ========  ====================================
-clock      source                                period    use
-=========  ====================================  ========  ====================================
-clk        port clk, mid-west                    0.833 ns  core and slices (10 ns in shift)
-axi_clk    generated at the divider, clk / 2     1.667 ns  register file, AXI4-Lite
-n_axi_clk  generated on output port n_axi_clk    1.667 ns  forwarded to the AXI master
-=========  ====================================  ========  ====================================
+=========  ========================================  ========  ================================
+clock      source                                    period    use
+=========  ========================================  ========  ================================
+clk        port clk, mid-west                        0.833 ns  core and slices (10 ns in shift)
+axi_clk    clock gate u_clock_div.u_divider, every   1.667 ns  register file, AXI4-Lite
+           second clk pulse
+n_axi_clk  clock gate u_clock_div.u_forward, to the  1.667 ns  forwarded to the AXI master
+           output port n_axi_clk
+=========  ========================================  ========  ================================
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% OCV on cells and nets and 10% on the
-SRAMs, whose Liberty is typical only. axi_clk is a generated clock of clk, so the paths between
-them are timed as synchronous paths and need no synchronizer. The divider holds axi_clk still
-while the core is in reset and is bypassed in scan_mode, where axi_clk is clk itself.
+SRAMs, whose Liberty is typical only.
+
+axi_clk is made by a clock gate that passes every second pulse of clk. Its edges are clk's own
+edges, and it is high for a quarter of its period, during one high phase of clk. A gate rather
+than a divider register keeps the edges of both domains together, in simulation as in the cells.
+The gate's enable is a phase flop, which is held while the core is in reset, so axi_clk has no
+edges then. The constraints define axi_clk as a generated clock on the gate's output, with edges
+1, 2 and 5 of clk, because the tree builder fails on a clock defined at a register's output.
+axi_clk is a generated clock of clk, so the paths between them are timed as synchronous paths and
+need no synchronizer.
+
+n_axi_clk passes axi_clk through a second gate, which holds it low while rst_n is low and for
+eight AXI cycles after. It is defined as a generated clock of axi_clk on the output port
+n_axi_clk, and the AXI ports' budgets count from that pin. Both gates take scan_mode as their test
+enable, so in scan_mode they pass every pulse and axi_clk and n_axi_clk are clk itself. The shift
+mode's constraints therefore define n_axi_clk from the clk port.
 
 =========  ======  ===========================================================
 mode       level   case analysis
@@ -416,19 +432,20 @@ mode       level   case analysis
 func       both    scan_en 0, scan_mode 0, slices on
 func_off   top     slices isolated and their clock gated
 shift      both    scan_en 1, scan_mode 1, clk at 100 MHz
-mbist      both    bist_sel 1 (BIST_CTRL bit 1), clk at 1.2 GHz
+mbist      both    BIST select 1 (BIST_CTRL bit 1), clk at 1.2 GHz
 =========  ======  ===========================================================
 
 Every flop has a synchronous reset or none, because the kit's scan flops have no asynchronous
 reset. Each reset is synchronized in its own domain with rcm_sync, and no port accepts a transfer
 while the logic behind it is in reset.
 
-rst_n resets the whole block, the divider and the AXI domain included, so n_axi_clk stops while
-it is low. A divider held in reset gives axi_clk no edges, so a synchronously reset AXI domain
-would see no reset at all if its own synchronizer had started high. The AXI domain's reset is
-therefore made in the clk domain. A counter restarted by the core reset holds the AXI reset
-asserted until axi_clk has run at least four cycles after the divider leaves reset. The AXI reset
-is this signal OR the synchronized n_axi_aresetn.
+rst_n resets the whole block, the clock gates' enables and the AXI domain included, so n_axi_clk
+stops while it is low. axi_clk has no edges while the core is in reset, so a synchronously reset
+AXI domain would see no reset at all if its own synchronizer had started high. The AXI domain's
+reset is therefore made in the clk domain. A counter restarted by the core reset holds the AXI
+reset asserted, and n_axi_clk low, for eight AXI cycles (16 clk cycles) after the core reset ends.
+The AXI reset is this signal OR the synchronized n_axi_aresetn, and the AXI domain's controls are
+masked from the core until the counter has finished.
 
 n_axi_aresetn resets the AXI domain alone, and the core keeps running. A context access that the
 core has already taken is finished there, and its response must not answer a later access. A
@@ -621,7 +638,8 @@ Test
 Scan
 ~~~~
 
-Every flop is a scan flop, and every clock gate is an ICG whose test enable is scan_en. Chains stay
+Every flop is a scan flop, and every clock gate is an ICG whose test enable is scan_en, except the
+two AXI clock gates, whose test enable is scan_mode (see Clocks, resets and modes). Chains stay
 within one clock and one power domain, are balanced within one flop at each level, and are stitched
 in placement order after global placement, as DFT Scan Chain Design describes. No chain ends on the
 first stage of a synchronizer.
