@@ -378,8 +378,9 @@ an access on any write. An address not listed reads 0 and ignores writes, with O
 Context access. Software fills CTX_DATA0 to CTX_DATA7 and writes CTX_CMD with operation 1 to
 write a ring's context, or writes CTX_CMD with operation 0 and then reads CTX_DATA0 to
 CTX_DATA7. The B response of the CTX_CMD write is sent when the access has finished: OKAY if it
-was done, SLVERR if the slices are not on and released, or the core is in reset, in which case
-it is sent at once, nothing changes, and a read fills the staging buffer with zeros. Accesses are
+was done, SLVERR if the power sequencer is in any state but ON (DRAIN included) or the core is in
+reset, in which case it is sent at once, nothing changes, and a read fills the staging buffer with
+zeros. An access that was handed to the slices before DRAIN began finishes normally. Accesses are
 ordered with the events of the ring: the events accepted before the CTX_CMD write are applied
 before the access, and those accepted after its B response are applied after it. An event
 accepted while the access is in flight is applied before or after it, and that order is free.
@@ -420,7 +421,8 @@ Power sequencer states, STATUS bits 2:0
      - slices running
    * - 5
      - DRAIN
-     - event ports closed, waiting for the slices, spine and outstanding fetches to empty
+     - event ports closed, new context accesses refused, waiting for the slices, spine and
+       outstanding fetches to empty
    * - 6
      - SLEEP
      - isolation on, slice reset and clock stopped, n_pwr_req low, waiting for n_pwr_good low
@@ -439,11 +441,26 @@ itself while fetches may be outstanding, because a return discarded then leaves 
 1 (and stale after the next context write) until the slices are next reset. Power-down clears it
 safely, since its drain waits for every return.
 
+Requirements on the neighbours
+------------------------------
+
+A slice lets an event into its pipeline only when its fetch queue and its hand-off queue have room
+for whatever that event and the events already in the pipeline may issue. While w_fetch or an
+engine's work port is stalled, these queues fill, and the slices then stop taking every event,
+returns and completions included. The host fabric and the engines must therefore never make a
+transfer on these ports wait for the block to take one of theirs:
+
+- w_fetch_ready must not wait for a return to be accepted on w_ret.
+- e_work0_ready and e_work1_ready must not wait for a completion to be accepted on e_cpl0 or
+  e_cpl1.
+
+A neighbour that breaks either rule can deadlock the block.
+
 Resets
 ------
 
 rst_n resets the whole block, the clock divider and the AXI domain included, so n_axi_clk does
-not toggle while rst_n is low, and for a few cycles after. n_axi_aresetn resets the AXI domain
+not toggle while rst_n is low, and for eight of its cycles after. n_axi_aresetn resets the AXI domain
 alone: the register file returns to its reset values, and an access in flight in the core is
 finished and its response discarded. The AXI ready signals stay low until both resets are
 released and no such response is outstanding. No port accepts a transfer while the logic behind
