@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, and again later for the
 power, reset and context-write paths. Each row gives a case that failed on the plan as it then
 stood, the fix now in the plan or the interface, and the run that covers it. R1 to R13 come from
-the first review and S1 to S6 from the second.
+the first review and S1 to S6 from the second. M1 to M5 were found by the protocol models in the
+plan as it stood before the slice RTL was written, and V1 by the slices-off simulation.
 
 .. list-table::
    :header-rows: 1
@@ -36,13 +37,15 @@ the first review and S1 to S6 from the second.
      - A 110 x 120 um slice is 68% full at synthesis and 70 to 76% after placement, and eight of
        them with channels do not fit 480 x 280 um.
      - serious
-     - Slice about 122 x 123 um and die about 538 x 316 um, both set from the first synthesis.
+     - Slice and die set from the first synthesis, now 133.38 x 133.38 um and
+       583.5 x 346.8 um.
      - placement runs, CI floorplan check
    * - R5
      - About 930 east-west wires cross the busiest cut against about 820 free tracks in a 30 um
        spine.
      - serious
-     - Spine about 50 um, doorbells from the west and completions from the east.
+     - Spine about 50 um, doorbells from the west and completions from the east. The top's global
+       route then overflowed at 50 um, and the spine is 60 um.
      - placement runs
    * - R6
      - A wake request soon after power-down sees n_pwr_good still high and lifts isolation just
@@ -132,3 +135,54 @@ the first review and S1 to S6 from the second.
      - A pending flag in the clk domain, reset only by rst_n, and AXI ready held low until the old
        response is discarded.
      - +test=resets
+   * - M1
+     - Doorbells to rings A and B are queued when software writes A's context. The drain stops
+       stage T as well as the ev\_ port, so the queued doorbells never leave, the slice never
+       empties, and the write is never served.
+     - serious
+     - The access closes only the ev\_ port. Queued events, returns and releases flow until the
+       slice is empty, and returns are held only for the access itself.
+     - message model, +test=ordering, +test=cfg
+   * - M2
+     - Returns and releases share one bounded queue. It fills with returns that wait for stage T,
+       stage T waits for room in the hand-off queue, and the hand-off unit waits for room in the
+       shared queue for its release.
+     - serious
+     - Returns have a queue of their own. Releases are pending flags in the message model and a
+       queue of their own in the RTL.
+     - message model, +test=ordering, +test=random
+   * - M3
+     - A and B each have a work item whose release is not yet applied. A is not resident, and B is
+       resident with a parked completion that allows a further hand-off. B's replay waits for
+       hand-off room, the room waits for A's release, and A's release waits for B's entry as a
+       victim.
+     - serious
+     - Releases no longer share a queue with returns, a ready replay is taken first, and an entry
+       with parked events is never a victim, so B's replay goes and frees its entry.
+     - message model, +test=ordering
+   * - M4
+     - Doorbells to B, A and C miss on consecutive cycles, and C's swap evicts B. B's next doorbell
+       misses in the following cycle and reads B's context from the SRAM while B's live bits are
+       still in the leaving entry, so B's first doorbell is lost.
+     - serious
+     - The victim's whole context goes into the write-back register when its swap starts. Swaps
+       start at most every second cycle, so its write lands before any later read, and an event
+       for the victim ring misses and waits for the next swap slot. An assertion checks that no
+       read goes out while a write-back of the same ring is pending.
+     - pipeline model, +test=ordering, RTL assertion
+   * - M5
+     - A miss at the head of the event queue cannot start a swap because every entry has parked
+       events or a swap pending. Stage T serves only that head, so the replays that would free an
+       entry never run.
+     - serious
+     - A miss that cannot start waits at its queue head without parking, and stage T takes a
+       ready replay whenever that head cannot go.
+     - pipeline model, message model, +test=ordering
+   * - V1
+     - During power-down, software issues a context read one AXI cycle after each B response. A
+       slice stays busy for some cycles after each response, so no cycle has every slice idle and
+       no access in flight, and DRAIN does not end.
+     - moderate
+     - A context access that arrives in DRAIN gets SLVERR at once, as in every state but ON. An
+       access handed over before DRAIN began finishes normally.
+     - slices-off simulation

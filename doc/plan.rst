@@ -486,7 +486,8 @@ WAKE     n_pwr_req high                                        n_pwr_good is see
 CLOCK    slice clock running, isolated, slice reset held       four cycles or more: RELEASE
 RELEASE  isolation off, slice reset held                       two cycles or more: ON
 ON       slices running                                        CONTROL bit 1 is 0: DRAIN
-DRAIN    w_db, e_cpl0, e_cpl1 closed, fetch_enable low         all drained: SLEEP
+DRAIN    w_db, e_cpl0, e_cpl1 closed, fetch_enable low, new    all drained: SLEEP
+         context accesses refused
 =======  ====================================================  ====================================
 
 rst_n puts the sequencer in SLEEP. It then waits for power-good to be low before powering up,
@@ -507,8 +508,10 @@ completions are accepted and discarded in the top. So no transfer left from befo
 can reach a reloaded context. Software reloads the contexts and sets event enable only when the
 host fabric and the engines hold no transfers from before.
 
-A context access while the slices are not on and released, or while the core is in reset, is
-answered at once with SLVERR and zero data.
+A context access that arrives while the sequencer is in any state but ON, or while the core is in
+reset, is answered at once with SLVERR and zero data. DRAIN is included, because back-to-back
+accesses would otherwise keep a slice busy and hold the drain off. An access handed to the slices
+before DRAIN began finishes normally.
 
 Bumps and IR drop
 ~~~~~~~~~~~~~~~~~
