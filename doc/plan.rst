@@ -203,8 +203,8 @@ that queue has room for the release. This is not the form of rule 10 that the me
 checked (pending flags taken in any order), and no model covers the fixed pick order or the
 bounded release queue.
 
-The slice takes at most one return every second cycle. Its ret_ready is registered and falls for
-a cycle after each return it takes.
+The slice takes at most one return every second cycle, because its ret_ready is registered and is
+never high in two consecutive cycles.
 
 Fetch and hand-off
 ~~~~~~~~~~~~~~~~~~
