@@ -13,3 +13,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 012,2026-12-21,c0d74e6,rcm_top,route,,,,,,,44552,own targets on the routed top: channels 9.90 to 10.08 um (at most 12); SLVT 12.3% top and 3.3% with eight slices (at most 32); slice 63.1% placed and 64.9% final
 013,2026-12-21,4e031c8,rcm_top,equivalence,,,,,,,44552,routed top (before the final stage) equal to the RTL of b9c554c in 27 s on 4 threads; slices as boxes at their pins; control rule on; inverted w_db_ready found (exit 1)
 013,2026-12-21,a6dd0b6,rcm_slice,final,20.5,0,7.3,19,0,11169,38476,inputs repaired for hold with 10 ps more; rebuilt from the floorplan on RTL b9c554c; sign-off slack passed all 54 items: setup +28.2 ps and hold +8.2 ps over func shift mbist at SS TT FF
+014,2026-12-21,6e7b9ae,rcm_slice,final,36.2,0,8.1,31,0,11136,38278,M5 strap pitch 2.7 um; drop estimate 0.29% VDD and 0.36% VSS with the sign-off's powers (was 0.51% and 0.65%)
