@@ -18,9 +18,11 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rcm_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcm_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcm_slice_fast.lib
 
-# Floorplan: die from the slice abstract, 10 um channels and a 50 um spine
+# Floorplan: die from the slice abstract, 10 um channels and a 60 um spine. The slices take M6
+# over themselves, so every east-west wire of the top runs on M2, M4 and M6 inside the spine; at
+# 50 um its middle overflowed the global router's capacity by 2,100 tracks, at 60 by some 300.
 export TOP_CHANNEL = 10
-export TOP_SPINE = 50
+export TOP_SPINE = 60
 export PRE_FLOORPLAN_TCL = $(TOP_HOME)/flow/scripts/top_die.tcl
 export POST_FLOORPLAN_TCL = $(TOP_HOME)/flow/scripts/top_floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_HOME)/flow/scripts/top_pins.tcl
@@ -30,11 +32,13 @@ export PDN_TCL = $(TOP_HOME)/flow/scripts/top_grid.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-# Placement: the spine is four times the top's cell area, and at the stock density of 0.6 its middle
-# overflowed the global router's horizontal capacity; 0.4 spreads the cells along it. The top's own
-# chains are stitched after global placement.
-export PLACE_DENSITY = 0.40
+# Placement: the spine is five times the top's cell area. At the stock density of 0.6 its middle
+# overflowed the global router's horizontal capacity; 0.35 spreads the cells along it and kept the
+# placed slack within 13 ps, where 0.3 lost 67. The top's own chains are stitched after global
+# placement, and setup is repaired after detailed placement.
+export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOME)/flow/scripts/top_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_HOME)/flow/scripts/top_place_repair.tcl
 
 # Tree: port budgets are set again from the built tree before timing repair, so the flow's own
 # repair after the tree is skipped
