@@ -16,5 +16,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 014,2026-12-21,6e7b9ae,rcm_slice,final,36.2,0,8.1,31,0,11136,38278,M5 strap pitch 2.7 um; drop estimate 0.29% VDD and 0.36% VSS with the sign-off's powers (was 0.51% and 0.65%)
 015,2026-12-21,0c59c24,rcm_top,place,-157,-6974,18,2129,,,32789,50 um spine; no setup repair after placement; overflow from the global route after the tree (run 015 notes)
 016,2026-12-21,0c59c24,rcm_top,route,-1.1,-2.7,4.9,1199,0,,44552,spine 60 um with the grid's via stacks at every M7 strap; placed +21.5 ps; overflow in columns at the straps
-017,2026-12-21,aa329aa,rcm_top,place,-12.6,-36,5.8,,,7002,33395,spine 60 um; rails to M7 through M3 and M4 straps; density 0.35; setup repaired after placement; SLVT 5.6%
-018,2026-12-21,aa329aa,rcm_top,route,12.4,0,10.5,5,0,,42887,global route 5 gcell edges one track over the reserved capacity with free tracks; early sign-off on the placed DEF passed
+017,2026-12-21,aa329aa,rcm_top,place,-12.6,-36,5.8,,,6061,33395,spine 60 um; rails to M7 through M3 and M4 straps; density 0.35; setup repaired after placement; SLVT 5.6%
+018,2026-12-21,aa329aa,rcm_top,route,12.4,0,10.5,5,0,6905,42887,global route 5 gcell edges one track over the reserved capacity with free tracks; early sign-off on the placed DEF passed
