@@ -50,3 +50,45 @@ descriptor SRAM, at (55.1, 56.2) um.
 
 Sign-off's slack on the new layout passed all 54 items, with +35.4 ps of setup and +8.4 ps of
 hold over the three modes at SS, TT and FF.
+
+The rebuilt slice, stage by stage (all at SS and FF with the flow's constraints, placement and
+global route on estimated wires, final on the flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - utilization
+     - cells
+     - SLVT
+   * - placed
+     - +49.9
+     - 0
+     - +5.3
+     - 63.3%
+     - 35,933
+     - 2.6%
+   * - tree (insertion 191 to 210 ps, skew 19 ps)
+     - +13.5
+     - 0
+     - +10.0
+     - 64%
+     - 37,134
+     - 1.6%
+   * - global route
+     - +24.1
+     - 0
+     - +10.2
+     - 65%
+     - 38,278
+     - 1.6%
+   * - final
+     - +36.2
+     - 0
+     - +8.1
+     - 64.7%
+     - 38,278
+     - 1.6%
