@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
 # Checks of every landing: models and own scripts, sign-off of function and constraints, and the
-# flow at full size through detailed routing and GDS at both levels, with the equivalence of the last netlist
+# flow at full size through detailed routing and GDS at both levels, with the equivalence of the
+# last netlists. The function checks run beside the flow, since neither needs the other.
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${CI_THREADS:-8}
+flow_threads=${CI_FLOW_THREADS:-8}
+check_threads=${CI_CHECK_THREADS:-4}
+mkdir -p build/ci
 passed=0
 failed=0
 
@@ -22,35 +25,48 @@ step() {
   fi
 }
 
+# Function at both levels, with mutants, in the background
+function_checks() {
+  signoff run signoff/rcm_slice.toml --only lock,design,bench,mutants -j "$check_threads" \
+    --out build/ci/rcm_slice_function > build/ci/rcm_slice_function.log 2>&1
+  echo $? > build/ci/rcm_slice_function.status
+  signoff run signoff/rcm_top.toml --only lock,design,bench,mutants -j "$check_threads" \
+    --out build/ci/rcm_top_function > build/ci/rcm_top_function.log 2>&1
+  echo $? > build/ci/rcm_top_function.status
+}
+function_checks &
+function_pid=$!
+
 # Own scripts and the reference model
 step model-tests python3 -m pytest -q tests
-
-# Function at both levels, with mutants
-step slice-function signoff run signoff/rcm_slice.toml --only lock,design,bench,mutants -j "$threads" \
-  --out build/ci/rcm_slice_function
-step top-function signoff run signoff/rcm_top.toml --only lock,design,bench,mutants -j "$threads" \
-  --out build/ci/rcm_top_function
+step measure-cases make --no-print-directory measure-cases
 
 # The flow at full size, slice first since the top places its views
-step slice-flow make --no-print-directory final-rcm_slice THREADS="$threads"
-step slice-views make --no-print-directory views-slice THREADS="$threads"
-step top-flow make --no-print-directory final-rcm_top THREADS="$threads"
+step slice-flow make --no-print-directory final-rcm_slice THREADS="$flow_threads"
+step slice-views make --no-print-directory views-slice THREADS="$flow_threads"
+step top-flow make --no-print-directory final-rcm_top THREADS="$flow_threads"
 
 # Constraints and taps on the placed layouts, and the floorplan and scan targets
-step slice-early signoff run signoff/rcm_slice.toml --early build/rcm_slice/out/placed.def -j "$threads"
-step top-early signoff run signoff/rcm_top.toml --early build/rcm_top/out/placed.def -j "$threads"
+step slice-early signoff run signoff/rcm_slice.toml --early build/rcm_slice/out/placed.def -j "$flow_threads"
+step top-early signoff run signoff/rcm_top.toml --early build/rcm_top/out/placed.def -j "$flow_threads"
 step slice-floorplan make --no-print-directory check-floorplan-slice
 step top-floorplan make --no-print-directory check-floorplan-top
 
 # Slack, router violations and unrouted nets that signoff/pending does not list
-step measure-cases make --no-print-directory measure-cases
 step slice-result python3 scripts/check_flow.py rcm_slice
 step top-result python3 scripts/check_flow.py rcm_top
 
-# Equivalence of each level's last netlist with its RTL
-step slice-equivalence make --no-print-directory equiv-rcm_slice THREADS="$threads"
-step top-equivalence make --no-print-directory equiv-rcm_top THREADS="$threads"
+# Equivalence of each level's last netlist with its RTL, and the cases that must be found unequal
+step slice-equivalence make --no-print-directory equiv-rcm_slice
+step top-equivalence make --no-print-directory equiv-rcm_top
 step equivalence-bad-cases make --no-print-directory equiv-bad-rcm_slice equiv-bad-rcm_top
+
+# The function checks' verdicts
+wait "$function_pid"
+for level in rcm_slice rcm_top; do
+  tail -3 "build/ci/${level}_function.log"
+  step "$level-function" test "$(cat "build/ci/${level}_function.status" 2>/dev/null)" = 0
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
