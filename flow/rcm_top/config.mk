@@ -14,6 +14,7 @@ export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rcm_slice.lef
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/rcm_slice.gds
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rcm_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcm_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcm_slice_fast.lib
@@ -53,3 +54,8 @@ export SKIP_REPORT_METRICS = 1
 # Routing: signals up to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final: the drop is judged by sign-off from the bumps (flow/rcm_top/bumps.csv); the flow's own
+# analysis knows no source but supply pins, which the top has none of
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
