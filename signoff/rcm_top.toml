@@ -1,5 +1,5 @@
 # rcm_top: the always-on top with the eight hardened slices
-include = "signoff/rcm_top.limits.toml"
+include = ["signoff/rcm_top.limits.toml", "signoff/rcm_top.sources.toml"]
 design = "designs/rcm_top.json"
 patience = 4
 
