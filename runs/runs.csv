@@ -18,3 +18,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 016,2026-12-21,0c59c24,rcm_top,route,-1.1,-2.7,4.9,1199,0,,44552,spine 60 um with the grid's via stacks at every M7 strap; placed +21.5 ps; overflow in columns at the straps
 017,2026-12-21,aa329aa,rcm_top,place,-12.6,-36,5.8,,,6061,33395,spine 60 um; rails to M7 through M3 and M4 straps; density 0.35; setup repaired after placement; SLVT 5.6%
 018,2026-12-21,aa329aa,rcm_top,route,12.4,0,10.5,5,0,6905,42887,global route 5 gcell edges one track over the reserved capacity with free tracks; early sign-off on the placed DEF passed
+019,2026-12-21,2f32aa2,rcm_top,final,54.0,0,6.8,5,0,6905,42887,sign-off slack and electrical passed in every mode and corner; top registers 400-445 ps after the tree; slice pins 265-296 ps; axi_clk 404-466 ps
