@@ -38,7 +38,7 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", help="DEF of the top with its power grid")
-    parser.add_argument("--spine", type=float, default=50.0, help="spine height in um")
+    parser.add_argument("--spine", type=float, help="spine height in um; by default the spine's axis is the die's")
     parser.add_argument("-o", "--output", default="-", help="CSV to write")
     args = parser.parse_args()
 
@@ -51,8 +51,10 @@ def main():
 
     # Rows on the spine's axis and every 50 um from it, over the slices; columns 25 um either side of the centre
     width, height = die[2] - die[0], die[3] - die[1]
-    spine_low = min(y for _, y in slices if y > height / 2) - args.spine
-    axis = spine_low + args.spine / 2
+    # The rows of slices mirror each other about the spine, so its axis halves the die
+    axis = height / 2
+    if args.spine is not None:
+        axis = min(y for _, y in slices if y > height / 2) - args.spine / 2
     edge = min(y for _, y in slices)
     rows = sorted(axis + PITCH * k for k in range(-10, 11)
                   if edge + PAD / 2 <= axis + PITCH * k <= height - edge - PAD / 2)

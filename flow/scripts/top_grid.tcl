@@ -8,7 +8,8 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_RING
 
-define_pdn_grid -name top -voltage_domains CORE
+# The M9 straps are the supply pins of the die, on which the bumps land
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 
 # Rails of the spine's rows
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
