@@ -319,7 +319,7 @@ Registers
 
 The register file is an AXI4-Lite slave on n_axi_clk. Registers are 32 bits wide, at
 word-aligned 16-bit addresses. Writes honour wstrb byte by byte, except CTX_CMD, which starts
-an access on any write. An address not listed reads 0 and ignores writes, with OKAY.
+an access on any write. An address not listed reads 0 and ignores writes, with OKAY. Every read is answered with OKAY.
 
 .. list-table::
    :header-rows: 1

@@ -54,3 +54,30 @@ reason = "power-good comes from the external regulator with no clock"
 scheme = "reset"
 from = ["rst_n", "n_axi_aresetn"]
 reason = "both resets are asserted asynchronously and released through a synchronizer in their own domain"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "e_work0_data[185]", "e_work0_data[186]", "e_work0_data[187]", "e_work0_data[188]", "e_work0_data[189]", "e_work0_data[190]", "e_work0_data[191]", "e_work1_data[185]",
+  "e_work1_data[186]", "e_work1_data[187]", "e_work1_data[188]", "e_work1_data[189]", "e_work1_data[190]", "e_work1_data[191]", "w_fetch_data[75]", "w_fetch_data[76]",
+  "w_fetch_data[77]", "w_fetch_data[78]", "w_fetch_data[79]", "w_fetch_data[80]", "w_fetch_data[81]", "w_fetch_data[82]", "w_fetch_data[83]", "w_fetch_data[84]",
+  "w_fetch_data[85]", "w_fetch_data[86]", "w_fetch_data[87]", "w_fetch_data[88]", "w_fetch_data[89]", "w_fetch_data[90]", "w_fetch_data[91]", "w_fetch_data[92]",
+  "w_fetch_data[93]", "w_fetch_data[94]", "w_fetch_data[95]", "n_axi_rresp[0]", "n_axi_rresp[1]"
+]
+reason = "reserved output fields, 0 by the interface; read responses are always OKAY, since a register read cannot fail"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "e_cpl0_data[9]", "e_cpl0_data[10]", "e_cpl0_data[11]", "e_cpl0_data[12]", "e_cpl0_data[13]", "e_cpl0_data[14]", "e_cpl0_data[15]", "e_cpl0_data[40]",
+  "e_cpl0_data[41]", "e_cpl0_data[42]", "e_cpl0_data[43]", "e_cpl0_data[44]", "e_cpl0_data[45]", "e_cpl0_data[46]", "e_cpl0_data[47]", "e_cpl0_data[48]",
+  "e_cpl0_data[49]", "e_cpl0_data[50]", "e_cpl0_data[51]", "e_cpl0_data[52]", "e_cpl0_data[53]", "e_cpl0_data[54]", "e_cpl0_data[55]", "e_cpl0_data[56]",
+  "e_cpl0_data[57]", "e_cpl0_data[58]", "e_cpl0_data[59]", "e_cpl0_data[60]", "e_cpl0_data[61]", "e_cpl0_data[62]", "e_cpl0_data[63]", "e_cpl1_data[9]",
+  "e_cpl1_data[10]", "e_cpl1_data[11]", "e_cpl1_data[12]", "e_cpl1_data[13]", "e_cpl1_data[14]", "e_cpl1_data[15]", "e_cpl1_data[40]", "e_cpl1_data[41]",
+  "e_cpl1_data[42]", "e_cpl1_data[43]", "e_cpl1_data[44]", "e_cpl1_data[45]", "e_cpl1_data[46]", "e_cpl1_data[47]", "e_cpl1_data[48]", "e_cpl1_data[49]",
+  "e_cpl1_data[50]", "e_cpl1_data[51]", "e_cpl1_data[52]", "e_cpl1_data[53]", "e_cpl1_data[54]", "e_cpl1_data[55]", "e_cpl1_data[56]", "e_cpl1_data[57]",
+  "e_cpl1_data[58]", "e_cpl1_data[59]", "e_cpl1_data[60]", "e_cpl1_data[61]", "e_cpl1_data[62]", "e_cpl1_data[63]", "w_db_data[26]", "w_db_data[27]",
+  "w_db_data[28]", "w_db_data[29]", "w_db_data[30]", "w_db_data[31]", "w_ret_data[139]", "w_ret_data[140]", "w_ret_data[141]", "w_ret_data[142]",
+  "w_ret_data[143]", "n_axi_awaddr[0]", "n_axi_awaddr[1]", "n_axi_araddr[0]", "n_axi_araddr[1]"
+]
+reason = "reserved input fields, which the interface says are ignored, and the byte offset of word-aligned AXI addresses"
