@@ -64,5 +64,25 @@ for run in "${runs[@]}"; do
   printf '%-4s %-24s %6.1f s  %s\n' "$verdict" "$name" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
 done
 printf 'run time %.1f s\n' "$total_seconds"
+
+# Deliberate bench faults: each run must fail
+faults=(
+  "+test=workload +inject=descriptor"
+  "+test=hits +inject=producer"
+  "+test=latency +inject=closed"
+  "+test=power +inject=discard"
+)
+for run in "${faults[@]}"; do
+  name=$(echo "${run#+}" | sed 's/ +/,/g')
+  log="$out/${name//[=,]/_}.log"
+  timeout 120 "$out/rcm_tb" $run +period_ns=0.833 > "$log" 2>&1
+  if grep -q 'BENCH FAIL' "$log"; then
+    printf 'PASS %-24s caught: %s\n' "$name" "$(grep -m1 '^ERROR' "$log" | cut -c1-90)"
+    passed=$((passed + 1))
+  else
+    printf 'FAIL %-24s not caught\n' "$name"
+    failed=$((failed + 1))
+  fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
