@@ -42,9 +42,9 @@ step model-tests python3 -m pytest -q tests
 step measure-cases make --no-print-directory measure-cases
 
 # The flow at full size, slice first since the top places its views
-step slice-flow make --no-print-directory final-rcm_slice THREADS="$flow_threads"
+step slice-flow make --no-print-directory place-rcm_slice final-rcm_slice THREADS="$flow_threads"
 step slice-views make --no-print-directory views-slice THREADS="$flow_threads"
-step top-flow make --no-print-directory final-rcm_top THREADS="$flow_threads"
+step top-flow make --no-print-directory place-rcm_top final-rcm_top THREADS="$flow_threads"
 
 # Constraints and taps on the placed layouts, and the floorplan and scan targets
 step slice-early signoff run signoff/rcm_slice.toml --early build/rcm_slice/out/placed.def -j "$flow_threads"
