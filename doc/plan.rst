@@ -9,8 +9,10 @@ live half of its busiest rings in a small fully associative cache, so that event
 retire at one a cycle. The block runs at 1.2 GHz at SS (0.63 V, 100 C) in ASAP7, and its slices
 sit on a supply that an external regulator switches off when all links sleep.
 
-Status: RTL freeze is not declared yet. The sizes below are those of the design as built, and the
-outline joins the specification's limits at RTL freeze.
+Status: the RTL is frozen at commit a2fd76d (slice) and 658f74d (top). From here an RTL change needs
+a reason from a report, a review or a failing test, and is recorded in runs/. The outline that joins
+the specification's limits at this freeze is a die of 583.52 x 346.76 um (202,341 um2, 1.68:1) with
+slices of 133.38 x 133.38 um, set by 63% slice utilization after placement and 10 um channels.
 
 Overview
 --------

@@ -9,6 +9,9 @@ VDD_RING, under an always-on top (`rcm_top`) on VDD.
 
 ![The top level after placement: eight slices in two rows around the spine](runs/img/top_placed.png)
 
+**RTL freeze** is declared at commits a2fd76d (slice) and 658f74d (top), with a die of
+583.52 x 346.76 um and slices of 133.38 x 133.38 um (see the plan's status line).
+
 **Status: not signed off.** Both levels have been synthesized, placed, routed and streamed to GDS
 at full size, and a whole sign-off run of the slice has been made. The open items stand in
 `signoff/pending` and `tb/pending` with their figures, and the table below gives the current
