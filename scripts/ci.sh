@@ -25,12 +25,12 @@ step() {
   fi
 }
 
-# Function at both levels, with mutants, in the background
+# Function at both levels, with coverage and mutants, in the background
 function_checks() {
-  signoff run signoff/rcm_slice.toml --only lock,design,bench,mutants -j "$check_threads" \
+  signoff run signoff/rcm_slice.toml --only lock,design,bench,coverage,mutants -j "$check_threads" \
     --out build/ci/rcm_slice_function > build/ci/rcm_slice_function.log 2>&1
   echo $? > build/ci/rcm_slice_function.status
-  signoff run signoff/rcm_top.toml --only lock,design,bench,mutants -j "$check_threads" \
+  signoff run signoff/rcm_top.toml --only lock,design,bench,coverage,mutants -j "$check_threads" \
     --out build/ci/rcm_top_function > build/ci/rcm_top_function.log 2>&1
   echo $? > build/ci/rcm_top_function.status
 }
