@@ -76,7 +76,7 @@ Top-level ports
      - out
      - 1
      -
-     - forwarded AXI clock, 600 MHz: every second pulse of clk, so it is high for a quarter of its period; held low while rst_n is low and for eight of its cycles after
+     - forwarded AXI clock, 600 MHz: every second pulse of clk, so it is high for a quarter of its period; held low from at most four clk cycles after rst_n falls, since rst_n is synchronized first, until eight of its own cycles after rst_n rises
    * - n_axi_aresetn
      - in
      - 1
@@ -460,7 +460,7 @@ Resets
 ------
 
 rst_n resets the whole block, the clock divider and the AXI domain included, so n_axi_clk does
-not toggle while rst_n is low, and for eight of its cycles after. n_axi_aresetn resets the AXI domain
+not toggle while rst_n is low (from at most four clk cycles after it falls), and for eight of its own cycles after it rises. n_axi_aresetn resets the AXI domain
 alone: the register file returns to its reset values, and an access in flight in the core is
 finished and its response discarded. The AXI ready signals stay low until both resets are
 released and no such response is outstanding. No port accepts a transfer while the logic behind
