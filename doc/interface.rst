@@ -380,7 +380,8 @@ write a ring's context, or writes CTX_CMD with operation 0 and then reads CTX_DA
 CTX_DATA7. The B response of the CTX_CMD write is sent when the access has finished: OKAY if it
 was done, SLVERR if the power sequencer is in any state but ON (DRAIN included) or the core is in
 reset, in which case it is sent at once, nothing changes, and a read fills the staging buffer with
-zeros. An access that was handed to the slices before DRAIN began finishes normally. Accesses are
+zeros. The state that counts is the one the core sees when the access reaches it, a few clk cycles
+after the CTX_CMD write's handshake, so an access written near the end of power-up may be served. An access that was handed to the slices before DRAIN began finishes normally. Accesses are
 ordered with the events of the ring: the events accepted before the CTX_CMD write are applied
 before the access, and those accepted after its B response are applied after it. An event
 accepted while the access is in flight is applied before or after it, and that order is free.

@@ -524,7 +524,9 @@ module offsim_tb;
       context_slow++;
       return;
     end
-    released_taken = state_taken == ON || state_taken == DRAIN;
+    // An access is served if the core sees ON when it arrives, a few cycles after the handshake,
+    // and one handed over before DRAIN may finish in it; an access taken in DRAIN is refused
+    released_taken = state_taken == ON;
     released_answered = state_answered == ON || state_answered == DRAIN;
     context_covered[state_taken]++;
     if (response !== OKAY && response !== SLVERR) begin
@@ -533,6 +535,9 @@ module offsim_tb;
     end else if (released_taken && released_answered && response !== OKAY) begin
       context_wrong[state_taken]++;
       $display("%t context access in state %0d: SLVERR", $realtime, state_taken);
+    end else if (state_taken == DRAIN && response !== SLVERR) begin
+      context_wrong[state_taken]++;
+      $display("%t context access in state %0d: OKAY", $realtime, state_taken);
     end else if (!released_taken && !released_answered && response !== SLVERR) begin
       context_wrong[state_taken]++;
       $display("%t context access in state %0d: OKAY", $realtime, state_taken);
