@@ -117,6 +117,20 @@ module scansim_tb;
   int passed = 0;
   int failed = 0;
 
+`ifndef SLICE_LEVEL
+  // The regulator request stays high through shift, so that the slices under test keep their supply
+  int request_low = 0;
+  int request_seen = 0;
+  always @(negedge clk) begin
+    if (scan_en) begin
+      request_seen++;
+      if (n_pwr_req !== 1'b1) begin
+        request_low++;
+      end
+    end
+  end
+`endif
+
   // Chain report: one line 'chain N length L' for every chain
   task automatic read_lengths(output bit ok);
     string path;
@@ -228,6 +242,15 @@ module scansim_tb;
                  lengths[c], mismatches[c], compared[c], first_mismatch[c]);
       end
     end
+`ifndef SLICE_LEVEL
+    if (request_low == 0 && request_seen > 0) begin
+      passed++;
+      $display("PASS n_pwr_req high in all %0d shift cycles", request_seen);
+    end else begin
+      failed++;
+      $display("FAIL n_pwr_req not high in %0d of %0d shift cycles", request_low, request_seen);
+    end
+`endif
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
       $fatal(1, "scan shift bench failed");
