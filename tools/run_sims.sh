@@ -7,8 +7,8 @@ THREADS=${THREADS:-3}
 BUILD=${BUILD:-build/sims}
 NETLIST_TOP=${NETLIST_TOP:-build/rcm_top/out/rcm_top.v}
 NETLIST_SLICE=${NETLIST_SLICE:-build/rcm_slice/out/rcm_slice.v}
-CHAINS_TOP=${CHAINS_TOP:-build/rcm_top/out/scan_chains.txt}
-CHAINS_SLICE=${CHAINS_SLICE:-build/rcm_slice/out/scan_chains.txt}
+CHAINS_TOP=${CHAINS_TOP:-build/rcm_top/flow/reports/asap7/rcm_top/base/scan_chains.txt}
+CHAINS_SLICE=${CHAINS_SLICE:-build/rcm_slice/flow/reports/asap7/rcm_slice/base/scan_chains.txt}
 CELLS=${CELLS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
 
 # Sequencer state in the top netlist, for the slices-off bench (the RTL's is its default)
@@ -171,7 +171,8 @@ run_scansim() {
   if [ "$level" = rcm_slice ]; then
     [ -f "$NETLIST_SLICE" ] && [ -f "$CHAINS_SLICE" ] \
       || fail "scansim rcm_slice: no stitched netlist ($NETLIST_SLICE with $CHAINS_SLICE)"
-    cp "$CHAINS_SLICE" "$folder/chains.txt"
+    python3 scripts/scan_chain_lengths.py "$CHAINS_SLICE" "$folder/chains.txt" \
+      || fail "scansim rcm_slice: chain report unreadable"
     files=("$NETLIST_SLICE")
     defines=(+define+SLICE_LEVEL)
   else
