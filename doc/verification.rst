@@ -1,0 +1,183 @@
+Testbench
+=========
+
+The top-level testbench ``rcm_tb`` drives ``rcm_top`` through its ports only and checks every
+transfer against the interface specification. It was written from the interface and the plan,
+without the RTL. The same bench serves the slice's sign-off with the instance ``dut.u_slice0``,
+so its throughput runs use the rings of slice 0. It runs in Verilator (``--binary --timing``),
+builds once, and runs once for each plusargs entry. The last plusarg, ``+period_ns``, sets the
+clk period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/rcm_tb.sv``
+     - the bench top: port drivers and monitors, register and context access, the runs
+   * - ``tb/rcm_bench_pkg.sv``
+     - ring scoreboard, context layout, host fabric and engine models, random numbers
+   * - ``tb/rcm_axi_master.sv``
+     - AXI4-Lite master on n_axi_clk, with checks on the slave's responses
+   * - ``tb/rcm_regulator.sv``
+     - VDD_RING regulator with a slow power-good fall and a four-phase check
+   * - ``scripts/run_bench.sh``
+     - builds the bench into ``build/bench`` and runs every test and every deliberate fault
+
+How it checks
+-------------
+
+Inputs change at the falling edge of clk, and outputs are sampled just after it, so a transfer
+that the bench sees then happens at the next rising edge. The AXI master works the same way on
+n_axi_clk. Nothing is judged until rst_n has been low for eight cycles, because a netlist starts
+from random flops.
+
+The interface leaves free the order between rings and slices, the order between a doorbell and a
+completion of one ring, and the cycle in which a fetch or hand-off follows its event. The bench
+therefore keeps one scoreboard for each ring and checks order and content within the ring. It
+counts descriptor positions without wrapping, so that the index is the position modulo the ring
+size, and it never lets a ring's producer run more than the ring size ahead of its hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - what is checked
+   * - fetch on w_fetch
+     - the ring is loaded and enabled; the index is the next one in order and lies behind a
+       producer that a doorbell has set; address and slot follow from base and index; the slot has
+       no fetch outstanding, and a descriptor in it had credit to be handed off; reserved bits 0
+   * - work on e_work0, e_work1
+     - the engine matches the direction; the index is the next one in order; the descriptor is the
+       one the host returned for that index; masks and HopID come from the context; the ring had a
+       credit left; reserved bits 0
+   * - doorbell, completion, return
+     - applied to the scoreboard when forwarded, ignored when the port discards; a return whose
+       slot is stale or has no fetch outstanding is expected to be dropped
+   * - context read of a quiet ring
+     - the whole context equals the scoreboard's, slot states and stale bits included, and an
+       enabled ring has stopped only where the fetch and hand-off rules stop it
+
+A context write moves the ring to a new epoch. Its outstanding fetches become stale, and the
+descriptors that had returned but not left may still leave once as work of the old context,
+since a hand-off in progress finishes first. A context access among events of its ring is checked
+against the interface's window: the read must show every doorbell taken before the CTX_CMD write
+and none taken after its response, and a write must be overwritten by none of the events taken
+after its response.
+
+Every cycle the bench also checks the rules of the ports. A stream output keeps valid and data
+until its transfer. w_db is never ready while the event ports are closed, e_cpl0 and e_cpl1 are
+never ready in DRAIN, and e_cpl0, e_cpl1 and w_ret are ready whenever they must accept and
+discard. No port is ready and no output is valid while rst_n holds the block in reset. Reserved
+output bits are 0. n_axi_clk is low while clk is low and rises once every two cycles, does not
+toggle while rst_n is low, and starts no earlier than eight of its cycles after it. The AXI ports
+accept nothing and answer nothing while n_axi_aresetn is low, a response comes only for an access
+in flight, and it is held until taken. n_pwr_req rises only with n_pwr_good low and falls only
+with n_pwr_good high, and is high whenever scan_mode is.
+
+Runs
+----
+
+Each run starts with both resets, waits for power-up, loads the contexts it uses through the
+context window and sets event enable. Each ends by reading back the context of every ring it
+loaded once the block is quiet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - what it does
+     - covers
+   * - ``+test=workload``
+     - Sixteen rings in each of the eight slices, visited in turn so that every doorbell misses,
+       both engines streaming with completions returned, every fetch returned, 5% backpressure
+       on w_fetch and the work ports, for 3,000 cycles. Prints ``FIGURE cycles`` and the window
+       as ``FIGURE workload_start_ns`` and ``workload_end_ns`` for the power analysis.
+     - power activity
+   * - ``+test=hits``
+     - 1,000 doorbells at one a cycle to four resident rings of slice 0. Prints
+       ``FIGURE hit_events_per_kcycle`` over the window from the first to the last, and fails
+       unless w_db took one a cycle.
+     - throughput
+   * - ``+test=swaps``
+     - 960 doorbells to 24 rings of slice 0 in turn, each missing. Prints
+       ``FIGURE swaps_per_kcycle`` and fails below one swap every two cycles.
+     - throughput
+   * - ``+test=latency``
+     - A doorbell that misses, with nothing else in flight, to a ring of every slice and to a
+       receive ring of slices 6 and 7. Prints ``FIGURE miss_fetch_cycles``, the worst, and fails
+       above 13.
+     - R10
+   * - ``+test=resets``
+     - Power-on with rst_n alone, then the reset values. rst_n alone in mid-traffic with a fetch
+       unreturned and completions waiting, which are offered in the first cycles after it and
+       must be discarded; an AXI read at the first n_axi_clk edge; the reset values again, SLEEP
+       while power-good is high, the contexts reloaded and read back before event enable.
+       n_axi_aresetn alone while a context read waits behind a busy slice, and a read of another
+       ring of that slice in the first AXI cycle after it, which must return that ring's data.
+     - R9, R13, S2, S5, S6
+   * - ``+test=power``
+     - Doorbells, completions and context reads offered in every cycle of the power-down and
+       power-up sequences, and returns in every cycle outside the drain. The first power-down
+       holds one fetch's return: the sequencer must stay in DRAIN with w_ret open and e_cpl
+       closed, take the return and then sleep, with every fetch returned and every descriptor
+       that had a credit handed off. While off, a context read and a write answer SLVERR at once
+       with zero data. scan_mode raises n_pwr_req while the sequencer is off. The second cycle
+       raises the wake request while power-good is still high from the power-down, and the third
+       pulses rst_n while the sequencer sleeps. Each power-up reloads the contexts, which must read
+       back unchanged before event enable.
+     - R6, R7, R9, S1, S2, S4
+   * - ``+test=ordering``
+     - The review's cases at the ports: twelve doorbells at one a cycle to a missing ring,
+       doorbells and completions back to back to an evicted ring, completions with credits back
+       to back, credits saturating at 65535, a return for a slot with nothing outstanding, a
+       context write with a fetch outstanding and its return dropped, two such writes, no refetch
+       of a stale slot, a restart that fetches from the other slot first, and a ring of odd size.
+       Then every counterexample of the protocol models as listed in their document.
+     - R1, R2, R8, S3, M1 to M5
+   * - ``+test=bist``
+     - March BIST from BIST_CTRL after traffic: done with no fail, select reads back, start reads
+       0, event enable cleared, then the contexts reloaded and traffic again.
+     - BIST
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Forty rings of mixed sizes (2 to 65,535), one slice with more rings than its cache, 30%
+       gaps on every input and backpressure on every output, returns in random order, spare
+       completions, restarts of rings with their returns held, reads of disabled rings, and
+       returns that no fetch asked for.
+     - all ring rules
+   * - ``+test=cfg``
+     - The register access rules (read-only registers, unlisted addresses, write strobes, CTX_CMD
+       with no strobe), a context read and a context write among events of the same ring, STATUS
+       showing the access in flight, and a write to a resident ring.
+     - context window
+
+The four runs named after figures also hold the specification's limits themselves, so that a
+slower pipeline fails the bench as well as the goal.
+
+Deliberate faults
+-----------------
+
+``scripts/run_bench.sh`` also runs four copies of the runs with a fault planted in the bench
+(``+inject=NAME``), and passes only when each fails. They show that the checks catch a wrong
+descriptor in a work item (``descriptor``, in the workload), a lost doorbell in the read-back
+(``producer``, in the hit run), an event port open while it must be closed (``closed``, in the
+latency run) and a discarded completion that changed a context (``discard``, in the power run).
+
+Running
+-------
+
+``scripts/run_bench.sh`` builds with four threads and runs everything, printing one line per run
+with its figures, the total run time and ``N passed, N failed``. The eleven runs take about 18 s
+together, against the 40 s that sign-off allows. Logs go to ``build/bench``.
+
+What the bench does not check
+-----------------------------
+
+The bench runs in two states, so unknown values are left to the four-state and slices-off
+simulations, and scan chains to the scan shift simulation. Data outputs while their valid is low
+are not checked, because the interface does not define them. The work merge's equal share for
+each slice is not a port rule and is not measured. BIST is seen to pass but not to report a
+fault, since the bench may not override the SRAM models' fault parameters; the BIST simulation
+covers that. In the workload every doorbell misses, while returns and releases may find their
+ring still resident.
