@@ -11,7 +11,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 010,2026-12-21,94a6df6,rcm_slice,final,,,,,,11106,37940,own targets: utilization 62.6% placed and 64.5% final (63% within 3 points); SLVT 2.1%
 011,2026-12-21,f2accc9,rcm_slice,equivalence,,,,,,,37940,routed netlist of run 008 equal to the RTL in 33 s on 4 threads; scan_en 0 and scan_out removed; no answer (exit 2) at a 600 s budget; inverted ev_ready found (exit 1)
 012,2026-12-21,c0d74e6,rcm_top,route,,,,,,,44552,own targets on the routed top: channels 9.90 to 10.08 um (at most 12); SLVT 12.3% top and 3.3% with eight slices (at most 32); slice 63.1% placed and 64.9% final
-013,2026-12-21,4e031c8,rcm_top,equivalence,,,,,,,44552,routed top (before the final stage) equal to the RTL of b9c554c in 27 s on 4 threads; slices as boxes at their pins; control rule on; inverted w_db_ready found (exit 1)
 013,2026-12-21,a6dd0b6,rcm_slice,final,20.5,0,7.3,19,0,11169,38476,inputs repaired for hold with 10 ps more; rebuilt from the floorplan on RTL b9c554c; sign-off slack passed all 54 items: setup +28.2 ps and hold +8.2 ps over func shift mbist at SS TT FF
 014,2026-12-21,6e7b9ae,rcm_slice,final,36.2,0,8.1,31,0,11136,38278,M5 strap pitch 2.7 um; drop estimate 0.29% VDD and 0.36% VSS with the sign-off's powers (was 0.51% and 0.65%)
 015,2026-12-21,0c59c24,rcm_top,place,-157,-6974,18,2129,,,32789,50 um spine; no setup repair after placement; overflow from the global route after the tree (run 015 notes)
@@ -19,3 +18,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 017,2026-12-21,aa329aa,rcm_top,place,-12.6,-36,5.8,,,6061,33395,spine 60 um; rails to M7 through M3 and M4 straps; density 0.35; setup repaired after placement; SLVT 5.6%
 018,2026-12-21,aa329aa,rcm_top,route,12.4,0,10.5,5,0,6905,42887,global route 5 gcell edges one track over the reserved capacity with free tracks; early sign-off on the placed DEF passed
 019,2026-12-21,2f32aa2,rcm_top,final,54.0,0,6.8,5,0,6905,42887,sign-off slack and electrical passed in every mode and corner; top registers 400-445 ps after the tree; slice pins 265-296 ps; axi_clk 404-466 ps
+020,2026-12-21,4e031c8,rcm_top,equivalence,,,,,,,44552,routed top (before the final stage) equal to the RTL of b9c554c in 27 s on 4 threads; slices as boxes at their pins; control rule on; inverted w_db_ready found (exit 1)
