@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-flow_threads=${CI_FLOW_THREADS:-8}
+flow_threads=${CI_FLOW_THREADS:-6}
 check_threads=${CI_CHECK_THREADS:-4}
 mkdir -p build/ci
 passed=0
@@ -25,17 +25,17 @@ step() {
   fi
 }
 
-# Function at both levels, with coverage and mutants, in the background
-function_checks() {
-  signoff run signoff/rcm_slice.toml --only lock,design,bench,coverage,mutants -j "$check_threads" \
-    --out build/ci/rcm_slice_function > build/ci/rcm_slice_function.log 2>&1
-  echo $? > build/ci/rcm_slice_function.status
-  signoff run signoff/rcm_top.toml --only lock,design,bench,coverage,mutants -j "$check_threads" \
-    --out build/ci/rcm_top_function > build/ci/rcm_top_function.log 2>&1
-  echo $? > build/ci/rcm_top_function.status
+# Function at both levels, with coverage and mutants, beside each other in the background
+function_check() {
+  local level=$1
+  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$check_threads" \
+    --out "build/ci/${level}_function" > "build/ci/${level}_function.log" 2>&1
+  echo $? > "build/ci/${level}_function.status"
 }
-function_checks &
-function_pid=$!
+function_check rcm_slice &
+slice_function_pid=$!
+function_check rcm_top &
+top_function_pid=$!
 
 # Own scripts and the reference model
 step model-tests python3 -m pytest -q tests
@@ -62,7 +62,7 @@ step top-equivalence make --no-print-directory equiv-rcm_top
 step equivalence-bad-cases make --no-print-directory equiv-bad-rcm_slice equiv-bad-rcm_top
 
 # The function checks' verdicts
-wait "$function_pid"
+wait "$slice_function_pid" "$top_function_pid"
 for level in rcm_slice rcm_top; do
   tail -3 "build/ci/${level}_function.log"
   step "$level-function" test "$(cat "build/ci/${level}_function.status" 2>/dev/null)" = 0
