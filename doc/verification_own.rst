@@ -4,8 +4,8 @@ Own simulations
 Muntinlupa-RCM switches its eight slices off while the top stays on, resets two clock domains
 apart, tests its 24 SRAMs with a March BIST and shifts 38 scan chains at the top. The main
 testbench runs in two states and cannot see unknown values, so four simulations of our own cover
-what it leaves out. All four run in the four-state simulator, on the RTL now and on the final
-netlists once they exist. ``tools/run_sims.sh`` holds their command lines.
+what it leaves out. All four run in the four-state simulator, on the RTL and on the final
+netlists. ``tools/run_sims.sh`` holds their command lines.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +54,8 @@ The netlist runs read these files, each of which a variable can replace.
      - build/rcm_slice/out/rcm_slice.v
      - final slice netlist
    * - CHAINS_TOP, CHAINS_SLICE
-     - build/LEVEL/out/scan_chains.txt
-     - chain report of each level
+     - build/LEVEL/flow/reports/asap7/LEVEL/base/scan_chains.txt
+     - chain report of each level, as stitching writes it
    * - NETLIST_STATE
      - none
      - the sequencer state in the top netlist, as an expression (slices-off bench only)
@@ -65,7 +65,10 @@ The netlist runs read these files, each of which a variable can replace.
 
 The SRAM macros are simulated with the models in ``tb/models``. The sequencer state is read from
 the flops that keep the RTL's names, whose outputs are inverted. For the synthesized top it was
-``{~offsim_tb.dut.\u_power_seq.state[2]$_SDFF_PP1_ .QN, ...}`` with the bits 1 and 0 alike.
+``{~offsim_tb.dut.\u_power_seq.state[2]$_SDFF_PP1_ .QN, ...}`` with the bits 1 and 0 alike. In the
+final top the same flops carry other suffixes, and the state is
+``{~offsim_tb.dut.\u_power_seq.state[2]$_DFF_P_ .QN, ~offsim_tb.dut.\u_power_seq.state[1]$_DFF_P_ .QN,
+~offsim_tb.dut.\u_power_seq.state[0]$_DFF_P_ .QN}``.
 
 Slices-off
 ----------
@@ -184,12 +187,15 @@ chain's length. The kit's scan flops have inverted outputs, so a chain may inver
 compared bit sets the chain's polarity, and every later bit must agree with it. Every chain needs
 at least 32 compared bits without a mismatch or an unknown.
 
-The lengths come from the chain reports that stitching writes, one line ``chain N length L`` for
-each chain of its level. The slice report lists chains 0 to 3. The top report lists its own
-chains 32 to 37, and may list 0 to 31. ``scripts/scan_chain_lengths.py`` joins the two, since top
-port 4s + c reaches chain c of slice s through the clamps. A line that does not parse, a missing
-chain or a missing report fails the run. Until stitched netlists exist, the run fails with "no
-stitched netlist".
+The lengths come from the chain reports that stitching writes, with one line for each chain of
+its level, such as ``chain 0 scan_in[32] scan_out[32] flops 1779 lockups 0 first NAME last NAME``.
+The slice report lists ports 0 to 3. The top report lists its own chains on ports 32 to 37, and
+may list 0 to 31. ``scripts/scan_chain_lengths.py`` turns the slice report, or both reports for
+the top, into the lines ``chain N length L`` that the bench reads, with N the port. Top port
+4s + c reaches chain c of slice s through the clamps. A chain's length is its flop count, because
+a lockup latch passes its bit in the same cycle. A line that does not parse, a chain whose input
+and output ports differ, a missing chain or a missing report fails the run, and so does a missing
+netlist, with "no stitched netlist".
 
 Bad cases
 ---------
@@ -230,12 +236,11 @@ Results
 -------
 
 The RTL runs below are of a clean checkout of commit 4e031c8, whose RTL is that of b9c554c. The
-final netlists and the chain reports do not exist yet, so no run on a final netlist has been made
-and the scan shift fails as intended.
-The netlist runs were made on the synthesized netlists of both levels (``build/LEVEL/synth``),
-which have no scan chains and no placement, to prove the netlist set-up. They are not the
-hand-off runs. The slices-off run took about 20 minutes on these netlists and 6 seconds on the
-RTL, and the others a few seconds each.
+runs on the synthesized netlists (``build/LEVEL/synth``), which have no scan chains and no
+placement, proved the netlist set-up. The final netlists are those of the release build at
+commit 3100fd1, built to GDS at both levels, with the chain reports of its stitching. Every run
+on them passed. The slices-off run took about 25 minutes on the final netlists, 20 on the
+synthesized ones and 6 seconds on the RTL, and the others a few seconds each, with two threads.
 
 .. list-table::
    :header-rows: 1
@@ -247,44 +252,53 @@ RTL, and the others a few seconds each.
    * - slices-off, bench
      - 24 passed, 1 failed (drain_ends_under_context_accesses)
      - 24 passed, 1 failed (the same check)
-     - not run
+     - 25 passed, 0 failed
    * - slices-off, always-on flops
      - 842 signals (flop bits and memories), none unknown
      - 10,347 flop cells, none unknown
-     - not run
+     - 10,679 flop cells, none unknown
    * - four-state reset
      - 7 passed, 0 failed
      - 7 passed, 0 failed
-     - not run
+     - 7 passed, 0 failed
    * - BIST, clean SRAMs
      - 3 passed, 0 failed, done after about 2,600 cycles
      - 3 passed, 0 failed
-     - not run
+     - 3 passed, 0 failed, done after about 2,592 cycles
    * - BIST, stuck bit
      - reported as 0x00040003
      - reported as 0x00040003
-     - not run
-   * - scan shift, rcm_slice and rcm_top
+     - reported as 0x00040003
+   * - scan shift, rcm_slice
      - not applicable
      - not applicable
-     - fails, no stitched netlist
+     - 4 chains of 2,505 flops, all passed
+   * - scan shift, rcm_top
+     - not applicable
+     - not applicable
+     - 38 chains (32 through the slices, 6 of the top's own with 1,779 and 1,780 flops), all
+       passed, n_pwr_req high in every shift cycle
    * - bad cases
      - each as expected
      -
      -
 
+The final netlists' runs were made after the top began to refuse every context access outside
+ON (commit 658f74d), so drain_ends_under_context_accesses passes there, with DRAIN ending 29
+cycles after its last return. The RTL and synthesized runs above came before that change.
+
 Context accesses hold off the power-down
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The one failing check is a finding, and it stays in as a listed miss. When a context read follows
-each B response by one AXI cycle, DRAIN does not end. The bench waits 2,000 cycles, and an
-earlier run of the same bench held DRAIN for the whole 190 us until its time-out. The drain ends
-only when every slice reports ev_idle and no access is in flight in the same cycle, and a slice
-is busy serving each read for some cycles after its response. With one more idle AXI cycle
-between reads, DRAIN ended after 39 cycles. The specification lets software make accesses during
-DRAIN and does not bound the time of a power-down, so either the drain must refuse or hold new
-accesses, or the specification must say that software stops them. After recording the miss, the
-bench pauses its reads until SLEEP and goes on.
+This check failed on the RTL and the synthesized netlists of commit 4e031c8. When a context read
+followed each B response by one AXI cycle, DRAIN did not end. The bench waits 2,000 cycles, and an
+earlier run of the same bench held DRAIN for the whole 190 us until its time-out. The drain ended
+only when every slice reported ev_idle and no access was in flight in the same cycle, and a slice
+was busy serving each read for some cycles after its response. With one more idle AXI cycle
+between reads, DRAIN ended after 39 cycles. The specification now has the top refuse every
+context access outside ON, DRAIN included, and the top does so from commit 658f74d on. On the
+final netlists DRAIN ends 29 cycles after its last return although the reads go on back to back.
+After the check the bench pauses its reads until SLEEP and goes on.
 
 Unknown flops without reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
