@@ -52,6 +52,9 @@ step top-early signoff run signoff/rcm_top.toml --early build/rcm_top/out/placed
 step slice-floorplan make --no-print-directory check-floorplan-slice
 step top-floorplan make --no-print-directory check-floorplan-top
 
+# The committed bump assignment, and so sign-off's feed points, must be the routed top's
+step bumps bash -c 'python3 scripts/gen_bumps.py build/rcm_top/out/rcm_top.def -o build/ci/bumps.csv && diff -q build/ci/bumps.csv flow/rcm_top/bumps.csv'
+
 # Slack, router violations and unrouted nets that signoff/pending does not list
 step slice-result python3 scripts/check_flow.py rcm_slice
 step top-result python3 scripts/check_flow.py rcm_top
