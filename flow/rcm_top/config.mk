@@ -20,8 +20,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcm_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcm_slice_fast.lib
 
 # Floorplan: die from the slice abstract, 10 um channels and a 60 um spine. The slices take M6
-# over themselves, so every east-west wire of the top runs on M2, M4 and M6 inside the spine; at
-# 50 um its middle overflowed the global router's capacity by 2,100 tracks, at 60 by some 300.
+# over themselves, so every east-west wire of the top runs on M2, M4 and M6 inside the spine. At
+# 50 um its middle overflowed the global router's capacity by 2,100 tracks; at 60, with the rails
+# lifted through M3 and M4 straps (top_grid.tcl), one to five gcell edges are a track over.
 export TOP_CHANNEL = 10
 export TOP_SPINE = 60
 export PRE_FLOORPLAN_TCL = $(TOP_HOME)/flow/scripts/top_die.tcl
@@ -55,7 +56,7 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Final: the drop is judged by sign-off from the bumps (flow/rcm_top/bumps.csv); the flow's own
-# analysis knows no source but supply pins, which the top has none of
+# Final: the drop is judged by sign-off from the bumps (flow/rcm_top/bumps.csv). The flow's own
+# analysis would feed each supply over all its M9 straps, the supply pins, which shows little.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
