@@ -15,8 +15,9 @@ clk period.
      - contents
    * - ``tb/rcm_tb.sv``
      - the bench top: port drivers and monitors, register and context access, the runs
-   * - ``tb/rcm_bench_pkg.sv``
-     - ring scoreboard, context layout, host fabric and engine models, random numbers
+   * - ``tb/rcm_bench_pkg.svh``
+     - ring scoreboard, context layout, host fabric and engine models, random numbers, included
+       by each bench file so that the bench builds in any file order
    * - ``tb/rcm_axi_master.sv``
      - AXI4-Lite master on n_axi_clk, with checks on the slave's responses
    * - ``tb/rcm_regulator.sv``
