@@ -72,3 +72,8 @@ pins (commit 1b33ff6). Sign-off's slack, electrical and clocks checks
      - 35 ps / 15 ps / 33 ps
    * - floorplan check on the placed and final DEF
      - pass
+
+Sign-off's drop check on the rebuilt top (``--only ir``, with its own workload power on the new
+netlist) passed: VDD 1.57% at a clock buffer at the spine's west end, VDD_RING 1.60% at slice 4,
+and VSS 1.74% at a port buffer at the west edge, against 2.0% each (run 024). The worst points
+are still at the west end of the spine, where no VDD bump falls within 50 um.
