@@ -23,3 +23,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 022,2026-12-21,1b33ff6,rcm_top,final,,,,4,0,,,grid for the drop on a trial layout with sign-off's own drop script and powers: VDD 2.33% to 1.15%, VDD_RING 2.11% to 1.62%, VSS 1.59% (estimates)
 023,2026-12-21,1b33ff6,rcm_top,final,12.1,0,7.3,1,0,7137,45721,top rebuilt on the frozen RTL (port registers); placed +14.7 ps; sign-off slack, electrical and clocks passed: latency 427 ps, skew 35 ps, port skew 15 ps, clock slew 33 ps
 024,2026-12-21,1b33ff6,rcm_top,final,,,,,,,45721,sign-off ir passed on the rebuilt top: VDD 1.57% VDD_RING 1.60% VSS 1.74% (at most 2.0% each) at the bumps of flow/rcm_top/bumps.csv
+025,2026-12-21,3100fd1,both,signoff,26.3,0,5.3,,0,,,whole sign-off of a clean build of the frozen RTL; slack passes at both levels (54 and 69 items); slice ir 0.413%/0.526% against 0.4; top ir feed points off the moved straps; flat hold -1.8 ps; insertion 471 ps
