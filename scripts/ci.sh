@@ -13,7 +13,7 @@ failed=0
 
 listed=0
 
-# A failing step whose key (LEVEL:STEP) stands in signoff/pending is a listed miss, not a failure
+# A failing step whose own key (no colon) stands in signoff/pending is a listed miss, not a failure
 step() {
   local name=$1
   shift
@@ -67,8 +67,8 @@ step slice-result python3 scripts/check_flow.py rcm_slice
 step top-result python3 scripts/check_flow.py rcm_top
 
 # Equivalence of each level's last netlist with its RTL, and the cases that must be found unequal
-key=rcm_slice:eqcheck step slice-equivalence make --no-print-directory equiv-rcm_slice
-key=rcm_top:eqcheck step top-equivalence make --no-print-directory equiv-rcm_top
+key=equivalence_rcm_slice step slice-equivalence make --no-print-directory equiv-rcm_slice
+key=equivalence_rcm_top step top-equivalence make --no-print-directory equiv-rcm_top
 step equivalence-bad-cases make --no-print-directory equiv-bad-rcm_slice equiv-bad-rcm_top
 
 # The function checks' verdicts
