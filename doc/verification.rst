@@ -59,9 +59,10 @@ size, and it never lets a ring's producer run more than the ring size ahead of i
      - the whole context equals the scoreboard's, slot states and stale bits included, and an
        enabled ring has stopped only where the fetch and hand-off rules stop it
 
-A context write moves the ring to a new epoch. Its outstanding fetches become stale, and the
-descriptors that had returned but not left may still leave once as work of the old context,
-since a hand-off in progress finishes first. A context access among events of its ring is checked
+A context write moves the ring to a new epoch. Its outstanding fetches become stale. A
+descriptor that had returned but not left may still leave once as work of the old context, since
+a hand-off in progress finishes first, but only if it is at the head of the ring and had a
+credit. A context access among events of its ring is checked
 against the interface's window: the read must show every doorbell taken before the CTX_CMD write
 and none taken after its response, and a write must be overwritten by none of the events taken
 after its response.
@@ -134,8 +135,10 @@ loaded once the block is quiet.
        doorbells and completions back to back to an evicted ring, completions with credits back
        to back, credits saturating at 65535, a return for a slot with nothing outstanding, a
        context write with a fetch outstanding and its return dropped, two such writes, no refetch
-       of a stale slot, a restart that fetches from the other slot first, and a ring of odd size.
-       Then every counterexample of the protocol models as listed in their document.
+       of a stale slot, a restart that fetches from the other slot first, descriptors without
+       credit abandoned by a context write, rings of one and of odd size, and one doorbell that
+       asks for all but one of a ring's descriptors. Then every counterexample of the protocol
+       models as listed in their document.
      - R1, R2, R8, S3, M1 to M5
    * - ``+test=bist``
      - March BIST from BIST_CTRL after traffic: done with no fail, select reads back, start reads
