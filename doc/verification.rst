@@ -31,7 +31,9 @@ How it checks
 Inputs change at the falling edge of clk, and outputs are sampled just after it, so a transfer
 that the bench sees then happens at the next rising edge. The AXI master works the same way on
 n_axi_clk. Nothing is judged until rst_n has been low for eight cycles, because a netlist starts
-from random flops.
+from random flops, and the design's own assertions are switched off until STATUS first shows the
+slices on, since a slice flop is reset only once the slice clock runs. Every run passes from zero,
+all-ones and random start states.
 
 The interface leaves free the order between rings and slices, the order between a doorbell and a
 completion of one ring, and the cycle in which a fetch or hand-off follows its event. The bench
