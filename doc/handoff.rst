@@ -89,5 +89,6 @@ Known gaps
 ----------
 
 The mode files of both levels source sign-off's SDC helper for the port budgets, which lies outside
-the repository. The top's abstract and timing views have no build rule yet, so ``make handoff``
-stops at ``build/rcm_top/out/rcm_top.lef`` until they do.
+the repository, so an integrator reading them needs the sign-off tool installed. ``make handoff``
+needs the parasitics of a whole sign-off run of each level (``make signoff``) and the slices-off
+netlist simulation (``make sims``) before it can collect every view.

@@ -73,9 +73,9 @@ the fill still parks behind the earlier ones.
 ================  =================  ==================================================================
 unit              module             job
 ================  =================  ==================================================================
-event queue       rcm_event_queue    eight-entry input queue with an empty bypass, four-entry return
-                                     and release queues, and the eight-entry replay queue of parked
-                                     events
+event queue       rcm_event_queue    eight-entry input queue with an empty bypass, a four-entry
+                                     return queue, a thirteen-entry release queue and the
+                                     eight-entry replay queue of parked events
 tag match         rcm_tag_match      stage T: picks the next event, tag compare, swaps in flight,
                                      forwarding select, room check
 ring cache        rcm_ring_cache     CACHE_ENTRIES entries of tag, 128 live bits and the 128-bit static
@@ -200,10 +200,13 @@ slice, returns and releases included, once its queue is full. The neighbours mus
 make their fetch or work acceptance wait for the block to take a return or a completion
 (Interface, section Requirements on the neighbours).
 
-The RTL keeps releases in a four-entry queue, and the hand-off unit reads a descriptor only when
-that queue has room for the release. This is not the form of rule 10 that the message model
-checked (pending flags taken in any order), and no model covers the fixed pick order or the
-bounded release queue.
+The RTL keeps releases in a thirteen-entry queue, deep enough for every release that can be owed
+at once: each owed release belongs to a hand-off request (four), the hand-off read in flight (one)
+or a parked or replayed event (eight). Stage T takes a ready replay before a release and admits an
+event only with hand-off room, so the count never exceeds that sum, the queue's own assertion
+(release_room) holds it in every simulation, and the hand-off unit never waits for the queue. This
+is not the form of rule 10 that the message model checked (pending flags taken in any order), and
+no model covers the fixed pick order or the bounded release queue.
 
 The slice takes at most one return every second cycle, because its ret_ready is registered and is
 never high in two consecutive cycles.
