@@ -140,7 +140,11 @@ loaded once the block is quiet.
        of a stale slot, a restart that fetches from the other slot first, descriptors without
        credit abandoned by a context write, rings of one and of odd size, and one doorbell that
        asks for all but one of a ring's descriptors. Then every counterexample of the protocol
-       models as listed in their document.
+       models as listed in their document. Then long stalls of the work ports while six transmit
+       and six receive rings of slice 0 stream: e_work1 held low for 300 cycles, then e_work0,
+       then both, twice over, so that the work queues and the hand-off queue fill up behind a
+       stalled engine; every work item must leave once, in order and with its
+       data, and every ring must hand off at least 20 descriptors.
      - R1, R2, R8, S3, M1 to M5
    * - ``+test=bist``
      - March BIST from BIST_CTRL after traffic: done with no fail, select reads back, start reads
@@ -155,8 +159,15 @@ loaded once the block is quiet.
    * - ``+test=cfg``
      - The register access rules (read-only registers, unlisted addresses, write strobes, CTX_CMD
        with no strobe), a context read and a context write among events of the same ring, STATUS
-       showing the access in flight, and a write to a resident ring.
-     - context window
+       showing the access in flight, and a write to a resident ring. Then a context write to every
+       one of the 128 rings of slice 0 while both of its slots have a fetch outstanding, so that
+       each of the slice's 256 stale records is set; every third ring is written twice. The
+       returns are held for 200 cycles after the writes, a read of four of the rings (ring 51 of
+       each direction among them) must show both slots in state 1 and stale, and then every
+       return must be dropped, with no work item and no new fetch. Two rounds of four fresh
+       descriptors a ring follow, so that each slot takes four returns after its stale one, and
+       every ring must hand off all eight with the new data.
+     - context window, R8
 
 The four runs named after figures also hold the specification's limits themselves, so that a
 slower pipeline fails the bench as well as the goal.
