@@ -185,8 +185,25 @@ Running
 -------
 
 ``scripts/run_bench.sh`` builds with four threads and runs everything, printing one line per run
-with its figures, the total run time and ``N passed, N failed``. The eleven runs take about 18 s
-together, against the 40 s that sign-off allows. Logs go to ``build/bench``.
+with its figures, the total run time and ``N passed, N failed``. The eleven runs take about 21 s
+of simulation together (the simulator's own wall times in sign-off's bench check of the slice,
+``signoff run signoff/rcm_slice.toml --only bench,coverage,mutants``), against the 40 s that
+sign-off allows; ``cfg`` takes 4.3 s and ``ordering`` 3.2 s of it. Logs go to ``build/bench``.
+
+Mutants
+-------
+
+In the same sign-off run the bench catches 30 of the 30 mutants of the slice's main draw (one
+more is proved equivalent), against the bar of 85%, and 19 of the 20 of the control draw. The
+stale sweep of ``cfg`` catches the mutants of the stale records (the stale set of ring 51 slot 0,
+the ring match of the stale set, the stale clear), and the work port stalls of ``ordering``
+catch those of the receive room of the hand-off read, the hand-off request queue's write pointer
+and the transmit work queue's skid register. The one left forces the receive context SRAM's
+write enable on while a transmit ring's context is written back beside a swap-in read of a
+receive ring. It overwrites only the word of the receive ring being swapped in, which is then
+resident: a context access of a resident ring uses the cache, its eviction writes the word back
+before anything reads it again, and a reset, power-up or BIST, the only other ends of its stay,
+lose the SRAM contents (Plan, Sequencer). No port can show it, so it stays as a known survivor.
 
 What the bench does not check
 -----------------------------
