@@ -70,7 +70,7 @@ measure-cases:
 	$(MEASURE) --expect "cells in rcm_slice" --expect "cells in together" \
 		slvt --block-def $(MEASURE_CASES)/slvt_heavy_slice.def --top-def $(MEASURE_CASES)/wide_channels_top.def --block rcm_slice
 	$(MEASURE) --expect "flat setup slack -12.5 ps in func slow" --expect "flat hold slack -3.0 ps in shift fast" \
-		--expect "12 drivers have no parasitics in shift fast" \
+		--expect "12 drivers with loads have no parasitics in shift fast" \
 		timing $(MEASURE_CASES)/flat_func_slow.txt $(MEASURE_CASES)/flat_shift_fast.txt
 	$(MEASURE) --expect "insertion of clk is 675.0 ps" --expect "insertion of axi_clk is 781.0 ps" \
 		insertion $(MEASURE_CASES)/late_insertion.tsv

@@ -251,7 +251,8 @@ def read_summary(path):
             if not words:
                 break
             figures[words[0]] = words[1:]
-    for key in ("mode", "corner", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "unannotated_drivers"):
+    for key in ("mode", "corner", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "unannotated_drivers",
+                "unannotated_loaded_drivers", "unannotated_unloaded_drivers", "port_setup_wns_ps", "port_hold_wns_ps"):
         if key not in figures:
             raise Miss(f"{path} has no {key}")
     return figures
@@ -269,8 +270,17 @@ def timing(args, report):
                       f"hold {hold:.1f} ps (TNS {figures['hold_tns_ps'][0]})")
         if not math.isfinite(setup) or not math.isfinite(hold):
             raise Miss(f"{path}: no path was timed in {session}")
-        if figures["unannotated_drivers"] != ["0"]:
-            report.fail(f"{figures['unannotated_drivers'][0]} drivers have no parasitics in {session}")
+        # Drivers without a load (unused input port bits, unconnected cell outputs) have no wire to
+        # extract; one with a load and no parasitics fails
+        loaded = figures["unannotated_loaded_drivers"]
+        if loaded[:1] != ["0"]:
+            report.fail(f"{loaded[0]} drivers with loads have no parasitics in {session}: {' '.join(loaded[1:])}")
+        print(f"unannotated_unloaded_drivers {session} {figures['unannotated_unloaded_drivers'][0]} "
+              f"of {figures['unannotated_drivers'][0]} without parasitics")
+        # Port paths count from the mean clock arrival over every register, the slices' flops
+        # included, so the top's own sign-off, not this session, judges them; shown, not held
+        print(f"port paths {session}: setup {figures['port_setup_wns_ps'][0]} ps, hold {figures['port_hold_wns_ps'][0]} ps "
+              f"(judged by the top's sign-off)")
         partial = figures.get("partially_annotated_drivers", ["unknown"])[0]
         print(f"partially_annotated_drivers {session} {partial}")
         if setup < 0:

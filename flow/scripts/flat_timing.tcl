@@ -36,6 +36,44 @@ foreach copy $copies {
 with_output_to_variable annotation { report_parasitic_annotation }
 puts $annotation
 
+# Loads of the net that a pin or port drives; a driver without a net has none
+proc driver_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "flat timing: no pin or port $name"
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  return $loads
+}
+
+# A driver without parasitics matters only where it has loads: an unused input port bit or an
+# unconnected cell output has no wire to extract
+if {[driver_loads clk] == 0} {
+  error "flat timing: the clock port clk shows no loads, so loads are not being counted"
+}
+with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
+set unannotated_loaded {}
+set unannotated_unloaded 0
+foreach line [split $unannotated "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  if {[driver_loads $name]} {
+    lappend unannotated_loaded $name
+  } else {
+    incr unannotated_unloaded
+  }
+}
+
 # The mode's constraints with the tree built, as sign-off reads them from the project's root
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -48,6 +86,37 @@ if {[llength $srams]} {
   set_timing_derate -late 1.10 -cell_delay $srams
 }
 
+# Paths from the data inputs and to the outputs. Their budgets count from the mean clock arrival
+# at the registers, which in this flat session takes in the slices' flops as well and so lies
+# later than in the top's own sign-off, which judges these paths. They are reported here on
+# their own, and the figures that this session judges leave them out.
+proc worst_path_slack {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+proc worse {a b} {
+  if {$a eq "none"} { return $b }
+  if {$b eq "none"} { return $a }
+  return [expr {$a < $b ? $a : $b}]
+}
+set data_inputs [all_inputs -no_clocks]
+set port_setup [worse [worst_path_slack -path_delay max -from $data_inputs] \
+  [worst_path_slack -path_delay max -to [all_outputs]]]
+set port_hold [worse [worst_path_slack -path_delay min -from $data_inputs] \
+  [worst_path_slack -path_delay min -to [all_outputs]]]
+with_output_to_variable port_report {
+  report_checks -path_delay min_max -from $data_inputs -group_path_count 3 -format end
+  report_checks -path_delay min_max -to [all_outputs] -group_path_count 3 -format end
+}
+set_false_path -from $data_inputs
+set_false_path -to [all_outputs]
+
 set out [open $::env(LAYOUT_OUT) w]
 puts $out "mode $::env(FLAT_MODE)"
 puts $out "corner $::env(FLAT_CORNER)"
@@ -56,9 +125,13 @@ puts $out "setup_wns_ps [format %.1f [worst_slack -max]]"
 puts $out "setup_tns_ps [format %.1f [total_negative_slack -max]]"
 puts $out "hold_wns_ps [format %.1f [worst_slack -min]]"
 puts $out "hold_tns_ps [format %.1f [total_negative_slack -min]]"
+puts $out "port_setup_wns_ps $port_setup"
+puts $out "port_hold_wns_ps $port_hold"
 foreach {key pattern} {unannotated_drivers {(\d+) unannotated} partially_annotated_drivers {(\d+) partially}} {
   puts $out "$key [expr {[regexp $pattern $annotation -> count] ? $count : "unknown"}]"
 }
+puts $out "unannotated_loaded_drivers [llength $unannotated_loaded] [lrange $unannotated_loaded 0 9]"
+puts $out "unannotated_unloaded_drivers $unannotated_unloaded"
 
 # Clock arrival at every flop, early and late, from each clock's rising edge at its source
 set insertion [open $::env(FLAT_INSERTION) w]
@@ -82,6 +155,8 @@ dict for {owner count} $timed {
 }
 
 puts $out ""
+puts $out "Paths from data inputs and to outputs, judged by the top's own sign-off:"
+puts $out $port_report
 puts $out $annotation
 with_output_to_variable text { report_clock_latency }
 puts $out $text
