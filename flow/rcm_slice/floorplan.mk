@@ -4,7 +4,9 @@ export CORE_AREA = 1.08 1.08 132.30 132.30
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/scripts/slice_floorplan.tcl
 export IO_CONSTRAINTS = $(ROOT)/flow/scripts/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/scripts/slice_macros.tcl
-export MACRO_ROWS_HALO_X = 2.16
+# Rows stop 1.89 um beside each SRAM, so that every row end lies just past a pair of M5 straps
+# (see slice_grid.tcl)
+export MACRO_ROWS_HALO_X = 1.89
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(ROOT)/flow/scripts/slice_grid.tcl
 
