@@ -24,3 +24,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 023,2026-12-21,1b33ff6,rcm_top,final,12.1,0,7.3,1,0,7137,45721,top rebuilt on the frozen RTL (port registers); placed +14.7 ps; sign-off slack, electrical and clocks passed: latency 427 ps, skew 35 ps, port skew 15 ps, clock slew 33 ps
 024,2026-12-21,1b33ff6,rcm_top,final,,,,,,,45721,sign-off ir passed on the rebuilt top: VDD 1.57% VDD_RING 1.60% VSS 1.74% (at most 2.0% each) at the bumps of flow/rcm_top/bumps.csv
 025,2026-12-21,3100fd1,both,signoff,26.3,0,5.3,,0,,,whole sign-off of a clean build of the frozen RTL; slack passes at both levels (54 and 69 items); slice ir 0.413%/0.526% against 0.4; top ir feed points off the moved straps; flat hold -1.8 ps; insertion 471 ps
+026,2026-12-21,48a9681,both,ci,22.6,,,,0,,,make ci on a fresh machine in 57 min: every step passed but the top's mutants (76.7%); slice equivalence no answer (listed)
+027,2026-12-21,40b8335,rcm_slice,final,22.6,0,7.9,,0,11128,38599,M5 straps at offset 0.714 um and rows' halo 1.89 um: sign-off drop 0.413%/0.526% to 0.274%/0.274% (slice's 0.4%)
+028,2026-12-21,48a9681,both,flat timing,35.0,0,8.2,,,,,flat timing between registers and macros met in every mode; port paths apart (their budgets count from the mean over all flops); 149 unannotated drivers all without loads
