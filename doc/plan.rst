@@ -694,3 +694,8 @@ flat timing across the hierarchy, the slices-off netlist simulation, BIST on the
 slice utilization, top channels, the SLVT share, insertion delay, and the IR drop summed over the
 levels. A check in CI holds the placed design and the flow's settings to the floorplan and scan
 targets.
+
+Flat timing judges every path between registers and macros across both levels, in every mode at
+SS and FF. The top's port budgets count from the mean clock arrival at the registers, and in a
+flat session that mean takes in the slices' flops too; the port paths are therefore reported
+there but judged by the top's own sign-off run, where the budgets are defined.
