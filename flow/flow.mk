@@ -35,6 +35,13 @@ MACRO_LIBERTY_slow_rcm_top := build/rcm_slice/out/rcm_slice_slow.lib
 MACRO_LIBERTY_typical_rcm_top := build/rcm_slice/out/rcm_slice_typical.lib
 MACRO_LIBERTY_fast_rcm_top := build/rcm_slice/out/rcm_slice_fast.lib
 
+# The slice's views and layout are inputs of the top from its floorplan on: built first, and the
+# top is redone from there when their content changes
+BLOCK_VIEWS_rcm_slice :=
+BLOCK_VIEWS_rcm_top := build/rcm_slice/out/rcm_slice.lef build/rcm_slice/out/rcm_slice_slow.lib \
+	build/rcm_slice/out/rcm_slice_typical.lib build/rcm_slice/out/rcm_slice_fast.lib \
+	build/rcm_slice/out/rcm_slice.gds
+
 # Constraints that synthesis and the flow read, with the files they source. The flow's leave
 # scan_en free, so that shift paths get hold repair.
 SYNTH_SDC_rcm_slice := constraints/rcm_slice_flow.sdc
@@ -93,10 +100,10 @@ $$(RESULTS_$(1))/1_2_yosys.v: build/$(1)/stamps/netlist.hash
 HOOKS_$(1) := $$(wildcard flow/scripts/$(subst rcm_,,$(1))_*.tcl)
 LATER_HOOKS_$(1) := $$(foreach stage,place cts route final views,$$(filter flow/scripts/$(subst rcm_,,$(1))_$$(stage)%,$$(HOOKS_$(1))))
 
-build/$(1)/stamps/floorplan.hash: FORCE
+build/$(1)/stamps/floorplan.hash: FORCE $$(BLOCK_VIEWS_$(1))
 	@$$(STAMP) $$@ flow/$(1)/config.mk $$(wildcard flow/$(1)/floorplan.mk) $$(SDC_FILES_$(1)) \
 		$$(filter-out $$(LATER_HOOKS_$(1)),$$(HOOKS_$(1))) \
-		flow/scripts/scan.tcl --text "$$(FLOW_DONT_USE)"
+		flow/scripts/scan.tcl $$(BLOCK_VIEWS_$(1)) --text "$$(FLOW_DONT_USE)"
 build/$(1)/stamps/place.hash: FORCE
 	@$$(STAMP) $$@ $$(wildcard flow/$(1)/place.mk) $$(filter flow/scripts/$(subst rcm_,,$(1))_place%,$$(HOOKS_$(1))) \
 		flow/scripts/scan.tcl
@@ -146,6 +153,7 @@ build/$(1)/out/$(1).def: $$(RESULTS_$(1))/6_final.odb
 	$$(call router_script,flow/scripts/write_def.tcl,$$<,$$@)
 	cp $$(RESULTS_$(1))/6_final.gds build/$(1)/out/$(1).gds
 	cp $$(RESULTS_$(1))/6_final.v build/$(1)/out/$(1).v
+build/$(1)/out/$(1).gds build/$(1)/out/$(1).v: build/$(1)/out/$(1).def ;
 build/$(1)/out/$(1).spef: $$(RESULTS_$(1))/6_final.odb
 	mkdir -p build/$(1)/out
 	cp $$(RESULTS_$(1))/6_final.spef $$@
@@ -153,14 +161,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
 
 # Views of each level: an abstract and one timing view a corner, each corner in a session of its
-# own, from the routed level once it exists and from the placed one until then. The slice's are
-# for the top, written from constraints without a driving cell; the top's are for hand-off.
+# own, from the routed level with its tree and extracted parasitics, which they build first. The
+# slice's are for the top, written from constraints without a driving cell; the top's are for
+# hand-off.
 VIEW_SDC_rcm_slice := constraints/rcm_slice_views.sdc
 VIEW_SDC_rcm_top := constraints/rcm_top_func.sdc
 
 define views_rules
-VIEW_SOURCE_$(1) := $$(if $$(wildcard $$(RESULTS_$(1))/6_final.odb),$$(RESULTS_$(1))/6_final.odb,$$(RESULTS_$(1))/3_place.odb)
-VIEW_SPEF_$(1) := $$(if $$(wildcard $$(RESULTS_$(1))/6_final.odb),$$(RESULTS_$(1))/6_final.spef)
+VIEW_SOURCE_$(1) := $$(RESULTS_$(1))/6_final.odb
+VIEW_SPEF_$(1) := $$(RESULTS_$(1))/6_final.spef
 
 .PHONY: views-$(1)
 views-$(1): $(foreach corner,slow typical fast,build/$(1)/out/$(1)_$(corner).lib) build/$(1)/out/$(1).lef
