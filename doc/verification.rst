@@ -84,7 +84,8 @@ Runs
 
 Each run starts with both resets, waits for power-up, loads the contexts it uses through the
 context window and sets event enable. Each ends by reading back the context of every ring it
-loaded once the block is quiet.
+loaded once the block is quiet, except the ring sweep at the end of ``latency``, which reads back
+four of its rings.
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +112,14 @@ loaded once the block is quiet.
    * - ``+test=latency``
      - A doorbell that misses, with nothing else in flight, to a ring of every slice and to a
        receive ring of slices 6 and 7. Prints ``FIGURE miss_fetch_cycles``, the worst, and fails
-       above 13.
-     - R10
+       above 13. Then a sweep of the rings of every slice: a quarter of each slice's rings (those
+       whose number inside the slice equals the slice number modulo four, so that every ring
+       number is met in two slices) and its rings 0, 51, 63, 64, 115, 119 and 127 are written
+       with both slots idle and fetched twice, and both descriptors must leave as work, since
+       such a write marks neither slot stale. The rings 51 and 119 of every slice then take the
+       stale sweep of ``cfg``; four of them are read back, not all 300, which would take longer
+       than the sweep.
+     - R10, R8 in every slice
    * - ``+test=resets``
      - Power-on with rst_n alone, then the reset values. rst_n alone in mid-traffic with a fetch
        unreturned and completions waiting, which are offered in the first cycles after it and
@@ -129,8 +136,10 @@ loaded once the block is quiet.
        that had a credit handed off. While off, a context read and a write answer SLVERR at once
        with zero data. scan_mode raises n_pwr_req while the sequencer is off. The second cycle
        raises the wake request while power-good is still high from the power-down, and the third
-       pulses rst_n while the sequencer sleeps. Each power-up reloads the contexts, which must read
-       back unchanged before event enable.
+       pulses rst_n while the sequencer sleeps. The second power-down is requested by writing
+       CONTROL with event enable left at 1, so that CONTROL reads 0 afterwards only if the
+       power-down itself cleared it. Each power-up reloads the contexts, which must read back
+       unchanged before event enable.
      - R6, R7, R9, S1, S2, S4
    * - ``+test=ordering``
      - The review's cases at the ports: twelve doorbells at one a cycle to a missing ring,
@@ -144,11 +153,20 @@ loaded once the block is quiet.
        and six receive rings of slice 0 stream: e_work1 held low for 300 cycles, then e_work0,
        then both, twice over, so that the work queues and the hand-off queue fill up behind a
        stalled engine; every work item must leave once, in order and with its
-       data, and every ring must hand off at least 20 descriptors.
+       data, and every ring must hand off at least 20 descriptors. Then the same once over with
+       two transmit and two receive rings of each of slices 1 to 7 streaming together, each ring
+       handing off at least 8, and then each slice alone with three rings of each direction,
+       both work ports ready in one cycle of ten at random for 300 cycles, each ring handing off
+       at least 2.
      - R1, R2, R8, S3, M1 to M5
    * - ``+test=bist``
-     - March BIST from BIST_CTRL after traffic: done with no fail, select reads back, start reads
-       0, event enable cleared, then the contexts reloaded and traffic again.
+     - March BIST from BIST_CTRL after traffic on two rings of every slice: done with no fail,
+       select reads back, start reads 0, event enable cleared. The contexts are reloaded and
+       traffic fills the SRAMs again before a second run, which must pass too, so a run that did
+       not start from the first March element fails. A third run follows at once, with done low
+       while the engines work. A fourth is started with scan_mode high, where n_axi_clk is clk
+       itself (Plan, Clocks, resets and modes), so the start pulse from the register file lasts
+       one clk cycle. Traffic after each run.
      - BIST
    * - ``+test=random +seed=1``, ``+seed=2``
      - Forty rings of mixed sizes (2 to 65,535), one slice with more rings than its cache, 30%
@@ -166,7 +184,9 @@ loaded once the block is quiet.
        each direction among them) must show both slots in state 1 and stale, and then every
        return must be dropped, with no work item and no new fetch. Two rounds of four fresh
        descriptors a ring follow, so that each slot takes four returns after its stale one, and
-       every ring must hand off all eight with the new data.
+       every ring must hand off all eight with the new data. A last write of every ring finds
+       both slots idle and must mark neither stale: one more fetch of each slot must leave as
+       work.
      - context window, R8
 
 The four runs named after figures also hold the specification's limits themselves, so that a
@@ -185,10 +205,11 @@ Running
 -------
 
 ``scripts/run_bench.sh`` builds with four threads and runs everything, printing one line per run
-with its figures, the total run time and ``N passed, N failed``. The eleven runs take about 21 s
-of simulation together (the simulator's own wall times in sign-off's bench check of the slice,
-``signoff run signoff/rcm_slice.toml --only bench,coverage,mutants``), against the 40 s that
-sign-off allows; ``cfg`` takes 4.3 s and ``ordering`` 3.2 s of it. Logs go to ``build/bench``.
+with its figures, the total run time and ``N passed, N failed``. The eleven runs take about 27 s
+of simulation together (26.8 s, the simulator's own wall times in sign-off's bench check of the
+top, ``signoff run signoff/rcm_top.toml --only bench,coverage,mutants``), against the 40 s that
+sign-off allows; ``ordering`` takes 6.0 s, ``cfg`` 4.9 s, ``bist`` 2.3 s and ``latency`` 2.2 s of
+it. Logs go to ``build/bench``.
 
 Mutants
 -------
@@ -205,13 +226,38 @@ resident: a context access of a resident ring uses the cache, its eviction write
 before anything reads it again, and a reset, power-up or BIST, the only other ends of its stay,
 lose the SRAM contents (Plan, Sequencer). No port can show it, so it stays as a known survivor.
 
+At the top, in ``signoff run signoff/rcm_top.toml --only bench,coverage,mutants``, the bench
+catches 28 of the 30 mutants of the main draw (93.3%, against the bar of 85%; 23 of 30 before
+the runs above were widened) and 18 of the 20 of the control draw (90%, against 70%). The newly
+caught are the stale set of ring 119 slot 0 of slice 3 taking the slot's outstanding bit
+inverted (the ring sweep of ``latency``), slice 0's BIST not restarting its March element (the
+run after traffic in ``bist``), the BIST control's start edge taken a cycle late (the run in scan
+mode), a descriptor bit of slice 6's receive work lost when its queue pops its last entry while
+it is pushed (the single-slice random stalls of ``ordering``) and the sequencer's power-down
+pulse (the power-down of ``power`` requested with event enable left at 1). Two survive:
+
+- The reset value of bit 37 of e_work0_data. It shows only while e_work0_valid is low, and the
+  interface does not define the work data then: it holds data only from valid to the transfer
+  (Interface, opening paragraph) and sets reserved output bits to 0 (Interface, section Payload
+  formats), and bit 37 is a descriptor bit. A check of it would test the implementation, not
+  the interface.
+- The receive work room of slice 5's hand-off read taken as if every read in flight were a
+  receive read. It only delays a receive read by one cycle after a transmit read when the
+  receive work queue has one free place; every work item still leaves once, in order and with
+  its data. The interface sets no rate for hand-offs, so no port check can see it.
+
+The corner of the fourth newly caught mutant is narrow: the bench can push a slice's work queue
+in the very cycle in which it pops its last entry only by chance, and the random stalls of each
+slice alone meet that cycle only a few times a run (twice in slice 6, counted in a scratch copy
+of the RTL).
+
 What the bench does not check
 -----------------------------
 
 The bench runs in two states, so unknown values are left to the four-state and slices-off
 simulations, and scan chains to the scan shift simulation. Data outputs while their valid is low
 are not checked, because the interface does not define them. The work merge's equal share for
-each slice is not a port rule and is not measured. BIST is seen to pass but not to report a
-fault, since the bench may not override the SRAM models' fault parameters; the BIST simulation
+each slice is not a port rule and is not measured, nor is the rate of hand-offs. BIST is seen to
+pass but not to report a fault, since the bench may not override the SRAM models' fault parameters; the BIST simulation
 covers that. In the workload every doorbell misses, while returns and releases may find their
 ring still resident.
