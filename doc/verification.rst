@@ -214,8 +214,10 @@ it. Logs go to ``build/bench``.
 Mutants
 -------
 
-In the same sign-off run the bench catches 30 of the 30 mutants of the slice's main draw (one
-more is proved equivalent), against the bar of 85%, and 19 of the 20 of the control draw. The
+In the slice's sign-off run, ``signoff run signoff/rcm_slice.toml --only
+bench,coverage,mutants`` (where the eleven runs take 27.9 s), the bench catches 30 of the 30
+mutants of the slice's main draw (one more is proved equivalent), against the bar of 85%, and 19
+of the 20 of the control draw, with the runs widened as described above. The
 stale sweep of ``cfg`` catches the mutants of the stale records (the stale set of ring 51 slot 0,
 the ring match of the stale set, the stale clear), and the work port stalls of ``ordering``
 catch those of the receive room of the hand-off read, the hand-off request queue's write pointer
