@@ -29,3 +29,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 028,2026-12-21,48a9681,both,flat timing,35.0,0,8.2,,,,,flat timing between registers and macros met in every mode; port paths apart (their budgets count from the mean over all flops); 149 unannotated drivers all without loads
 029,2026-12-21,8175704,rcm_slice,signoff,29.6,0,8.1,,0,6542,38599,whole sign-off run with --record: SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); 71 min on 4 threads
 030,2026-12-21,8175704,both,flat timing,29.3,0,7.3,,,,,flat timing on the build of run 029: met in every mode and corner, port paths met too; insertion 470.0 ps clk and 449.7 ps axi_clk at SS
+031,2026-12-21,8175704,both,netlist simulation,,,,,,,,own simulations on the final netlists of run 029's build: slices-off 25 of 25 with 10679 always-on flops known; four-state 7 of 7; BIST 3 of 3; scan shift 4 slice and 39 top checks
