@@ -30,3 +30,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 029,2026-12-21,8175704,rcm_slice,signoff,29.6,0,8.1,,0,6542,38599,whole sign-off run with --record: SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); 71 min on 4 threads
 030,2026-12-21,8175704,both,flat timing,29.3,0,7.3,,,,,flat timing on the build of run 029: met in every mode and corner, port paths met too; insertion 470.0 ps clk and 449.7 ps axi_clk at SS
 031,2026-12-21,8175704,both,netlist simulation,,,,,,,,own simulations on the final netlists of run 029's build: slices-off 25 of 25 with 10679 always-on flops known; four-state 7 of 7; BIST 3 of 3; scan shift 4 slice and 39 top checks
+032,2026-12-21,d6b34d4,both,ci,,,,,0,,,make ci in a clean clone: passed in 47 min (16 passed, slice's own equivalence a listed miss); mutants 30 of 30 slice, 28 of 30 top
+033,2026-12-21,8175704,rcm_top,signoff,43.3,0,6.9,,0,,45556,whole sign-off run: all 25 checks that finished passed (slack ir gatesim lvs bench equiv and the rest); drc (413 windows at about 2.8 min each on 4 threads) mutants levels goals record unfinished at the session's end
