@@ -88,7 +88,7 @@ clamps are plain AND gates without the u_clampN names, and the UPF is meant for 
 Known gaps
 ----------
 
-The mode files of both levels source sign-off's SDC helper for the port budgets, which lies outside
+The mode files of both levels source sign-off's SDC procedures for the port budgets, which lies outside
 the repository, so an integrator reading them needs the sign-off tool installed. ``make handoff``
 needs the parasitics of a whole sign-off run of each level (``make signoff``) and the slices-off
 netlist simulation (``make sims``) before it can collect every view.

@@ -59,7 +59,7 @@ handoff-gds-merged: $(HANDOFF)/gds/rcm_top.gds
 		sys.exit(0 if cell and not cell.bbox().empty() else 'handoff: ' + sys.argv[1] + ' has no rcm_slice layout')" $<
 
 # Constraints of each mode with the files they source, in a constraints folder of their own so that
-# they read as they do from the repository. The port budgets come from sign-off's SDC helper, which
+# they read as they do from the repository. The port budgets come from sign-off's SDC procedures, which
 # the ports files source from the machine.
 HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(HANDOFF)/constraints/$(level)_$(mode).sdc)) \
 	$(addprefix $(HANDOFF)/constraints/,rcm_slice_clock.sdc rcm_slice_ports.sdc rcm_top_clocks.tcl \

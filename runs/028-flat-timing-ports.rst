@@ -9,7 +9,7 @@ build (commit 48a9681), one session for each mode and corner, first read as befo
 
 Every failing path began at a data input or ended at an output of the top: e_work1_data[174] and
 w_fetch_data[0] (hold), w_ret_data into the return port's registers (setup). The top's mode files
-set each port budget from the mean clock arrival at the registers (sign-off's SDC helper). In the
+set each port budget from the mean clock arrival at the registers (sign-off's SDC procedure at_mean_arrival). In the
 flat session that mean takes in the 80,160 flops of the eight slices beside the top's 10,679, and
 so lies later than in the top's own sign-off run, which judges these paths against the top's
 registers and found them met in run 025. The flat session therefore now reports the port paths

@@ -2,7 +2,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 001,2026-12-21,8bef136,rcm_slice,synth,-31,,,,,9109,27638,CACHE_ENTRIES 12; 8777 registers; estimated slack at 833 ps; at 14: 29590 cells; at 4: 22360
 002,2026-12-21,8bef136,rcm_top,synth,-134,-11316,,,,5736,39073,top's own cells with rcm_slice as a black box; 10265 registers; target 30000
 003,2026-12-21,8bef136,rcm_slice,place,-234,-606979,2,,,10488,32936,122.04 x 123.12 um at 72%; scan_en tree to 8777 SE pins timed at speed with a 60% port budget
-004,2026-12-21,41fa590,rcm_slice,synth,-1,,,,,9762,32440,CACHE_ENTRIES 14 (the lead's choice); 10068 registers; estimated slack at 833 ps
+004,2026-12-21,41fa590,rcm_slice,synth,-1,,,,,9762,32440,CACHE_ENTRIES 14, the setting kept; 10068 registers; estimated slack at 833 ps
 005,2026-12-21,41fa590,rcm_slice,place,41.8,0,5.2,,,10782,35250,133.38 x 133.38 um at 62.6%; scan_en and bist_sel with the whole period in the flow; setup repair after detailed placement; SLVT 3.4%
 006,2026-12-21,69fb60f,rcm_slice,cts,23.7,0,10.0,,,10982,36684,SLVT tree buffers; insertion 193-213 ps; skew 20 ps; SLVT 2.5%
 007,2026-12-21,d27f139,rcm_slice,route,25.1,0,10.2,16,0,11106,37940,global route with repair; 15 gcell edges over the adjusted capacity all with free tracks; detailed route 0 violations
