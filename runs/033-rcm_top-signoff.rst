@@ -26,8 +26,9 @@ slice's record committed). After 56 minutes every check that had finished had pa
 Not finished when the session had to end, and so not judged here:
 
 * drc, which checks the top on a fifth of its 10 um windows (413 windows of cut GDS, each holding
-  the slices' layout). In about 70 minutes it had run 88 of them on the run's four threads, about 2.8
-  minutes a window on a thread, so the whole check would take about five hours on four threads.
+  the slices' layout). It had run about 100 of them on the run's four threads when the run was
+  stopped after 95 minutes, about 2.8 minutes a window on a thread, so the whole check would take
+  about five hours on four threads, or about an hour and a half on fourteen.
 * mutants, starved of threads by drc; CI's run of the same bench and design (run 032) caught 28
   of 30 (93.3%, at least 85).
 * levels, goals and record, which come last; the record of the top's figures was therefore not
