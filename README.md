@@ -12,15 +12,10 @@ VDD_RING, under an always-on top (`rcm_top`) on VDD.
 **RTL freeze** is declared at commits a2fd76d (slice) and 658f74d (top), with a die of
 583.52 x 346.76 um and slices of 133.38 x 133.38 um (see the plan's status line).
 
-**Status.** The slice is signed off: its whole sign-off run on a clean build of commit 8175704
-ends in SIGNOFF PASS (run 029), and its figures stand in `runs/signoff.csv`. The top is not
-signed off yet. Its whole run on the same build (run 033) passed every check that finished, 25 of
-them, slack, drop, netlist simulations and LVS among them, but was cut off before its drc (413
-windows of the die, about five hours on four threads), mutants, levels and goals had ended; those
-are unjudged, not passed. CI's run of the same bench and design caught 28 of the top's 30 mutants
-(run 032). Every known miss stands in `signoff/pending` with its figure and reason: the top's
-record, which no finished whole run has written, and the slice's own equivalence proof, which
-ends with no answer while sign-off's equivalence checks of the same layout pass.
+**Status.** Both levels are signed off on a clean build of commit 8175704: the slice's whole
+sign-off run ends in SIGNOFF PASS (run 029), and so does the top's (run 034, with its drc on 413
+windows of the die, its mutants, levels and goals). The figures of both runs stand in
+`runs/signoff.csv`. Every known miss stands in `signoff/pending` with its figure and reason.
 
 The picture above is the placed top of that build, drawn by OpenROAD from its DEF
 (`flow/scripts/top_image.tcl`, shrunk by `scripts/shrink_image.py`).
@@ -30,9 +25,9 @@ The picture above is the placed top of that build, drawn by OpenROAD from its DE
 | target | specification | measured | commit | run |
 |---|---|---|---|---|
 | slice cells after synthesis | 32,000 planned, 64,000 ceiling | 32,894 (CACHE_ENTRIES 14; sign-off counts 32,891) | a2fd76d, 8175704 | runs 004, 029 |
-| top's own cells after synthesis | 30,000 planned, 60,000 ceiling | 26,691 | 658f74d, 8175704 | runs 009, 033 |
+| top's own cells after synthesis | 30,000 planned, 60,000 ceiling | 26,691 (sign-off counts 26,683) | 658f74d, 8175704 | runs 009, 034 |
 | core clock at SS, slice | 833 ps, every mode and corner | sign-off slack passes, 54 of 54 items (setup +29.6 ps, hold +8.1 ps) | 8175704 | run 029 |
-| core clock at SS, top | 833 ps, every mode and corner | sign-off slack passes, 69 of 69 items (setup +43.3 ps, hold +6.9 ps) | 8175704 | run 033 |
+| core clock at SS, top | 833 ps, every mode and corner | sign-off slack passes, 69 of 69 items (setup +43.3 ps, hold +6.9 ps) | 8175704 | run 034 |
 | flat timing, top with eight slices | 833 ps, every mode and corner | met: setup +29.3 ps at SS, hold +7.3 ps at FF; port paths met too | 8175704 | run 030 |
 | events to resident rings | 1000 per kcycle | 1000 | 8175704 | bench, hits (run 029) |
 | swaps | 500 per kcycle | 547 | 8175704 | bench, swaps (run 029) |
@@ -41,10 +36,11 @@ The picture above is the placed top of that build, drawn by OpenROAD from its DE
 | top channels | at most 12 um | 10.00 to 10.08 um | 8175704 | run 029's build |
 | SLVT share | at most 32% of cells | 2.8% slice, 8.4% top, 3.5% together | 8175704 | run 029's build |
 | clock insertion | 650 ps, 760 through the divider | 470.0 ps to clk registers, 449.7 ps to axi_clk registers (flat, SS) | 8175704 | run 030 |
-| static IR drop at 1.25 x workload | 3% summed over the levels | slice 0.27% on VDD and VSS (its share 0.4%); top 1.47% VDD, 1.60% VDD_RING, 1.72% VSS (its share 2.0%); summed by hand and scaled, 1.84% VDD, 2.35% VDD_RING, 2.49% VSS | 8175704 | runs 029, 033 |
-| mutants caught | 85% | slice 30 of 30, top 28 of 30 (93.3%) | 8175704, d6b34d4 | runs 029, 032 |
+| static IR drop at 1.25 x workload | 3% summed over the levels | slice 0.27% on VDD and VSS (its share 0.4%); top 1.47% VDD, 1.60% VDD_RING, 1.72% VSS (its share 2.0%); summed by hand and scaled, 1.84% VDD, 2.35% VDD_RING, 2.49% VSS | 8175704 | runs 029, 033, 034 |
+| mutants caught | 85% | slice 30 of 30, top 28 of 30 (93.3%; control draw 18 of 20) | 8175704 | runs 029, 034 |
 | slices-off netlist simulation | passes on the final netlist | 25 of 25 checks, none of 10,679 always-on flops unknown | 8175704 | run 031 |
 | scan shift, BIST and four-state runs on the final netlists | pass | all pass | 8175704 | run 031 |
+| whole sign-off | SIGNOFF PASS at both levels | slice: 28 passed; top: 29 passed | 8175704 | runs 029, 034 |
 | CI (`make ci`) | passes, about 30 minutes | passes in 47 minutes, with the slice's own equivalence proof a listed miss | d6b34d4 | run 032 |
 
 ## Using the repository
