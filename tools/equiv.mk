@@ -23,6 +23,16 @@ EQUIV_CLOCKS_rcm_top := clk
 EQUIV_CONTROL_RULE_rcm_slice := on
 EQUIV_CONTROL_RULE_rcm_top := on
 
+# An unknown of the reference. The slice's release queue, 13 entries deep, reads its storage at a
+# pointer that never passes 12; at 13 to 15 the reference reads an unknown, and the netlist some
+# value. The proof holds only if that unknown may stand for any value (without it the search ends
+# with no answer). The job is refused if the reference's findings list any other unknown, or no
+# longer list this one. The top keeps its unknowns free.
+EQUIV_GOLDEN_X_rcm_slice := dont_care
+EQUIV_GOLDEN_X_rcm_top := free
+EQUIV_ALLOWED_X_rcm_slice := rtl/slice/rcm_fifo.sv:55
+EQUIV_ALLOWED_X_rcm_top :=
+
 # Wall budgets. Below about 1,000 s the slice's search gives up its first part early and ends with
 # no answer; at 1,800 s both levels pass in under a minute.
 EQUIV_WALL_rcm_slice := 1800
@@ -45,7 +55,8 @@ equivalence = netlist="$(call equiv_netlist,$(1))"; \
 		|| { tail -20 $$work/ref.log; echo "FAIL reference of $(1)"; exit 1; }; \
 	python3 $(EQUIV_JOB) --top $(1) --netlist $$netlist --work $$work --liberty $(LIBERTY_slow) \
 		--clock $(EQUIV_CLOCKS_$(1)) --constant $(EQUIV_CONSTANTS_$(1)) --remove-port $(EQUIV_REMOVED_PORTS) \
-		--control-rule $(EQUIV_CONTROL_RULE_$(1)) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_$(1)) \
+		--control-rule $(EQUIV_CONTROL_RULE_$(1)) --golden-x $(EQUIV_GOLDEN_X_$(1)) \
+		--findings $$work/in/ref.findings $(if $(EQUIV_ALLOWED_X_$(1)),--allowed-x $(EQUIV_ALLOWED_X_$(1))) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_$(1)) \
 		--memory $(EQUIV_MEMORY_GB) $(4) || exit 1; \
 	start=$$(date +%s); \
 	(cd $$work && $(EQUIV_EXE) --config job.yaml > run.log 2>&1); \

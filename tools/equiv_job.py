@@ -47,6 +47,35 @@ def invert_output(text, top, port):
     return text[:body] + "\n wire bad_case_net;\n" + renamed[:end] + inverter + renamed[end:]
 
 
+def unknowns(findings):
+    """Each unknown of the reference as its findings list it: the line, and the source line named
+    by the warning that follows it, if any."""
+    lines = findings.read_text().splitlines()
+    found = []
+    for number, line in enumerate(lines):
+        if not line.startswith("x "):
+            continue
+        following = lines[number + 1] if number + 1 < len(lines) else ""
+        place = re.match(r"warning (\S+:\d+):", following)
+        found.append((line, place.group(1) if place else None))
+    return found
+
+
+def check_unknowns(findings, allowed):
+    """With golden_x dont_care, the reference may hold only the unknowns that are allowed by place."""
+    if not findings.is_file():
+        fail(f"findings of the reference {findings} missing")
+    found = unknowns(findings)
+    for line, place in found:
+        if place not in allowed:
+            fail(f"the reference has an unknown that is not allowed: '{line}' at {place or 'no source line'}")
+    places = {place for _, place in found}
+    for place in allowed:
+        if place not in places:
+            fail(f"the allowed unknown at {place} is no longer in the reference")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -57,6 +86,11 @@ def main():
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=0|1")
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--control-rule", choices=["on", "off"], default="on")
+    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free",
+                        help="an unknown of the reference: a free value, or any value that serves")
+    parser.add_argument("--allowed-x", nargs="*", default=[],
+                        help="with --golden-x dont_care, the source lines whose unknowns may stand for any value")
+    parser.add_argument("--findings", help="the reference's findings, which list its unknowns")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--wall", type=int, required=True, help="budget_wall_s")
     parser.add_argument("--memory", type=int, required=True, help="budget_rss_gb")
@@ -70,6 +104,11 @@ def main():
     for name in ("ref.v", "ref.v.boxes"):
         if not (inputs / name).is_file():
             fail(f"reference {inputs / name} missing")
+
+    if args.golden_x == "dont_care":
+        if not args.findings:
+            fail("--golden-x dont_care needs --findings")
+        check_unknowns(pathlib.Path(args.findings), args.allowed_x)
 
     netlist = pathlib.Path(args.netlist)
     if not netlist.is_file():
@@ -94,7 +133,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.liberty)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
     ]
