@@ -22,7 +22,7 @@ bench:
 
 # Reference model tests
 test-model:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests tools
 
 # The project's own simulations: slices-off, four-state, BIST and scan shift
 sims:

@@ -45,7 +45,7 @@ function_check rcm_top &
 top_function_pid=$!
 
 # Own scripts and the reference model
-step model-tests python3 -m pytest -q tests
+step model-tests python3 -m pytest -q tests tools
 step measure-cases make --no-print-directory measure-cases
 
 # The flow at full size, slice first since the top places its views

@@ -15,7 +15,8 @@ VDD_RING, under an always-on top (`rcm_top`) on VDD.
 **Status.** Both levels are signed off on a clean build of commit 8175704: the slice's whole
 sign-off run ends in SIGNOFF PASS (run 029), and so does the top's (run 034, with its drc on 413
 windows of the die, its mutants, levels and goals). The figures of both runs stand in
-`runs/signoff.csv`. Every known miss stands in `signoff/pending` with its figure and reason.
+`runs/signoff.csv`. `signoff/pending`, where a known miss would stand with its figure and reason,
+is empty: the last row, the slice's own equivalence proof, passes since run 035.
 
 The picture above is the placed top of that build, drawn by OpenROAD from its DEF
 (`flow/scripts/top_image.tcl`, shrunk by `scripts/shrink_image.py`).
