@@ -236,7 +236,8 @@ inverted (the ring sweep of ``latency``), slice 0's BIST not restarting its Marc
 run after traffic in ``bist``), the BIST control's start edge taken a cycle late (the run in scan
 mode), a descriptor bit of slice 6's receive work lost when its queue pops its last entry while
 it is pushed (the single-slice random stalls of ``ordering``) and the sequencer's power-down
-pulse (the power-down of ``power`` requested with event enable left at 1). Two survive:
+pulse (the power-down of ``power`` requested with event enable left at 1). Two of the main draw
+survive:
 
 - The reset value of bit 37 of e_work0_data. It shows only while e_work0_valid is low, and the
   interface does not define the work data then: it holds data only from valid to the transfer
@@ -247,6 +248,31 @@ pulse (the power-down of ``power`` requested with event enable left at 1). Two s
   receive read. It only delays a receive read by one cycle after a transmit read when the
   receive work queue has one free place; every work item still leaves once, in order and with
   its data. The interface sets no rate for hand-offs, so no port check can see it.
+
+The two survivors of the control draw change nothing that the block can reach from its ports, so
+no test can catch them:
+
+- Slice 0's stage U clearing the stale bit of slot 1 on a return that is not dropped, where it
+  should keep it. A context's stale bit is set only by a context write that finds the slot's
+  fetch outstanding, and that write sets the prefetch unit's stale record of the slot too (Plan,
+  Ordering rules, rule 12; Interface, section Registers). The slot then stays in state 1 and is
+  not fetched again, so its next return is that fetch's, which is dropped and clears both. A
+  return that is not dropped therefore always finds the context's stale bit clear, and keeping or
+  clearing it gives the same context. A reset keeps this, since a slot left stale in the memory
+  is also left in state 1, with no fetch outstanding and so no return. Only memory contents that
+  no context write made, after a power-up or BIST, could hold a stale bit on a slot in state 0,
+  and software reloads every context before it sets event enable (Interface, section Event
+  ports), the first write setting both slots to state 0 and clear. In a scratch copy of the RTL that counted these returns in all eight slices, the
+  eleven runs applied 13,375 returns that were not dropped and 297 dropped ones, and no return
+  that was not dropped found the stale bit set.
+- Slice 5's scoreboard leaving its parked events out of its busy flag. An event is parked into
+  the event queue's replay queue in the same cycle as its entry's count rises, and leaves it in
+  the same cycle as the count falls, so a count is above 0 only while the replay queue holds an
+  event. The event queue's own busy flag includes the replay queue, and the scoreboard's busy
+  flag is used only together with it, in the quiet condition of a context access and in the
+  slice's idle flag, so the term is redundant and the mutant is equivalent. In the same scratch
+  copy the runs had 2,257 cycles with a parked event and none of them with the replay queue
+  empty.
 
 The corner of the fourth newly caught mutant is narrow: the bench can push a slice's work queue
 in the very cycle in which it pops its last entry only by chance, and the random stalls of each
