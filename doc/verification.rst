@@ -250,7 +250,8 @@ survive:
   its data. The interface sets no rate for hand-offs, so no port check can see it.
 
 The two survivors of the control draw change nothing that the block can reach from its ports, so
-no test can catch them:
+no test can catch them. Sign-off's mutant check proves neither equivalent and counts both as
+survivors, in the same run as above:
 
 - Slice 0's stage U clearing the stale bit of slot 1 on a return that is not dropped, where it
   should keep it. A context's stale bit is set only by a context write that finds the slot's
