@@ -263,9 +263,10 @@ survivors, in the same run as above:
   is also left in state 1, with no fetch outstanding and so no return. Only memory contents that
   no context write made, after a power-up or BIST, could hold a stale bit on a slot in state 0,
   and software reloads every context before it sets event enable (Interface, section Event
-  ports), the first write setting both slots to state 0 and clear. In a scratch copy of the RTL that counted these returns in all eight slices, the
-  eleven runs applied 13,375 returns that were not dropped and 297 dropped ones, and no return
-  that was not dropped found the stale bit set.
+  ports), the first write setting both slots to state 0 and clear. In a scratch copy of the RTL
+  that counted these returns in all eight slices, the eleven runs applied 13,375 returns that
+  were not dropped and 297 dropped ones, and no return that was not dropped found the stale bit
+  set.
 - Slice 5's scoreboard leaving its parked events out of its busy flag. An event is parked into
   the event queue's replay queue in the same cycle as its entry's count rises, and leaves it in
   the same cycle as the count falls, so a count is above 0 only while the replay queue holds an
@@ -287,6 +288,6 @@ The bench runs in two states, so unknown values are left to the four-state and s
 simulations, and scan chains to the scan shift simulation. Data outputs while their valid is low
 are not checked, because the interface does not define them. The work merge's equal share for
 each slice is not a port rule and is not measured, nor is the rate of hand-offs. BIST is seen to
-pass but not to report a fault, since the bench may not override the SRAM models' fault parameters; the BIST simulation
-covers that. In the workload every doorbell misses, while returns and releases may find their
-ring still resident.
+pass but not to report a fault, since the bench may not override the SRAM models' fault
+parameters; the BIST simulation covers that. In the workload every doorbell misses, while returns
+and releases may find their ring still resident.

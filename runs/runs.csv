@@ -34,3 +34,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 033,2026-12-21,8175704,rcm_top,signoff,43.3,0,6.9,,0,,45556,whole sign-off run: all 25 checks that finished passed (slack ir gatesim lvs bench equiv and the rest); drc (413 windows at about 2.8 min each on 4 threads) mutants levels goals record unfinished at the session's end
 034,2026-12-21,8175704,rcm_top,signoff,43.3,0,6.9,,0,,45556,whole sign-off run with --record on 14 threads: SIGNOFF PASS (29 passed; frozen antenna rebuilt faults record not applicable); drc 413 windows in about 60 min; mutants 28 of 30 and control 18 of 20
 035,2026-12-21,e4badb7,rcm_slice,equivalence,,,,,,,,own equivalence of the routed slice of 8175704's build: proved in 33 to 39 s on 4 threads with the release queue's one unknown allowed any value; inverted ev_ready found (exit 1); before: no answer after 1161 to 1421 s
+036,2026-12-21,2cd53b3,both,ci,22.6,,7.9,,0,,,make ci in a clean clone: passed in 29 min (17 passed, no listed miss); slice's own equivalence proof passes; netlists and DEFs equal to those of runs 029 and 034

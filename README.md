@@ -42,7 +42,33 @@ The picture above is the placed top of that build, drawn by OpenROAD from its DE
 | slices-off netlist simulation | passes on the final netlist | 25 of 25 checks, none of 10,679 always-on flops unknown | 8175704 | run 031 |
 | scan shift, BIST and four-state runs on the final netlists | pass | all pass | 8175704 | run 031 |
 | whole sign-off | SIGNOFF PASS at both levels | slice: 28 passed; top: 29 passed | 8175704 | runs 029, 034 |
-| CI (`make ci`) | passes, about 30 minutes | passes in 47 minutes, with the slice's own equivalence proof a listed miss | d6b34d4 | run 032 |
+| CI (`make ci`) | passes, about 30 minutes | passes in 29 minutes, 17 steps, no listed miss | 2cd53b3 | run 036 |
+
+## Known limits
+
+What the sign-off runs and the project's own checks leave open, as measured:
+
+- Sign-off's drc draws a sample of windows: 40 of the slice's 196 (run 029) and 413 of the top's
+  2,065 (run 034). It does not judge markers in rules that stock blocks break too: 30,508 in ten
+  rules at the slice and 350,702 in 15 at the top, where most lie in the via-to-metal rules.
+- ASAP7 has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and extracts
+  no device.
+- Four mutants survive at the top (two of each draw) and one in the slice's control draw. Each is
+  argued unreachable at the ports, or visible only where the interface defines nothing, in the
+  Testbench document (section Mutants); a scratch count backs the two of the top's control draw.
+  The kill of the top's mutant 10 rests on the bench's fixed random sequence.
+- The slice's own equivalence proof lets one unknown of the RTL stand for any value: the 13-entry
+  release queue's read past its end, which the pointers never reach (run 035). Its pass line says
+  so, and any other unknown refuses the job.
+- The drop is static. The levels' drops are summed by hand, not in one analysis. Sign-off's power
+  is at TT on the workload, without glitch power, with the SRAMs' power taken from the
+  specification's figures and paths through the SRAMs timed by typical views only.
+- Flat timing's port figures depend on how a flat session weights the mean clock arrival: the
+  48a9681 build missed them by 3.9 ps (hold) and 11.1 ps (setup), the signed-off build met them.
+  Sign-off judges the ports at the top alone.
+- The bench starts BIST once with scan_mode high, which the plan's clocking paragraph implies and
+  the interface does not list; it never sees BIST report a failing slice, which the project's own
+  BIST simulation does.
 
 ## Using the repository
 
