@@ -80,3 +80,21 @@ measure-cases:
 	$(MEASURE) --expect "can't measure: $(MEASURE_CASES)/missing/report.json is missing" \
 		ir --block-report $(MEASURE_CASES)/missing/report.json --top-report $(MEASURE_CASES)/ir_top_report.json \
 		--top-def $(MEASURE_CASES)/wide_channels_top.def --block rcm_slice
+
+# Pictures of the top for the README, drawn by OpenROAD from its placed and routed DEFs without
+# the supply grid at 0.25 um a pixel, then shrunk three times. They are committed under runs/img.
+IMAGE_LEF_rcm_top := $(FLOORPLAN_LEF_rcm_top)
+.PHONY: images
+images: runs/img/top_placed.png runs/img/top_routed.png
+
+build/img/top_placed_full.png: build/rcm_top/out/placed.def
+build/img/top_routed_full.png: build/rcm_top/out/rcm_top.def
+build/img/top_%_full.png: flow/scripts/top_image.tcl
+	mkdir -p build/img
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEF_rcm_top)" IMAGE_DEF=$(filter %.def,$^) IMAGE_OUT=$@ \
+		openroad -exit -no_init -threads 1 flow/scripts/top_image.tcl > build/img/top_$*.log 2>&1 \
+		|| { tail -5 build/img/top_$*.log; false; }
+	test -s $@
+
+runs/img/top_%.png: build/img/top_%_full.png scripts/shrink_image.py
+	python3 scripts/shrink_image.py --factor 3 $< $@

@@ -1,4 +1,4 @@
-# Picture of the placed top, drawn from its DEF without the supply grid. Cells are drawn only where
+# Picture of the top, drawn from its placed or routed DEF without the supply grid. Cells are drawn only where
 # they are a pixel high or more, so the die is drawn at 0.25 um a pixel and shrunk afterwards
 # (scripts/shrink_image.py).
 foreach lef $::env(IMAGE_LEFS) {

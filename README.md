@@ -18,8 +18,11 @@ windows of the die, its mutants, levels and goals). The figures of both runs sta
 `runs/signoff.csv`. `signoff/pending`, where a known miss would stand with its figure and reason,
 is empty: the last row, the slice's own equivalence proof, passes since run 035.
 
-The picture above is the placed top of that build, drawn by OpenROAD from its DEF
-(`flow/scripts/top_image.tcl`, shrunk by `scripts/shrink_image.py`).
+The picture above is the placed top of that build, and below it is the routed top, both drawn by
+OpenROAD from the build's DEFs by `make images` (`flow/scripts/top_image.tcl`, shrunk by
+`scripts/shrink_image.py`); the slices appear as their abstracts, and the supply grid is left out.
+
+![The routed top: the spine's signal wiring between the two rows of slices](runs/img/top_routed.png)
 
 ## Targets
 
@@ -82,7 +85,8 @@ pytest. The test command, which CI runs, is
 Other targets: `make final-rcm_slice views-slice final-rcm_top` builds both levels to GDS,
 `make handoff` collects the hand-off views, `make signoff` runs the whole sign-off of both levels,
 `make sims` the project's own simulations, `make measure-slice measure-top flat-timing` the targets
-that sign-off does not measure, `make model` the protocol models and `make bench` the testbench.
+that sign-off does not measure, `make model` the protocol models, `make bench` the testbench and `make images` the pictures of the
+top.
 `build/` is the build folder.
 
 ## Documents
