@@ -85,8 +85,8 @@ pytest. The test command, which CI runs, is
 Other targets: `make final-rcm_slice views-slice final-rcm_top` builds both levels to GDS,
 `make handoff` collects the hand-off views, `make signoff` runs the whole sign-off of both levels,
 `make sims` the project's own simulations, `make measure-slice measure-top flat-timing` the targets
-that sign-off does not measure, `make model` the protocol models, `make bench` the testbench and `make images` the pictures of the
-top.
+that sign-off does not measure, `make model` the protocol models, `make bench` the testbench and
+`make images` the pictures of the top.
 `build/` is the build folder.
 
 ## Documents
