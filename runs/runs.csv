@@ -35,3 +35,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 034,2026-12-21,8175704,rcm_top,signoff,43.3,0,6.9,,0,,45556,whole sign-off run with --record on 14 threads: SIGNOFF PASS (29 passed; frozen antenna rebuilt faults record not applicable); drc 413 windows in about 60 min; mutants 28 of 30 and control 18 of 20
 035,2026-12-21,e4badb7,rcm_slice,equivalence,,,,,,,,own equivalence of the routed slice of 8175704's build: proved in 33 to 39 s on 4 threads with the release queue's one unknown allowed any value; inverted ev_ready found (exit 1); before: no answer after 1161 to 1421 s
 036,2026-12-21,2cd53b3,both,ci,22.6,,7.9,,0,,,make ci in a clean clone: passed in 29 min (17 passed, no listed miss); slice's own equivalence proof passes; netlists and DEFs equal to those of runs 029 and 034
+037,2026-12-21,1ac89eb,both,drc,,,,,0,,,signoff --only drc --seed 2 on the build of 8175704: slice 40 of 196 windows pass in 948 s; top 413 of 2065 windows pass in 4917 s; markers only in unjudged stock rules

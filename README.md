@@ -52,7 +52,7 @@ OpenROAD from the build's DEFs by `make images` (`flow/scripts/top_image.tcl`, s
 What the sign-off runs and the project's own checks leave open, as measured:
 
 - Sign-off's drc draws a sample of windows: 40 of the slice's 196 (run 029) and 413 of the top's
-  2,065 (run 034). It does not judge markers in rules that stock blocks break too: 30,508 in ten
+  2,065 (run 034); a second draw of as many passed at both levels (run 037). It does not judge markers in rules that stock blocks break too: 30,508 in ten
   rules at the slice and 350,702 in 15 at the top, where most lie in the via-to-metal rules.
 - ASAP7 has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and extracts
   no device.
