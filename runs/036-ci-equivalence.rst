@@ -20,7 +20,7 @@ passed, none failed, no listed miss.
    * - floorplan checks, bump assignment, flow results
      - pass
    * - slice equivalence (own proof)
-     - pass (30 s; eqcheck 21 to 39 s across runs)
+     - pass (30 s; the proof itself 21 to 39 s across runs)
    * - top equivalence, the bad cases
      - pass (22 s, 25 s)
    * - slice function: lock, design, bench, coverage, mutants
