@@ -59,6 +59,9 @@ set_max_delay $axi_period -ignore_clock_latency -from [get_ports n_axi_aresetn]
 # An input with no clock has no hold check
 set_false_path -hold -from [get_ports {rst_n n_pwr_good n_axi_aresetn}]
 # The regulator samples its request with no clock. The bound keeps the request register near its pin.
+# rst_n also reaches n_pwr_req through one gate, which holds the request low in reset. That path
+# falls under both bounds of one period, so it needs no exception of its own. The regulator reacts
+# in microseconds, so a period is ample, and only the hold checks are removed at either end.
 set_max_delay $period -ignore_clock_latency -to [get_ports n_pwr_req]
 # A pin that nothing clocks has no hold check
 set_false_path -hold -to [get_ports n_pwr_req]
