@@ -49,12 +49,16 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch $m8_pitch \
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 12.0 -offset 3.0 \
   -nets {VDD VSS VDD_RING VSS}
 
-# Vias; the deck wants V6 cuts 45 nm apart and V8 cuts wider than pdngen's default array gives
+# Vias; the deck wants V6 cuts 45 nm apart and V8 cuts wider than pdngen's default array gives.
+# Every V7 cut under a 2 um M8 strap is a marker of the deck's V7.M8.AUX.2, so M7 meets M8 at
+# twice the minimum cut pitch: 52 cuts a crossing instead of 182, which adds at most 0.1% to the
+# drop (run 038). The M6 to M7 arrays stay dense, because single ones carry up to 5 mA.
+set v7_pitch 0.156
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M3 M4}
 add_pdn_connect -grid top -layers {M4 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $v7_pitch
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices: M7 straps over each slice, a VDD_RING and a VSS in every 5.4 um, meet its M6 supply pins
@@ -64,4 +68,4 @@ define_pdn_grid -name slices -macro -cells rcm_slice -grid_over_boundary -halo {
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 \
   -nets {VDD_RING VSS}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid slices -layers {M7 M8}
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch $v7_pitch
