@@ -17,6 +17,11 @@ set_clock_gating -off
 set_port_buffer -none
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
+# Modules that stay whole, so that the power intent's names are found in the netlist
+if {$::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 set boxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend boxes -blackbox $module

@@ -25,9 +25,14 @@ SYNTH_WIRE_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 # replace plain ones after the floorplan.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
+# The top's isolation clamps are kept as modules: the power intent names each clamp instance
+# (u_clamp0 to u_clamp7) and its enable net pass, which flat synthesis merged into the top's logic.
+SYNTH_KEEP_MODULES_rcm_slice :=
+SYNTH_KEEP_MODULES_rcm_top := rcm_iso_clamp
+
 # $(call synthesize,TOP,RTL FILES,SDC,BLACK BOXES,NETLIST,REPORT FOLDER)
 synthesize = SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) \
-	SYNTH_BLACKBOXES="$(4)" SYNTH_NETLIST=$(5) SYNTH_REPORTS=$(6) \
+	SYNTH_BLACKBOXES="$(4)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES_$(1))" SYNTH_NETLIST=$(5) SYNTH_REPORTS=$(6) \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" SYNTH_WIRE_RC=$(SYNTH_WIRE_RC) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(6)/synth.log 2>&1 || { tail -30 $(6)/synth.log; false; }
