@@ -1,4 +1,4 @@
-// Four-state reset bench: from unknown state, every control output is known once reset has acted
+// Four-state reset bench: from unknown state, each control output is known from its table's clk edge
 `timescale 1ns/1ps
 
 module fourstate_tb;
@@ -57,19 +57,26 @@ module fourstate_tb;
 
   rcm_top dut (.*);
 
-  always #(PERIOD / 2) clk = ~clk;
+  // The clock stands still at first, with rst_n low from power-on.
+  bit clock_running = 0;
+
+  always #(PERIOD / 2) begin
+    if (clock_running) begin
+      clk = ~clk;
+    end
+  end
 
   `include "offsim_axi.svh"
 
-  // Regulator: power-good follows the request, sampled on the clock after reset, by 30 cycles
+  // Regulator: power-good follows the request by 25 ns, from power-on and with no clock
   initial begin
-    wait (rst_n === 1'b1);
+    #(1ps);
     forever begin
-      do @(posedge clk); while (n_pwr_req !== 1'b1);
-      repeat (30) @(posedge clk);
+      wait (n_pwr_req === 1'b1);
+      #(25ns);
       n_pwr_good = 1;
-      do @(posedge clk); while (n_pwr_req === 1'b1);
-      repeat (30) @(posedge clk);
+      wait (n_pwr_req === 1'b0);
+      #(25ns);
       n_pwr_good = 0;
     end
   end
@@ -100,22 +107,69 @@ module fourstate_tb;
                                            "n_axi_wready", "n_axi_bvalid", "n_axi_arready",
                                            "n_axi_rvalid", "n_pwr_req"};
 
-  bit checking = 0;
+  // Reset table, in the order of CONTROL_NAMES: the rising clk edge with rst_n low from which each
+  // output is known and at its reset value, 0 being power-on with the clock still. The AXI outputs
+  // (-1) are known only from the first axi_clk edge, the 5th clk edge after rst_n rises.
+  localparam int DEFINED_FROM [14] = '{3, 3, 3, 3, 3, 3, 3, 5, -1, -1, -1, -1, -1, 0};
+  localparam int AXI_DEFINED_FROM = 5;
+  localparam logic [13:0] RESET_VALUES = 14'b00000000000000;
+  localparam logic [13:0] AXI_OUTPUTS = 14'b00000000111110;
+
+  bit in_reset = 1;
+  int reset_edges = 0;
+  int reset_faults = 0;
+  bit reset_seen [14];
+  int last_wrong [14] = '{default: -1};
+  int release_edges = 0;
+  int axi_known_from = 0;
+  bit axi_idle = 0;
+  bit axi_clock_seen = 0;
+  int axi_clock_from = 0;
+  logic [13:0] known_mask = '0;
   int unknown_cycles = 0;
   int unknown_data = 0;
-  logic [13:0] unknown_seen = '0;
+  bit unknown_seen [14];
 
-  always @(negedge clk) begin
-    if (checking) begin
-      #(0.05ns);
-      if ($isunknown(controls)) begin
-        unknown_cycles++;
-        for (int k = 0; k < 14; k++) begin
-          if ($isunknown(controls[13 - k]) && !unknown_seen[13 - k]) begin
-            unknown_seen[13 - k] = 1;
-            $display("%t %s unknown", $realtime, CONTROL_NAMES[k]);
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edges++;
+    end else if (rst_n === 1'b1) begin
+      release_edges++;
+    end
+  end
+
+  // In reset, each output from its edge on; later, the outputs in known_mask
+  function automatic void sample_controls();
+    for (int j = 0; j < 14; j++) begin
+      if (in_reset && controls[13 - j] !== RESET_VALUES[13 - j]) begin
+        last_wrong[j] = reset_edges;
+        if (DEFINED_FROM[j] >= 0 && reset_edges >= DEFINED_FROM[j]) begin
+          reset_faults++;
+          if (!reset_seen[j]) begin
+            reset_seen[j] = 1;
+            $display("%t %s is %b after %0d clk edges in reset, expected %b from edge %0d",
+                     $realtime, CONTROL_NAMES[j], controls[13 - j], reset_edges,
+                     RESET_VALUES[13 - j], DEFINED_FROM[j]);
           end
         end
+      end
+      if (!in_reset && known_mask[13 - j] && $isunknown(controls[13 - j]) && !unknown_seen[j]) begin
+        unknown_seen[j] = 1;
+        $display("%t %s unknown", $realtime, CONTROL_NAMES[j]);
+      end
+    end
+
+    // AXI outputs after rst_n rises, until the first n_axi_clk edge
+    if (!in_reset && !axi_clock_seen) begin
+      axi_idle = (controls & AXI_OUTPUTS) === 14'b0;
+      if (!axi_idle) begin
+        axi_known_from = release_edges + 1;
+      end
+    end
+
+    if (!in_reset) begin
+      if ($isunknown(controls & known_mask)) begin
+        unknown_cycles++;
       end
       if ((w_fetch_valid === 1'b1 && $isunknown(w_fetch_data))
           || (e_work0_valid === 1'b1 && $isunknown(e_work0_data))
@@ -123,6 +177,24 @@ module fourstate_tb;
           || (n_axi_bvalid === 1'b1 && $isunknown(n_axi_bresp))
           || (n_axi_rvalid === 1'b1 && $isunknown({n_axi_rdata, n_axi_rresp}))) begin
         unknown_data++;
+      end
+    end
+  endfunction
+
+  // A quarter period after each clock edge, so that both phases of n_axi_clk are seen
+  always @(clk) begin
+    #(PERIOD / 4);
+    sample_controls();
+  end
+
+  // n_pwr_req between the samples, from just after time zero until rst_n rises
+  int request_faults = 0;
+
+  always @(n_pwr_req) begin
+    if (in_reset && $realtime > 0) begin
+      if (n_pwr_req !== 1'b0) begin
+        request_faults++;
+        $display("%t n_pwr_req is %b with rst_n low", $realtime, n_pwr_req);
       end
     end
   end
@@ -133,6 +205,7 @@ module fourstate_tb;
     logic [31:0] data;
     logic [31:0] status;
     int polls;
+    int off_table;
 
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
       reset_cycles = 16;
@@ -144,23 +217,65 @@ module fourstate_tb;
       $dumpvars(dump_depth, fourstate_tb.dut);
     end
 
-    // Both resets from unknown state, with the clock running
+    // Both resets low from power-on, with every flop unknown and the clock still
     if (reset_cycles == 0) begin
       rst_n = 1;
       n_axi_aresetn = 1;
     end
+    #(1ps);
+    result("request_low_at_power_on", n_pwr_req === 1'b0, $sformatf("n_pwr_req %b", n_pwr_req));
+    repeat (200) begin
+      sample_controls();
+      #(0.1ns);
+    end
+
+    // The clock starts with rst_n still low
+    clock_running = 1;
     repeat (reset_cycles) @(posedge clk);
     #(0.3ns);
+    sample_controls();
+    in_reset = 0;
+    known_mask = ~AXI_OUTPUTS;
     rst_n = 1;
     n_axi_aresetn = 1;
 
-    // The AXI domain leaves reset some axi_clk cycles after the core
-    repeat (64) @(posedge clk);
-    checking = 1;
-    repeat (200) @(posedge clk);
+    result("request_low_in_reset", request_faults == 0,
+           $sformatf("%0d changes of n_pwr_req away from 0", request_faults));
+    for (int j = 0; j < 14; j++) begin
+      if (DEFINED_FROM[j] < 0) begin
+        $display("RESET %s not claimed with rst_n low (last unknown or not %b after clk edge %0d)",
+                 CONTROL_NAMES[j], RESET_VALUES[13 - j], last_wrong[j]);
+      end else begin
+        $display("RESET %s known and %b from clk edge %0d (table %0d)", CONTROL_NAMES[j],
+                 RESET_VALUES[13 - j], last_wrong[j] + 1, DEFINED_FROM[j]);
+      end
+    end
+    result("reset_values_from_table_edges", reset_faults == 0,
+           $sformatf("%0d samples unknown or not at the reset value", reset_faults));
+    off_table = 0;
+    for (int j = 0; j < 14; j++) begin
+      if (DEFINED_FROM[j] >= 0 && last_wrong[j] + 1 != DEFINED_FROM[j]) begin
+        off_table++;
+      end
+    end
+    result("reset_table_exact", off_table == 0,
+           $sformatf("%0d outputs known from another edge than the table's", off_table));
+
+    // The AXI outputs are known and idle from the first axi_clk edge, well before n_axi_clk starts
+    wait (release_edges == AXI_DEFINED_FROM);
+    known_mask = '1;
+    @(posedge n_axi_clk);
+    axi_clock_seen = 1;
+    axi_clock_from = release_edges;
+    $display("RESET AXI outputs known and 0 from clk edge %0d after rst_n rises (table %0d)",
+             axi_known_from, AXI_DEFINED_FROM);
+    $display("RESET n_axi_clk rises first at clk edge %0d after rst_n rises", axi_clock_from);
+    result("axi_idle_before_first_edge", axi_idle && axi_known_from <= AXI_DEFINED_FROM,
+           $sformatf("known and idle from clk edge %0d after rst_n rose", axi_known_from));
+    repeat (264) @(posedge clk);
     reg_read(16'h0000, data);
     result("id_after_reset", data === 32'h52434d01, $sformatf("ID %h", data));
-    if (failed > 0) begin
+    if (data !== 32'h52434d01) begin
       result("controls_known_after_reset", unknown_cycles == 0,
              $sformatf("%0d cycles with an unknown control output", unknown_cycles));
       $display("%0d passed, %0d failed", passed, failed);
