@@ -214,6 +214,11 @@ run_cases() {
   expect fail fourstate_no_reset \
     $POPPY --top fourstate_tb -I tests/offsim -f tests/cases/fourstate_no_reset.f \
     tests/fourstate/fourstate_tb.sv "${RTL_FILES[@]}"
+  expect fail fourstate_request_unmasked \
+    env BUILD="$folder/unmasked" RTL_POWER_SEQ=tests/cases/fourstate_request_unmasked.sv \
+    "$0" fourstate-unmasked
+  grep -q '^FAIL request_low_at_power_on' "$folder/fourstate_request_unmasked.log" \
+    || { echo "case fourstate_request_unmasked: no failure at power-on"; wrong=$((wrong + 1)); }
   expect fail bistsim_stuck_bit_unexpected \
     $POPPY --top bistsim_tb -I tests/offsim -f tests/cases/bistsim_stuck_bit.f -U EXPECT_FAIL \
     tests/bistsim/bistsim_tb.sv "${RTL_FILES[@]}"
@@ -243,6 +248,10 @@ case "${1:-}" in
     ;;
   fourstate)
     run_fourstate "${2:-rtl}"
+    ;;
+  fourstate-unmasked)
+    RTL_FILES=("${RTL_FILES[@]/rtl\/top\/rcm_power_seq.sv/$RTL_POWER_SEQ}")
+    run_fourstate rtl
     ;;
   bistsim)
     run_bistsim "${2:-rtl}"
