@@ -81,20 +81,34 @@ measure-cases:
 		ir --block-report $(MEASURE_CASES)/missing/report.json --top-report $(MEASURE_CASES)/ir_top_report.json \
 		--top-def $(MEASURE_CASES)/wide_channels_top.def --block rcm_slice
 
-# Pictures of the top for the README, drawn by OpenROAD from its placed and routed DEFs without
-# the supply grid at 0.25 um a pixel, then shrunk three times. They are committed under runs/img.
+# Pictures for the README and the plan, drawn by OpenROAD from the build's DEFs and shrunk
+# afterwards. The top's leave out the supply grid and are drawn at 0.25 um a pixel, the routed
+# slice's at 0.1 um a pixel with its straps and cell density. They are committed under runs/img.
 IMAGE_LEF_rcm_top := $(FLOORPLAN_LEF_rcm_top)
+IMAGE_LEF_rcm_slice := $(FLOORPLAN_LEF_rcm_slice)
+IMAGE_BUILD ?= build/img
+IMAGE_SLICE_DEF ?= $(SLICE_DEF)
 .PHONY: images
-images: runs/img/top_placed.png runs/img/top_routed.png
+images: runs/img/top_placed.png runs/img/top_routed.png runs/img/slice_routed.png
 
-build/img/top_placed_full.png: build/rcm_top/out/placed.def
-build/img/top_routed_full.png: build/rcm_top/out/rcm_top.def
-build/img/top_%_full.png: flow/scripts/top_image.tcl
-	mkdir -p build/img
+$(IMAGE_BUILD)/top_placed_full.png: build/rcm_top/out/placed.def
+$(IMAGE_BUILD)/top_routed_full.png: build/rcm_top/out/rcm_top.def
+$(IMAGE_BUILD)/top_%_full.png: flow/scripts/top_image.tcl
+	mkdir -p $(IMAGE_BUILD)
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEF_rcm_top)" IMAGE_DEF=$(filter %.def,$^) IMAGE_OUT=$@ \
-		openroad -exit -no_init -threads 1 flow/scripts/top_image.tcl > build/img/top_$*.log 2>&1 \
-		|| { tail -5 build/img/top_$*.log; false; }
+		openroad -exit -no_init -threads 1 flow/scripts/top_image.tcl > $(IMAGE_BUILD)/top_$*.log 2>&1 \
+		|| { tail -5 $(IMAGE_BUILD)/top_$*.log; false; }
 	test -s $@
 
-runs/img/top_%.png: build/img/top_%_full.png scripts/shrink_image.py
+runs/img/top_%.png: $(IMAGE_BUILD)/top_%_full.png scripts/shrink_image.py
 	python3 scripts/shrink_image.py --factor 3 $< $@
+
+$(IMAGE_BUILD)/slice_routed_full.png: $(IMAGE_SLICE_DEF) flow/scripts/slice_image.tcl
+	mkdir -p $(IMAGE_BUILD)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEF_rcm_slice)" IMAGE_DEF=$< IMAGE_OUT=$@ \
+		openroad -exit -no_init -threads 1 flow/scripts/slice_image.tcl > $(IMAGE_BUILD)/slice_routed.log 2>&1 \
+		|| { tail -5 $(IMAGE_BUILD)/slice_routed.log; false; }
+	test -s $@
+
+runs/img/slice_routed.png: $(IMAGE_BUILD)/slice_routed_full.png scripts/shrink_image.py
+	python3 scripts/shrink_image.py --factor 2 $< $@
