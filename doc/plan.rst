@@ -561,6 +561,15 @@ is horizontal and M7 belongs to the top, so the 730 or so signal pins are placed
 layers M5 and M3, in data-flow order, with the clock pin in the middle of the edge. The M6 straps
 carry only the supply pins. The slice routes up to M6.
 
+.. figure:: ../runs/img/slice_routed.png
+   :width: 60%
+
+   The routed slice of the signed-off build (commit 8175704, run 029), drawn by ``make images``
+   without signal wires. The pin edge is at the top, the descriptor SRAM stands in the middle
+   below it, and the two context SRAMs sit in the lower corners. The vertical M5 and horizontal
+   M6 supply straps cross the whole slice. The colours over the rows give the cell density in
+   4 um squares, and the black areas hold only fill, decap and tap cells.
+
 Top
 ~~~
 
