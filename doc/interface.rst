@@ -92,7 +92,8 @@ Top-level ports
      - out
      - 1
      - async
-     - request to the regulator to switch VDD_RING on, held high whenever scan_mode is 1
+     - request to the regulator to switch VDD_RING on, low while rst_n is low and held high
+       whenever scan_mode is 1
    * - n_pwr_good
      - in
      - 1
@@ -467,6 +468,41 @@ finished and its response discarded. The AXI ready signals stay low until both r
 released and no such response is outstanding. No port accepts a transfer while the logic behind
 it is in reset. The power sequencer leaves rst_n in SLEEP, with n_pwr_req low, and powers up
 again once n_pwr_good is seen low, if CONTROL bit 1 is 1.
+
+rst_n is synchronized in two stages on clk, so most outputs take their reset values only after
+some clk edges. The table gives, for a start from power-on with every flop unknown, the edge from
+which each output that a neighbour acts on is known and at its reset value. Edges are the rising
+edges of clk, counted from the first with rst_n low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - reset value
+     - known from
+   * - n_pwr_req
+     - 0
+     - at once, with or without clk, because the rst_n port itself gates the request
+   * - w_db_ready, w_ret_ready, e_cpl0_ready, e_cpl1_ready
+     - 0
+     - the 3rd edge with rst_n low
+   * - w_fetch_valid, e_work0_valid, e_work1_valid
+     - 0
+     - the 3rd edge with rst_n low
+   * - n_axi_clk
+     - 0
+     - the 5th edge with rst_n low; until then it can pulse while clk is high
+   * - n_axi_awready, n_axi_wready, n_axi_arready, n_axi_bvalid, n_axi_rvalid
+     - 0
+     - not while rst_n is low; from the 5th edge after rst_n rises, 16 clk cycles before
+       n_axi_clk first rises
+
+The port registers of the west and east ports follow the synchronizer's output directly, so they
+are reset at the edge after it, while the logic behind them is reset one edge later. n_axi_clk
+stops once the reset has cleared the clock divider at the 4th edge. The AXI domain runs on that
+divided clock, so its outputs are reset only by its first edge after rst_n rises. The AXI side
+sees no n_axi_clk edge from the 5th edge in reset until well after that, and must not use these
+outputs before its first n_axi_clk edge.
 
 Memory BIST
 -----------

@@ -19,7 +19,8 @@ netlists. ``tools/run_sims.sh`` holds their command lines.
        flop goes unknown, the closed ports take nothing, and power-up resumes traffic
    * - four-state reset
      - ``tests/fourstate/fourstate_tb.sv``
-     - from an unknown start, no control output is unknown once the resets have acted
+     - from an unknown start, n_pwr_req is low with no clock, and each control output is known
+       from the clk edge that the reset table of Interface gives
    * - BIST
      - ``tests/bistsim/bistsim_tb.sv``
      - BIST started from BIST_CTRL finishes without a fail, and reports a stuck SRAM bit
@@ -160,14 +161,47 @@ after reset fails.
 Four-state reset
 ----------------
 
-The bench starts rcm_top with every register and SRAM word unknown, the clock running and both
-resets low for 16 cycles. From 64 cycles after the resets rise, it checks in every cycle that no
-control output is unknown. These are w_db_ready, w_fetch_valid, w_ret_ready, e_work0_valid,
-e_work1_valid, e_cpl0_ready, e_cpl1_ready, n_axi_clk, n_axi_awready, n_axi_wready, n_axi_bvalid,
-n_axi_arready, n_axi_rvalid and n_pwr_req. A data output counts only while its valid is high, and
-scan_out only in scan mode, which this bench does not enter. The run goes through the power-up
-that follows reset, reads ID and STATUS, and then resets the AXI domain alone with n_axi_aresetn
-in the middle of the run while the check goes on.
+The bench starts rcm_top with every register and SRAM word unknown and both resets low. For the
+first 20 ns the clock stands still. n_pwr_req must be 0 at 1 ps, at every 0.1 ns sample and at
+every change until rst_n rises. The clock then starts with rst_n still low for 16 cycles. A
+quarter period after each clk edge the bench samples the control outputs: w_db_ready,
+w_fetch_valid, w_ret_ready, e_work0_valid, e_work1_valid, e_cpl0_ready, e_cpl1_ready,
+n_axi_clk, n_axi_awready, n_axi_wready, n_axi_bvalid, n_axi_arready, n_axi_rvalid and
+n_pwr_req. Each must be known and at its reset value from the edge in the reset table of
+Interface, section Resets, on. The bench prints the edge from which each output was in fact
+known, and it fails if that edge differs from the table.
+
+The AXI outputs are not claimed while rst_n is low. They must be known and idle from the 5th clk
+edge after rst_n rises, the first edge of axi_clk, and still be so at the first rising edge of
+n_axi_clk. From then on no control output may be unknown in any sample. A data output counts only
+while its valid is high, and scan_out only in scan mode, which this bench does not enter. The run
+goes on through the power-up that follows reset, reads ID and STATUS, and then resets the AXI
+domain alone with n_axi_aresetn in the middle of the run while the check goes on. Its regulator
+follows n_pwr_req from power-on with a delay of 25 ns each way and needs no clock.
+
+In the RTL the AXI outputs are already 0 from the 3rd clk edge in reset. Until the clock divider
+is reset, its gate passes unknown pulses of axi_clk, and the simulator takes the step from 0 to
+unknown as a rising edge. The netlist keeps them unknown until the first real axi_clk edge, as the
+table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - RTL
+     - netlist
+   * - commit e526bd7, n_pwr_req gated by rst_n
+     - 12 passed, 0 failed
+     - synthesized top: 12 passed, 0 failed
+   * - build of 8175704
+     - not run, the bad case fourstate_request_unmasked stands for it
+     - final top: 9 passed, 3 failed, n_pwr_req unknown at 1 ps and known only from the 4th clk
+       edge
+
+The runs on e526bd7 were made in a clean export of that commit, the netlist run on its top
+synthesized with three threads (30,644 cells) and the slice netlist of the 8175704 build. The
+8175704 run used that build's final top and slice netlists. The values measured for the other
+outputs agree with the table in every run.
 
 BIST
 ----
@@ -216,6 +250,11 @@ each good case passes.
    * - fourstate_no_reset
      - ``fourstate_no_reset.f``, no reset at all
      - control outputs unknown, no register access, fails
+   * - fourstate_request_unmasked
+     - ``fourstate_request_unmasked.sv``, the sequencer with n_pwr_req from the request flop
+       alone, as up to commit 8175704
+     - n_pwr_req unknown at power-on and known only from the 4th clk edge, fails (3 of 12
+       checks); the runner also requires the failure at power-on
    * - bistsim_stuck_bit_unexpected
      - ``bistsim_stuck_bit.f`` without its expected fail bit
      - BIST_STATUS 0x00040003 against 0x00000001, fails
@@ -315,8 +354,9 @@ controls away from the core until that reset has acted, and its synthesized netl
 Regulator model
 ~~~~~~~~~~~~~~~
 
-The request flop behind n_pwr_req holds a random value until the first clock edge of rst_n. A
-regulator model that followed the port from time zero powered the slices up unasked, dropped the
-supply later while the slices were on, and so made their outputs unknown in state ON. The
-benches' regulators therefore sample n_pwr_req on the clock once rst_n has risen. The
-regulator of the chip needs the same care, or the request must be defined while rst_n is low.
+The request flop behind n_pwr_req holds a random value until the 4th clk edge with rst_n low. Up
+to commit 8175704 that value reached the port, and a regulator model that followed the port from
+time zero powered the slices up unasked, dropped the supply later while the slices were on, and so
+made their outputs unknown in state ON. The slices-off bench therefore samples n_pwr_req on the
+clock once rst_n has risen. From commit a287a3f the rst_n port gates the request, so n_pwr_req is
+low from power-on, and the four-state bench's regulator follows it from time zero.
