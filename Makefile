@@ -7,6 +7,8 @@ SHELL := /bin/bash
 -include flow/flow.mk
 -include flow/measure.mk
 -include flow/handoff.mk
+-include flow/upf.mk
+-include flow/handoff_sdc.mk
 
 .PHONY: all model bench sims test-model ci signoff signoff-slice signoff-top
 
@@ -32,11 +34,27 @@ sims:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of both levels from a clean build, slice first
-signoff: signoff-slice signoff-top
+# Threads of make signoff, pinned so that a run repeats exactly: sign-off's runs, the flow, and the
+# own scripts, one of which runs beside the top's sign-off (10 + 4 of the machine's 15)
+SIGNOFF_THREADS := 10
+FLOW_THREADS := 6
+OWN_THREADS := 4
 
+# RECORD=1 writes a whole run's figures to runs/signoff.csv. Sign-off takes --record only outside a
+# release, which compares with the record, so only signoff-slice and signoff-top take it.
+RECORD ?= 0
+signoff_record = $(if $(filter 1,$(RECORD)),--record)
+
+# Whole sign-off of a clean checkout: both levels built, sign-off's release runs of the slice and
+# then the top, and every own script on the same build. The summary is in build/signoff.summary.
+signoff:
+	@test "$(RECORD)" != 1 || { echo "signoff: a release run can't record; use make signoff-slice signoff-top RECORD=1"; false; }
+	+SIGNOFF_THREADS=$(SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) OWN_THREADS=$(OWN_THREADS) MAKE="$(MAKE)" \
+		bash scripts/release_steps.sh
+
+# A whole run of one level, outside a release
 signoff-slice: final-rcm_slice views-slice
-	signoff run signoff/rcm_slice.toml
+	signoff run signoff/rcm_slice.toml -j $(SIGNOFF_THREADS) $(signoff_record)
 
 signoff-top: signoff-slice final-rcm_top
-	signoff run signoff/rcm_top.toml
+	signoff run signoff/rcm_top.toml -j $(SIGNOFF_THREADS) $(signoff_record)

@@ -1,0 +1,135 @@
+#!/usr/bin/env bash
+# Steps of make signoff, with one summary line per step (also in build/signoff.summary)
+set -u
+cd "$(dirname "$0")/.."
+
+signoff_threads=${SIGNOFF_THREADS:?set by the Makefile}
+flow_threads=${FLOW_THREADS:?set by the Makefile}
+own_threads=${OWN_THREADS:?set by the Makefile}
+# Sub-makes run one job at a time, so that a -j given to make signoff does not add threads
+make="${MAKE:-make} -j1"
+steps=build/signoff_steps
+summary=build/signoff.summary
+
+# make -n signoff lists the steps and runs none
+dry=0
+case "${1:-}" in
+  --dry-run) dry=1 ;;
+  "") ;;
+  *) echo "usage: $0 [--dry-run]"; exit 2 ;;
+esac
+if [[ "${MAKEFLAGS:-}" =~ ^[[:alpha:]]*n ]]; then
+  dry=1
+fi
+
+# The slices-off bench reads the sequencer's state from the final top's inverted flops
+offsim_state='{~offsim_tb.dut.\u_power_seq.state[2]$_DFF_P_ .QN, ~offsim_tb.dut.\u_power_seq.state[1]$_DFF_P_ .QN, ~offsim_tb.dut.\u_power_seq.state[0]$_DFF_P_ .QN}'
+
+# step NAME NEEDED-STEPS COMMAND...: runs COMMAND unless a needed step failed, and keeps its
+# result in build/signoff_steps/NAME.result. A step that can't run is a failure.
+step() {
+  local name=$1
+  local needed=$2
+  shift 2
+  if [ $dry -eq 1 ]; then
+    printf '%-22s after %-24s %s\n' "$name" "${needed:--}" "$*"
+    return 0
+  fi
+  local result=$steps/$name.result
+  local log=$steps/$name.log
+  step_log=$log
+  local start=$SECONDS
+  local status=1
+  local note=""
+  local blocker
+  for blocker in $needed; do
+    if ! grep -q ' PASS ' "$steps/$blocker.result" 2>/dev/null; then
+      note="not run: $blocker failed"
+    fi
+  done
+  if [ -z "$note" ]; then
+    echo "== $name: $*"
+    "$@" > "$log" 2>&1
+    status=$?
+    tail -5 "$log"
+    note="exit $status, log $log"
+  fi
+  local verdict=FAIL
+  [ $status -eq 0 ] && verdict=PASS
+  printf '%-22s %s %6d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$note" > "$result"
+  cat "$result"
+}
+
+# A sign-off run passes only with the verdict SIGNOFF PASS
+verdict_pass() {
+  "$@"
+  local status=$?
+  [ $status -eq 0 ] || return $status
+  tail -1 "$step_log" | grep -q '^SIGNOFF PASS'
+}
+
+# Own scripts that need only the final layouts and netlists, beside the top's sign-off run
+own_scripts() {
+  step check-floorplan-slice build $make --no-print-directory check-floorplan-slice
+  step check-floorplan-top build $make --no-print-directory check-floorplan-top
+  step check-floorplan-final build $make --no-print-directory check-floorplan-final-slice
+  step check-upf build $make --no-print-directory check-upf
+  step measure-slice build $make --no-print-directory measure-slice
+  step equiv-rcm_slice build $make --no-print-directory equiv-rcm_slice EQUIV_THREADS="$own_threads"
+  step equiv-rcm_top build $make --no-print-directory equiv-rcm_top EQUIV_THREADS="$own_threads"
+  step scansim-rcm_slice build env THREADS="$own_threads" bash tools/run_sims.sh scansim rcm_slice
+  step scansim-rcm_top build env THREADS="$own_threads" bash tools/run_sims.sh scansim rcm_top
+  step fourstate-netlist build env THREADS="$own_threads" bash tools/run_sims.sh fourstate netlist
+  step bistsim-netlist build env THREADS="$own_threads" bash tools/run_sims.sh bistsim netlist
+  step offsim-netlist build env THREADS="$own_threads" NETLIST_STATE="$offsim_state" \
+    bash tools/run_sims.sh offsim netlist
+  step sims-bad-cases "" env THREADS="$own_threads" bash tools/run_sims.sh cases
+}
+
+# Own scripts that read both sign-off runs' outputs
+after_signoff() {
+  step flat-timing build $make --no-print-directory flat-timing MEASURE_THREADS="$own_threads"
+  step measure-top build $make --no-print-directory measure-top
+  step check-handoff-sta build $make --no-print-directory check-handoff-sta
+}
+
+if [ $dry -eq 0 ]; then
+  rm -rf "$steps" "$summary"
+  mkdir -p "$steps"
+fi
+
+# Both levels from the committed files, slice and its views first
+step build "" $make --no-print-directory final-rcm_slice views-rcm_slice final-rcm_top THREADS="$flow_threads"
+
+# The slice's whole run, which the top's levels check reads from build/signoff/rcm_slice
+step signoff-rcm_slice build verdict_pass signoff run signoff/rcm_slice.toml --release -j "$signoff_threads"
+
+# The top's whole run, with the own scripts beside it on at most 15 threads in all
+top_signoff=(verdict_pass signoff run signoff/rcm_top.toml --release -j "$signoff_threads")
+if [ $dry -eq 1 ]; then
+  step signoff-rcm_top build "${top_signoff[@]}"
+  echo "-- beside signoff-rcm_top, one at a time:"
+  own_scripts
+  echo "-- once signoff-rcm_top has ended:"
+else
+  own_scripts > "$steps/own_scripts.out" 2>&1 &
+  own_pid=$!
+  step signoff-rcm_top build "${top_signoff[@]}"
+fi
+after_signoff
+[ $dry -eq 1 ] && exit 0
+wait "$own_pid"
+cat "$steps/own_scripts.out"
+
+# One line per step, in the order that make -n signoff lists
+bash "$0" --dry-run | awk '!/^--/ {print $1}' | while read -r name; do
+  if [ -f "$steps/$name.result" ]; then
+    cat "$steps/$name.result"
+  else
+    printf '%-22s %s %6d s  %s\n' "$name" FAIL 0 "no result"
+  fi
+done > "$summary"
+failures=$(grep -vc ' PASS ' "$summary")
+echo "== make signoff: $(grep -c ' PASS ' "$summary") passed, $failures failed"
+cat "$summary"
+[ "$failures" -eq 0 ]
