@@ -97,7 +97,8 @@ $$(RESULTS_$(1))/1_2_yosys.v: build/$(1)/stamps/netlist.hash
 # A level's settings are flow/LEVEL/config.mk with a file for each stage (floorplan.mk, place.mk,
 # cts.mk, route.mk), and its hook scripts flow/scripts/SHORT_*.tcl; those named for a later stage
 # count there, the rest (floorplan, pins, macros, grid and what they source) for the floorplan.
-HOOKS_$(1) := $$(wildcard flow/scripts/$(subst rcm_,,$(1))_*.tcl)
+# The picture scripts (SHORT_image.tcl) only draw a built layout, and count for no stage.
+HOOKS_$(1) := $$(filter-out %_image.tcl,$$(wildcard flow/scripts/$(subst rcm_,,$(1))_*.tcl))
 LATER_HOOKS_$(1) := $$(foreach stage,place cts route final views,$$(filter flow/scripts/$(subst rcm_,,$(1))_$$(stage)%,$$(HOOKS_$(1))))
 
 build/$(1)/stamps/floorplan.hash: FORCE $$(BLOCK_VIEWS_$(1))
