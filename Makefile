@@ -6,9 +6,9 @@ SHELL := /bin/bash
 # Stage rules for both levels and the tool commands
 -include flow/flow.mk
 -include flow/measure.mk
--include flow/handoff.mk
 -include flow/upf.mk
 -include flow/handoff_sdc.mk
+-include flow/handoff.mk
 
 .PHONY: all model bench sims test-model ci signoff signoff-slice signoff-top
 

@@ -1,34 +1,38 @@
-# Hand-off views of both levels, collected in build/handoff
+# Hand-off views of both levels, collected in build/handoff after make signoff
 
 HANDOFF := build/handoff
 HANDOFF_SIGNOFF := build/signoff
 HANDOFF_OFFSIM := build/sims/offsim_netlist
-HANDOFF_CORNERS := slow typical fast
+HANDOFF_CONSTRAINTS := $(or $(HANDOFF_SDC_OUT),build/handoff_sdc)
 HANDOFF_SPEF_CORNERS := SS TT FF
 HANDOFF_MODES_rcm_slice := func shift mbist
 HANDOFF_MODES_rcm_top := func func_off shift mbist
 
-# Every view of one level
-handoff_views = $(HANDOFF)/gds/$(1).gds $(HANDOFF)/lef/$(1).lef $(HANDOFF)/netlist/$(1).v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(1)_$(corner).lib) \
-	$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF)/spef/$(1)_$(corner).spef) \
-	$(HANDOFF)/pins/$(1).txt
+# Each file in build/handoff, and what the manifest names as its source
+HANDOFF_NAMES :=
 
-# Layout, netlist and timing views, as the flow wrote them
+# $(call handoff_copy,NAME,SOURCE,NOTE): NAME in build/handoff is a copy of SOURCE
+define handoff_copy
+HANDOFF_NAMES += $(1)
+HANDOFF_SOURCE_$(1) := $(2)$(if $(3), ($(3)))
+$(HANDOFF)/$(1): $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Layout, netlist and timing views, as the flow wrote them. The flow merges the slice's GDS into
+# the top's; the SRAMs stay empty references in both, since the kit gives them as abstracts only.
 define handoff_level_rules
-$(HANDOFF)/gds/$(1).gds $(HANDOFF)/netlist/$(1).v: build/$(1)/out/$(1).def
-	mkdir -p $$(@D)
-	cp build/$(1)/out/$$(@F) $$@
-
-$(HANDOFF)/lef/$(1).lef: build/$(1)/out/$(1).lef
-	mkdir -p $$(@D)
-	cp $$< $$@
-
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(1)_$(corner).lib): $(HANDOFF)/lib/%: build/$(1)/out/%
-	mkdir -p $$(@D)
-	cp $$< $$@
+$(call handoff_copy,gds/$(1).gds,build/$(1)/out/$(1).gds,$(if $(filter rcm_top,$(1)),the flow's final GDS with build/rcm_slice/out/rcm_slice.gds merged,the flow's final GDS))
+$(call handoff_copy,lef/$(1).lef,build/$(1)/out/$(1).lef,make views-$(1))
+$(call handoff_copy,lib/$(1)_slow.lib,build/$(1)/out/$(1)_slow.lib,make views-$(1))
+$(call handoff_copy,lib/$(1)_typical.lib,build/$(1)/out/$(1)_typical.lib,make views-$(1))
+$(call handoff_copy,lib/$(1)_fast.lib,build/$(1)/out/$(1)_fast.lib,make views-$(1))
+$(call handoff_copy,netlist/$(1).v,build/$(1)/out/$(1).v,the flow's final netlist)
 
 # The pin order must equal the copy in doc/pins, which the documents refer to
+HANDOFF_NAMES += pins/$(1).txt
+HANDOFF_SOURCE_pins/$(1).txt := scripts/pin_order.py on build/$(1)/out/$(1).def, equal to doc/pins/$(1).txt
 $(HANDOFF)/pins/$(1).txt: build/$(1)/out/$(1).def scripts/pin_order.py doc/pins/$(1).txt
 	mkdir -p $$(@D)
 	python3 scripts/pin_order.py $$< -o $$@.part
@@ -41,11 +45,13 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
 # Parasitics come from sign-off, which extracts each corner of the final layout. A missing or
 # older file than the layout means sign-off has not run on this layout yet.
 define handoff_spef_rules
+HANDOFF_NAMES += spef/$(1)_$(2).spef
+HANDOFF_SOURCE_spef/$(1)_$(2).spef := $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef (sign-off's extraction)
 $(HANDOFF)/spef/$(1)_$(2).spef: build/$(1)/out/$(1).def $(wildcard $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef)
 	@test -f $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef \
-		|| { echo "handoff: no $(2) parasitics of $(1) in $(HANDOFF_SIGNOFF)/$(1)/parasitics; run make signoff-$(subst rcm_,,$(1))"; false; }
+		|| { echo "handoff: no $(2) parasitics of $(1) in $(HANDOFF_SIGNOFF)/$(1)/parasitics; run make signoff"; false; }
 	@test $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef -nt build/$(1)/out/$(1).def \
-		|| { echo "handoff: the $(2) parasitics of $(1) are older than build/$(1)/out/$(1).def; run make signoff-$(subst rcm_,,$(1))"; false; }
+		|| { echo "handoff: the $(2) parasitics of $(1) are older than build/$(1)/out/$(1).def; run make signoff"; false; }
 	mkdir -p $$(@D)
 	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef $$@
 endef
@@ -58,23 +64,16 @@ handoff-gds-merged: $(HANDOFF)/gds/rcm_top.gds
 		cell = layout.cell('rcm_slice'); \
 		sys.exit(0 if cell and not cell.bbox().empty() else 'handoff: ' + sys.argv[1] + ' has no rcm_slice layout')" $<
 
-# Constraints of each mode with the files they source, in a constraints folder of their own so that
-# they read as they do from the repository. The port budgets come from sign-off's SDC procedures, which
-# the ports files source from the machine.
-HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(HANDOFF)/constraints/$(level)_$(mode).sdc)) \
-	$(addprefix $(HANDOFF)/constraints/,rcm_slice_clock.sdc rcm_slice_ports.sdc rcm_top_clocks.tcl \
-	rcm_top_variation.tcl rcm_top_ports.tcl)
+# Hand-off constraints, one plain SDC for each level and mode (make handoff-sdc), which source
+# nothing and so read without the sign-off tool
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(eval $(call handoff_copy,sdc/$(level)_$(mode).sdc,$(HANDOFF_CONSTRAINTS)/$(level)_$(mode).sdc,make handoff-sdc))))
 
-$(HANDOFF_SDC): $(HANDOFF)/constraints/%: constraints/%
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/upf/rcm_top.upf: upf/rcm_top.upf
-	mkdir -p $(@D)
-	cp $< $@
+$(eval $(call handoff_copy,upf/rcm_top.upf,upf/rcm_top.upf,written by hand))
 
 # Bumps from the final top's grid, which must equal the committed assignment
 HANDOFF_SPINE := $(shell sed -n 's/^export TOP_SPINE *= *//p' flow/rcm_top/config.mk)
+HANDOFF_NAMES += bumps/rcm_top_bumps.csv
+HANDOFF_SOURCE_bumps/rcm_top_bumps.csv := scripts/gen_bumps.py on build/rcm_top/out/rcm_top.def, equal to flow/rcm_top/bumps.csv
 
 $(HANDOFF)/bumps/rcm_top_bumps.csv: build/rcm_top/out/rcm_top.def scripts/gen_bumps.py flow/rcm_top/bumps.csv flow/rcm_top/config.mk
 	@test -n "$(HANDOFF_SPINE)" || { echo "handoff: no TOP_SPINE in flow/rcm_top/config.mk"; false; }
@@ -84,18 +83,40 @@ $(HANDOFF)/bumps/rcm_top_bumps.csv: build/rcm_top/out/rcm_top.def scripts/gen_bu
 		|| { echo "handoff: the bumps of $< differ from flow/rcm_top/bumps.csv; regenerate it with scripts/gen_bumps.py --spine $(HANDOFF_SPINE)"; false; }
 	mv $@.part $@
 
-# The slices-off netlist simulation goes along when it has run; the manifest says when it has not
-HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level))) $(HANDOFF_SDC) \
-	$(HANDOFF)/upf/rcm_top.upf $(HANDOFF)/bumps/rcm_top_bumps.csv
+# The slices-off simulation on the final netlists goes along only when it ran after they were
+# written and passed, as make signoff runs it
+HANDOFF_FINAL_NETLISTS := build/rcm_top/out/rcm_top.v build/rcm_slice/out/rcm_slice.v
+define handoff_offsim_rules
+HANDOFF_NAMES += offsim/$(1)
+HANDOFF_SOURCE_offsim/$(1) := $(HANDOFF_OFFSIM)/$(1) (tools/run_sims.sh offsim netlist)
+$(HANDOFF)/offsim/$(1): $(HANDOFF_OFFSIM)/$(1) $(HANDOFF_FINAL_NETLISTS)
+	@for netlist in $(HANDOFF_FINAL_NETLISTS); do \
+		test $$< -nt $$$$netlist || { echo "handoff: $$< is older than $$$$netlist; run make signoff"; exit 1; }; \
+	done
+	@grep -E '^[0-9]+ passed, [0-9]+ failed' $$< | tail -1 | grep -q ' 0 failed' \
+		|| { echo "handoff: $$< does not end with 0 failed"; false; }
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call handoff_offsim_rules,sim.log))
+$(eval $(call handoff_offsim_rules,unknowns.log))
 
+$(HANDOFF_OFFSIM)/%.log:
+	@echo "handoff: the slices-off simulation on the final netlists has not run ($@ missing); run make signoff"
+	@false
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
+
+# Files left from an earlier hand-off that is no longer one of its views are removed
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) handoff-gds-merged
-	rm -rf $(HANDOFF)/offsim
-	if [ -f $(HANDOFF_OFFSIM)/sim.log ]; then \
-		mkdir -p $(HANDOFF)/offsim && cp $(HANDOFF_OFFSIM)/sim.log $(HANDOFF_OFFSIM)/unknowns.log $(HANDOFF)/offsim/; \
-	else \
-		echo "handoff: the slices-off netlist simulation has not run ($(HANDOFF_OFFSIM)/sim.log missing)"; \
-	fi
-	cd $(HANDOFF) && { find . -type f ! -name MANIFEST.txt ! -name '*.part' | sort | xargs sha256sum; \
-		[ -d offsim ] || echo "not run  slices-off netlist simulation"; } > MANIFEST.txt
-	@echo "handoff: $$(grep -c . $(HANDOFF)/MANIFEST.txt) lines in $(HANDOFF)/MANIFEST.txt"
+	find $(HANDOFF) -type f ! -name MANIFEST.txt | sed 's|^$(HANDOFF)/||' | LC_ALL=C sort > $(HANDOFF).found
+	printf '%s\n' $(sort $(HANDOFF_NAMES)) | LC_ALL=C comm -23 $(HANDOFF).found - | sed 's|^|$(HANDOFF)/|' | xargs -r rm -v
+	rm -f $(HANDOFF).found
+	{ echo "# file  size  sha256  source"; \
+	printf '%s\t%s\n' $(foreach name,$(HANDOFF_NAMES),$(name) "$(HANDOFF_SOURCE_$(name))") \
+	| while IFS=$$'\t' read -r name source; do \
+		echo "$$name  $$(stat -c %s $(HANDOFF)/$$name)  $$(sha256sum < $(HANDOFF)/$$name | cut -c 1-64)  $$source"; \
+	done; } > $(HANDOFF)/MANIFEST.txt.part
+	mv $(HANDOFF)/MANIFEST.txt.part $(HANDOFF)/MANIFEST.txt
+	@echo "handoff: $(words $(HANDOFF_NAMES)) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST.txt"
