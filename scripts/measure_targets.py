@@ -100,7 +100,11 @@ class Def:
     def supply(self, statement):
         net = statement.split()[1]
         for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]):
-            self.supplies[net].add((inst, pin))
+            if inst == "*":
+                # ( * PIN ): the pin of that name on every component, which COMPONENTS listed before
+                self.supplies[net].update((name, pin) for name in self.components)
+            else:
+                self.supplies[net].add((inst, pin))
 
     def core(self, sizes):
         """The rows' outline in um."""
