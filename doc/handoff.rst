@@ -59,8 +59,9 @@ hand-off is never written as a whole one.
    * - UPF
      - ``upf/rcm_top.upf``
      - written by hand, see below
-     - check-upf, against the final top netlist and DEF, and OpenROAD's read_upf
-     - the supply commands and options that OpenROAD does not know (see below)
+     - check-upf, against the final top netlist and DEF, and ``read_upf`` of the router and of
+       OpenROAD on a trial layout (see below)
+     - the power states, which check-upf parses only. Neither tool looks up the names.
    * - bump assignment
      - ``bumps/rcm_top_bumps.csv``
      - ``scripts/gen_bumps.py`` on the top's final DEF, with the spine height of the top's flow
@@ -111,14 +112,100 @@ The kit has no isolation cells, so the strategies point at the clamps that the R
 ``iso_n`` OR ``scan_mode`` and active low. A tool that reads this UPF must not insert cells of its
 own.
 
-The UPF was read into OpenROAD (``read_upf`` after reading the placed top's DEF). OpenROAD
-accepted both domains and the eight strategies with their signal, sense, clamp value, location and
-outputs. It does not know the supply commands (``upf_version``, ``create_supply_port``,
-``create_supply_net``, ``connect_supply_net``, ``create_supply_set``, ``associate_supply_set``,
-``add_power_state``) nor the options ``-elements`` and ``-isolation_supply`` of ``set_isolation``,
-so these were only run as Tcl and are unchecked. OpenROAD also does not look the names up in the
-design. The names follow the RTL's hierarchy. The synthesized top is flat, so in its netlist the
-clamps are plain AND gates without the u_clampN names, and the UPF is meant for the RTL.
+One UPF serves the RTL and both netlists. Synthesis keeps rcm_iso_clamp as a module, and the RTL
+marks ``pass`` to be kept, so the synthesized netlist has the instances u_clamp0 to u_clamp7, each
+with its net ``pass``. The router flattens the design when it links it, and the final netlist
+keeps the names as hierarchical ones: the clamp gates are ``u_clamp0/_0007_`` and so on, and the
+enable is the net ``u_clamp0/pass``. Separate clamp gates cost the top 3,961 cells at synthesis
+(30,644 instead of 26,683), because a flat build had merged each clamp into the first gate that
+read it.
+
+The clamps must also keep their cells through layout. The router's timing repair rebuilds small
+cones of logic, and on a trial layout of commit 79d636b it merged the clamps of about 136 of the
+3,904 slice outputs into the gates behind them (AO32 and similar, under new names). With
+``set_dont_touch [get_cells u_clamp*/*]`` after the floorplan, a second trial kept every clamp,
+and the check below passed. Its setup slack at the slow corner was -3.2 ps at ``scan_out[13]``,
+where five hold buffers stand between the slice pin and its clamp, against +47.2 ps without the
+hold. Both trials used the slice views of the signed-off build. On the second, sign-off's design,
+size, structure and equiv checks passed (30,636 synthesized cells by its count).
+
+Checking the UPF against the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-upf`` runs ``scripts/check_upf.py`` on the final top netlist and DEF
+(``build/rcm_top/out``) with the kit's and the slice's LEF. It checks that
+
+- every domain element, isolation signal and clamp instance of the UPF is found in the netlist,
+  and every supply port and net in the DEF, with each port on its net,
+- every output of a slice reaches only AND gates of its own clamp, and the other input of each of
+  these gates is that clamp's ``pass``, directly or through buffers and pairs of inverters,
+- the clamp gates, the buffers in front of them and the cells of the enable stand in the top's
+  rows and outside every slice, with their supply pins on VDD and VSS in the DEF's special nets,
+- the slices' supply pins are on VDD_RING and VSS, and the power pin of every other cell is on VDD.
+
+Buffers between a slice pin and its clamp are allowed when they stand in the top's rows on VDD and
+feed only that clamp or more such buffers. The router adds them on long wires and for hold. Such
+a buffer sees the floating output of an unpowered slice just as the clamp gate does, and it passes
+the value to nothing else, so the isolation is the same. Any other reader of a slice output, a
+port among them, fails the check.
+
+The check reads the kind of a cell (AND, OR, buffer, inverter) from its name in the kit, and the
+supply of a cell from the connections that the DEF's special nets state. The grid's metal is not
+traced, ``add_power_state`` and ``upf_version`` are parsed only, and the current of the always-on
+gates whose input floats while VDD_RING is off is not judged.
+
+On the signed-off build of 8175704 the check fails with 32 items: no net ``u_clampN/pass`` and no
+cell under u_clampN exists, and every slice output reaches merged gates of the top. On the second
+trial layout it passes: each slice's 488 outputs reach exactly 488 clamp gates (1,814 buffers on
+the way at the eight slices together), and the 6,056 clamp, buffer and enable cells stand on VDD
+in the top's rows. ``make check-upf-cases`` runs it on ``tests/cases/upf_two_slices.*``, which
+must pass, and on ``upf_bypass.v``, where one slice output is read around its clamp and must be
+the only failure. ``tests/test_check_upf.py`` adds the other faults: an inverted or foreign
+enable, a clamp of the wrong kind, a clamp inside a slice or on VDD_RING, a slice on VDD, and
+names that the design lacks.
+
+Which tool reads which command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow itself reads no UPF: the clamps come from the RTL and nothing is inserted. The UPF was
+read with ``read_upf`` by the router and by OpenROAD, each on the synthesized top of 79d636b after
+linking it, one command at a time to see what each takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - the router
+     - OpenROAD
+     - check-upf
+   * - ``upf_version``
+     - read, without effect
+     - unknown command
+     - parsed only
+   * - ``create_supply_port``, ``create_supply_net``, ``connect_supply_net``
+     - read
+     - unknown commands
+     - each port is a supply pin of the DEF on its net, each net a special net
+   * - ``create_supply_set``, ``associate_supply_set``
+     - read
+     - unknown commands
+     - each domain's cells are on the nets of its primary set, the clamps on those of their
+       isolation supply
+   * - ``create_power_domain``
+     - read
+     - read
+     - each element is an instance
+   * - ``add_power_state``
+     - read
+     - unknown command
+     - parsed only
+   * - ``set_isolation``
+     - read
+     - read once ``-elements`` and ``-isolation_supply`` are taken out
+     - signal, clamp cells, every slice output, placement and supply
+
+Neither tool looks a name up in the design. Both read a copy with the element u_slice9 and the
+isolation signal ``u_clamp9/nothing`` without a message, so only check-upf resolves the names.
 
 Known gaps
 ----------
