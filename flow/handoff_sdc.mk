@@ -62,7 +62,7 @@ $(HANDOFF_SDC_OUT)/$(1)_$(2).sdc: flow/scripts/handoff_sdc.tcl scripts/handoff_s
 	$$(call handoff_sta,$(1),$(2),SS,$$@.part,,,$$@.read.log) || { tail -20 $$@.read.log; false; }
 	grep -q "handoff sta: constraints read" $$@.read.log \
 		|| { echo "handoff sdc: $$@.part did not read to its end in $(HANDOFF_STA_EXE)"; false; }
-	! sed -n '/^handoff sta: reading/,/^handoff sta: constraints read/p' $$@.read.log | grep -iE "warning|error" \
+	! sed -n '/^handoff sta: reading/,/^handoff sta: constraints read/{/^handoff sta:/!p}' $$@.read.log | grep -iE "warning|error" \
 		|| { echo "handoff sdc: $$@.part reads with warnings in $(HANDOFF_STA_EXE), see $$@.read.log"; false; }
 	mv $$@.part $$@
 endef
