@@ -29,7 +29,10 @@ measure-top:
 		--top-def $(TOP_DEF) --block rcm_slice
 
 # Flat timing: one session for each mode and corner, as sign-off times each level, on the netlists
-# and parasitics that sign-off wrote for both levels
+# and parasitics that sign-off wrote for both levels. The top's constraints are its hand-off SDC,
+# so that port budgets count from the register that the top's own sign-off resolved, not from a
+# mean that takes in the slices' flops.
+HANDOFF_BUILD ?= build
 FLAT_MODES := func func_off shift mbist
 FLAT_CORNERS := slow fast
 FLAT_SPEF_slow := SS
@@ -41,9 +44,10 @@ FLAT_SPEF_$(1)_$(2) := $(SIGNOFF_OUT)/rcm_top/parasitics/$(FLAT_SPEF_$(2)).spef 
 	$(SIGNOFF_OUT)/rcm_slice/parasitics/$(FLAT_SPEF_$(2)).spef
 
 $(FLAT_OUT)/$(1)_$(2).txt: THREADS := $(MEASURE_THREADS)
-$(FLAT_OUT)/$(1)_$(2).txt: flow/scripts/flat_timing.tcl $(SDC_FILES_rcm_top) $$(wildcard $(FLAT_NETLISTS) $$(FLAT_SPEF_$(1)_$(2)))
+$(FLAT_OUT)/$(1)_$(2).txt: flow/scripts/flat_timing.tcl $(HANDOFF_BUILD)/handoff_sdc/rcm_top_$(1).sdc \
+		$$(wildcard $(FLAT_NETLISTS) $$(FLAT_SPEF_$(1)_$(2)))
 	mkdir -p $(FLAT_OUT)
-	FLAT_TOP=rcm_top FLAT_BLOCK=rcm_slice FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/rcm_top_$(1).sdc \
+	FLAT_TOP=rcm_top FLAT_BLOCK=rcm_slice FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(HANDOFF_BUILD)/handoff_sdc/rcm_top_$(1).sdc \
 	FLAT_LIBERTY="$(LIBERTY_$(2))" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEF="$$(FLAT_SPEF_$(1)_$(2))" \
 	FLAT_INSERTION=$(FLAT_OUT)/$(1)_$(2).insertion.tsv \
 	$$(call router_script,flow/scripts/flat_timing.tcl,,$$@.part) > $(FLAT_OUT)/$(1)_$(2).log 2>&1 \

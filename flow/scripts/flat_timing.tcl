@@ -74,8 +74,7 @@ foreach line [split $unannotated "\n"] {
   }
 }
 
-# The mode's constraints with the tree built, as sign-off reads them from the project's root
-set ::clock_tree_built 1
+# The top's hand-off constraints of the mode, resolved on its own layout
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
@@ -86,10 +85,11 @@ if {[llength $srams]} {
   set_timing_derate -late 1.10 -cell_delay $srams
 }
 
-# Paths from the data inputs and to the outputs. Their budgets count from the mean clock arrival
-# at the registers, which in this flat session takes in the slices' flops as well and so lies
-# later than in the top's own sign-off, which judges these paths. They are reported here on
-# their own, and the figures that this session judges leave them out.
+# Paths from the data inputs and to the outputs. Their budgets count from the top's own reference
+# register, as at the top's sign-off, which judges these paths. This timer takes that register's
+# early arrival for an output's capture edge where sign-off takes its late one, so output paths
+# read tens of ps tighter here. They are reported on their own, and the figures that this session
+# judges leave them out.
 proc worst_path_slack {args} {
   set worst ""
   foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
