@@ -227,9 +227,7 @@ class Layout:
                 index = words.index(status)
                 break
         else:
-            if "UNPLACED" in words:
-                return
-            raise ParseError(f"{self.path}:{number}: component {name} has no place")
+            return
         if master not in self.masters or self.masters[master]["size"] is None:
             raise ParseError(f"{self.path}:{number}: master {master} of {name} is in no LEF")
         x, y, orient = int(words[index + 2]) / self.scale, int(words[index + 3]) / self.scale, words[index + 5]
@@ -346,29 +344,37 @@ def classify(layout, masters, rule, box):
     layers = rule_layers(rule)
     if not layers:
         raise ParseError(f"rule {rule} names no layer")
-    first = layers[0]
-    if first in CELL_LAYERS:
-        if any(True for _ in layout.cells.touching(box)):
-            return "cell", layout.name
+    if layers[0] in CELL_LAYERS and any(True for _ in layout.cells.touching(box)):
+        return "cell", layout.name
     for layer in layers:
         for _, tag in layout.grid[layer].touching(box):
             return ("grid via" if isinstance(tag, tuple) else "grid strap"), layout.name
+
+    # A hardened macro is read in its own layout, in its own coordinates
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    memories = []
     for macro_box, master in layout.macros.touching(box, SRAM_EDGE):
-        if master in masters:
-            inner = (box[0] - macro_box[0], box[1] - macro_box[1], box[2] - macro_box[0], box[3] - macro_box[1])
-            for name, _, origin, orient, placed in layout.instances:
-                if placed == macro_box and master in masters:
-                    sub = masters[master]
-                    width, height = placed[2] - placed[0], placed[3] - placed[1]
-                    local = place(inner, sub.die[:2], orient, (width, height))
-                    kind, _ = classify(sub, masters, rule, local)
-                    return kind, f"{sub.name} {name}"
-        near_edge = (box[0] < macro_box[0] + SRAM_EDGE or box[2] > macro_box[2] - SRAM_EDGE
-                     or box[1] < macro_box[1] + SRAM_EDGE or box[3] > macro_box[3] - SRAM_EDGE)
-        return ("SRAM edge" if near_edge else "SRAM"), layout.name
+        if master not in masters:
+            memories.append(macro_box)
+            continue
+        if not (macro_box[0] <= x < macro_box[2] and macro_box[1] <= y < macro_box[3]):
+            continue
+        name, orient = next((name, orient) for name, _, _, orient, placed in layout.instances if placed == macro_box)
+        sub = masters[master]
+        inner = (box[0] - macro_box[0], box[1] - macro_box[1], box[2] - macro_box[0], box[3] - macro_box[1])
+        local = place(inner, sub.die[:2], orient, (macro_box[2] - macro_box[0], macro_box[3] - macro_box[1]))
+        kind, _ = classify(sub, masters, rule, local)
+        return kind, f"{sub.name} {name}"
+
+    for edges in memories:
+        if (box[0] < edges[0] + SRAM_EDGE or box[2] > edges[2] - SRAM_EDGE
+                or box[1] < edges[1] + SRAM_EDGE or box[3] > edges[3] - SRAM_EDGE):
+            return "SRAM edge", layout.name
     for layer in layers:
         for _, tag in layout.signal[layer].touching(box):
             return ("signal via" if isinstance(tag, tuple) else "signal wire"), layout.name
+    if memories:
+        return "SRAM", layout.name
     return "nothing", layout.name
 
 
