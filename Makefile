@@ -34,9 +34,11 @@ sims:
 ci:
 	bash scripts/ci.sh
 
-# Threads of make signoff, pinned so that a run repeats exactly: sign-off's runs, the flow, and the
-# own scripts, one of which runs beside the top's sign-off (10 + 4 of the machine's 15)
+# Threads of make signoff, pinned so that a run repeats exactly: the flow alone first, then the
+# own scripts (4) one at a time beside sign-off's run of the slice (10) and then of the top (11),
+# at most 15 of the machine's 15 together
 SIGNOFF_THREADS := 10
+TOP_SIGNOFF_THREADS := 11
 FLOW_THREADS := 6
 OWN_THREADS := 4
 
@@ -49,7 +51,7 @@ signoff_record = $(if $(filter 1,$(RECORD)),--record)
 # then the top, and every own script on the same build. The summary is in build/signoff.summary.
 signoff:
 	@test "$(RECORD)" != 1 || { echo "signoff: a release run can't record; use make signoff-slice signoff-top RECORD=1"; false; }
-	+SIGNOFF_THREADS=$(SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) OWN_THREADS=$(OWN_THREADS) MAKE="$(MAKE)" \
+	+SIGNOFF_THREADS=$(SIGNOFF_THREADS) TOP_SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) OWN_THREADS=$(OWN_THREADS) MAKE="$(MAKE)" \
 		bash scripts/release_steps.sh
 
 # A whole run of one level, outside a release
@@ -57,4 +59,4 @@ signoff-slice: final-rcm_slice views-slice
 	signoff run signoff/rcm_slice.toml -j $(SIGNOFF_THREADS) $(signoff_record)
 
 signoff-top: signoff-slice final-rcm_top
-	signoff run signoff/rcm_top.toml -j $(SIGNOFF_THREADS) $(signoff_record)
+	signoff run signoff/rcm_top.toml -j $(TOP_SIGNOFF_THREADS) $(signoff_record)

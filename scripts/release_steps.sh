@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 signoff_threads=${SIGNOFF_THREADS:?set by the Makefile}
+top_signoff_threads=${TOP_SIGNOFF_THREADS:?set by the Makefile}
 flow_threads=${FLOW_THREADS:?set by the Makefile}
 own_threads=${OWN_THREADS:?set by the Makefile}
 # Sub-makes run one job at a time, so that a -j given to make signoff does not add threads
@@ -101,19 +102,20 @@ fi
 # Both levels from the committed files, slice and its views first
 step build "" $make --no-print-directory final-rcm_slice views-rcm_slice final-rcm_top THREADS="$flow_threads"
 
-# The slice's whole run, which the top's levels check reads from build/signoff/rcm_slice
-step signoff-rcm_slice build verdict_pass signoff run signoff/rcm_slice.toml --release -j "$signoff_threads"
-
-# The top's whole run, with the own scripts beside it on at most 15 threads in all
-top_signoff=(verdict_pass signoff run signoff/rcm_top.toml --release -j "$signoff_threads")
+# The own scripts beside both sign-off runs, one at a time; the slice's whole run first, which the
+# top's levels check reads from build/signoff/rcm_slice, then the top's (at most 15 threads in all)
+slice_signoff=(verdict_pass signoff run signoff/rcm_slice.toml --release -j "$signoff_threads")
+top_signoff=(verdict_pass signoff run signoff/rcm_top.toml --release -j "$top_signoff_threads")
 if [ $dry -eq 1 ]; then
+  step signoff-rcm_slice build "${slice_signoff[@]}"
   step signoff-rcm_top build "${top_signoff[@]}"
-  echo "-- beside signoff-rcm_top, one at a time:"
+  echo "-- beside both sign-off runs, one at a time:"
   own_scripts
   echo "-- once signoff-rcm_top has ended:"
 else
   own_scripts > "$steps/own_scripts.out" 2>&1 &
   own_pid=$!
+  step signoff-rcm_slice build "${slice_signoff[@]}"
   step signoff-rcm_top build "${top_signoff[@]}"
 fi
 after_signoff
