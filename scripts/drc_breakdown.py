@@ -9,6 +9,7 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 BIN = 2.0
+TOUCH = 0.002
 SRAM_EDGE = 0.5
 CELL_LAYERS = {"FIN", "GATE", "GCUT", "ACTIVE", "NSELECT", "PSELECT", "WELL", "LIG", "LISD", "SDT", "V0", "M1",
                "SRAM", "VT", "LVT", "SLVT", "SRAMVT"}
@@ -322,12 +323,15 @@ class Layout:
         """Grid cuts of a via layer whose centres lie in a window."""
         total = 0
         for (x, y), via in self.grid_arrays[layer]:
+            box = via["box"]
+            if x + box[2] < window[0] or x + box[0] > window[2] or y + box[3] < window[1] or y + box[1] > window[3]:
+                continue
             if "rects" in via:
                 centres = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in via["rects"]]
             else:
                 rows, columns = via["grid"]
-                left = via["box"][0] + via["size"][0] / 2
-                bottom = via["box"][1] + via["size"][1] / 2
+                left = box[0] + via["size"][0] / 2
+                bottom = box[1] + via["size"][1] / 2
                 centres = [(left + c * via["pitch"][0], bottom + r * via["pitch"][1])
                            for r in range(rows) for c in range(columns)]
             total += sum(window[0] <= x + cx < window[2] and window[1] <= y + cy < window[3] for cx, cy in centres)
@@ -347,7 +351,7 @@ def classify(layout, masters, rule, box):
     if layers[0] in CELL_LAYERS and any(True for _ in layout.cells.touching(box)):
         return "cell", layout.name
     for layer in layers:
-        for _, tag in layout.grid[layer].touching(box):
+        for _, tag in layout.grid[layer].touching(box, TOUCH):
             return ("grid via" if isinstance(tag, tuple) else "grid strap"), layout.name
 
     # A hardened macro is read in its own layout, in its own coordinates
@@ -371,7 +375,7 @@ def classify(layout, masters, rule, box):
                 or box[1] < edges[1] + SRAM_EDGE or box[3] > edges[3] - SRAM_EDGE):
             return "SRAM edge", layout.name
     for layer in layers:
-        for _, tag in layout.signal[layer].touching(box):
+        for _, tag in layout.signal[layer].touching(box, TOUCH):
             return ("signal via" if isinstance(tag, tuple) else "signal wire"), layout.name
     if memories:
         return "SRAM", layout.name
