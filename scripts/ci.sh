@@ -59,6 +59,10 @@ step top-early signoff run signoff/rcm_top.toml --early build/rcm_top/out/placed
 step slice-floorplan make --no-print-directory check-floorplan-slice
 step top-floorplan make --no-print-directory check-floorplan-top
 
+# The power intent on the final top netlist, and the bypassed clamp that its check must find
+step upf make --no-print-directory check-upf
+step upf-cases make --no-print-directory check-upf-cases
+
 # The committed bump assignment, and so sign-off's feed points, must be the routed top's
 step bumps bash -c 'python3 scripts/gen_bumps.py build/rcm_top/out/rcm_top.def -o build/ci/bumps.csv && diff -q build/ci/bumps.csv flow/rcm_top/bumps.csv'
 
