@@ -210,7 +210,10 @@ isolation signal ``u_clamp9/nothing`` without a message, so only check-upf resol
 Known gaps
 ----------
 
-The mode files of both levels source sign-off's SDC procedures for the port budgets, which lies outside
-the repository, so an integrator reading them needs the sign-off tool installed. ``make handoff``
-needs the parasitics of a whole sign-off run of each level (``make signoff``) and the slices-off
-netlist simulation (``make sims``) before it can collect every view.
+The mode files of both levels source sign-off's SDC procedures for the port budgets, which lie
+outside the repository, so the flow and sign-off need the sign-off tool installed. The hand-off
+constraints (``make handoff-sdc``) hold what those procedures resolved on the final layout, and read
+in a plain STA session with no other file; their timing is held to sign-off's figures by ``make
+check-handoff-sta``. ``make handoff`` needs the parasitics of a whole sign-off run of each level and
+the slices-off netlist simulation, both of which ``make signoff`` runs on the same build, before it
+can collect every view.
