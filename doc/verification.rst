@@ -157,7 +157,12 @@ four of its rings.
        two transmit and two receive rings of each of slices 1 to 7 streaming together, each ring
        handing off at least 8, and then each slice alone with three rings of each direction,
        both work ports ready in one cycle of ten at random for 300 cycles, each ring handing off
-       at least 2.
+       at least 2. Last comes the work queue sweep, each slice alone with four receive and two
+       transmit rings streaming: e_work1 is held low until the slice's receive work queue is full
+       and is then opened by five ready patterns of six cycles in turn (101000, 101010, 010100,
+       001010 and 101100, first cycle on the left), each followed by 12 cycles low, six times
+       over. The sweep's descriptors are all ones or all zeros, alternating along each ring, so
+       that any bit lost or gained on the way shows. Each ring must hand off at least 8.
      - R1, R2, R8, S3, M1 to M5
    * - ``+test=bist``
      - March BIST from BIST_CTRL after traffic on two rings of every slice: done with no fail,
@@ -205,20 +210,23 @@ Running
 -------
 
 ``scripts/run_bench.sh`` builds with four threads and runs everything, printing one line per run
-with its figures, the total run time and ``N passed, N failed``. The eleven runs take about 27 s
-of simulation together (26.8 s, the simulator's own wall times in sign-off's bench check of the
-top, ``signoff run signoff/rcm_top.toml --only bench,coverage,mutants``), against the 40 s that
-sign-off allows; ``ordering`` takes 6.0 s, ``cfg`` 4.9 s, ``bist`` 2.3 s and ``latency`` 2.2 s of
-it. Logs go to ``build/bench``.
+with its figures, the total run time and ``N passed, N failed``. The eleven runs take 21 to 30 s
+of simulation together, against the 40 s that sign-off allows, depending on the machine's load.
+These are the simulator's own wall times in sign-off's bench checks of the tree with the work
+queue sweep: 20.9 s in ``signoff run signoff/rcm_top.toml --only bench,coverage,mutants``, of
+which ``ordering`` takes 5.7 s, ``cfg`` 3.3 s, ``workload`` and ``bist`` 2.3 s each and
+``latency`` 1.7 s, 25.9 s in ``--only design,bench`` of the top, and 29.6 s in ``signoff run
+signoff/rcm_slice.toml --only bench``, with 8.2 s for ``ordering``. The sweep lengthens
+``ordering`` from 46,095 to 61,355 cycles. Logs go to ``build/bench``.
 
 Mutants
 -------
 
 In the slice's sign-off run, ``signoff run signoff/rcm_slice.toml --only
-bench,coverage,mutants`` (where the eleven runs take 27.9 s), the bench catches 30 of the 30
-mutants of the slice's main draw (one more is proved equivalent), against the bar of 85%, and 19
-of the 20 of the control draw, with the runs widened as described above. The
-stale sweep of ``cfg`` catches the mutants of the stale records (the stale set of ring 51 slot 0,
+bench,coverage,mutants`` (where the eleven runs took 27.9 s, before the work queue sweep was
+added to ``ordering``), the bench catches 30 of the 30 mutants of the slice's main draw (one
+more is proved equivalent), against the bar of 85%, and 19 of the 20 of the control draw, with
+the runs widened as described above. The stale sweep of ``cfg`` catches the mutants of the stale records (the stale set of ring 51 slot 0,
 the ring match of the stale set, the stale clear), and the work port stalls of ``ordering``
 catch those of the receive room of the hand-off read, the hand-off request queue's write pointer
 and the transmit work queue's skid register. The one left forces the receive context SRAM's
@@ -230,14 +238,15 @@ lose the SRAM contents (Plan, Sequencer). No port can show it, so it stays as a 
 
 At the top, in ``signoff run signoff/rcm_top.toml --only bench,coverage,mutants``, the bench
 catches 28 of the 30 mutants of the main draw (93.3%, against the bar of 85%; 23 of 30 before
-the runs above were widened) and 18 of the 20 of the control draw (90%, against 70%). The newly
-caught are the stale set of ring 119 slot 0 of slice 3 taking the slot's outstanding bit
-inverted (the ring sweep of ``latency``), slice 0's BIST not restarting its March element (the
-run after traffic in ``bist``), the BIST control's start edge taken a cycle late (the run in scan
-mode), a descriptor bit of slice 6's receive work lost when its queue pops its last entry while
-it is pushed (the single-slice random stalls of ``ordering``) and the sequencer's power-down
-pulse (the power-down of ``power`` requested with event enable left at 1). Two of the main draw
-survive:
+the runs above were widened) and 18 of the 20 of the control draw (90%, against 70%). The work
+queue sweep left these scores as they were, because the one mutant of this draw that it aims at
+was already caught by chance. The newly caught are the stale set of ring 119 slot 0 of slice 3
+taking the slot's outstanding bit inverted (the ring sweep of ``latency``), slice 0's BIST not
+restarting its March element (the run after traffic in ``bist``), the BIST control's start edge
+taken a cycle late (the run in scan mode), a descriptor bit of slice 6's receive work lost when
+its queue pops its last entry while it is pushed (the work queue sweep of ``ordering``) and the
+sequencer's power-down pulse (the power-down of ``power`` requested with event enable left at
+1). Two of the main draw survive:
 
 - The reset value of bit 37 of e_work0_data. It shows only while e_work0_valid is low, and the
   interface does not define the work data then: it holds data only from valid to the transfer
@@ -245,9 +254,24 @@ survive:
   formats), and bit 37 is a descriptor bit. A check of it would test the implementation, not
   the interface.
 - The receive work room of slice 5's hand-off read taken as if every read in flight were a
-  receive read. It only delays a receive read by one cycle after a transmit read when the
-  receive work queue has one free place; every work item still leaves once, in order and with
-  its data. The interface sets no rate for hand-offs, so no port check can see it.
+  receive read. After a transmit read, a receive read then waits one cycle when the receive work
+  queue has exactly one free place. The queue holds entries only behind a full output register
+  and skid register, so this happens only in the few cycles after e_work1, or the work merge's
+  turn, has refused the slice, and the delayed item has at least two items ahead of it. Every
+  work item still leaves once, in order and with its data. The interface leaves free the cycle
+  in which a hand-off follows its event and gives no hand-off rate. The rate that the plan
+  implies is at most one work item every second cycle for each slice, because the slice takes
+  at most one return every second cycle (Plan, Swaps and stage T as built) and each work item
+  needs one, while the hand-off unit reads one request a cycle. The mutant keeps that rate. It
+  never acts while e_work1 is ready in every cycle and no other slice sends receive work, and
+  under backpressure the port sets the rate, not the read. Its only mark at the ports is a gap of one cycle while a backlog
+  drains after a stall, and a rule that caught it would have to fix the cycle of each hand-off.
+  In a scratch copy of the RTL the condition came up 11 times in slice 5 in ``ordering`` (seed
+  1), all of them in the work queue sweep, and the bench passed with the mutant applied, with
+  seeds 1 and 2. In 3,000 cycles of six receive and two transmit rings streaming in slice 5, with
+  e_work1 ready in every cycle, every second or every third, it never came up, and the slice
+  handed off the same number of work items with and without the mutant (563 receive and 187
+  transmit with seed 1 and e_work1 always ready).
 
 The two survivors of the control draw change nothing that the block can reach from its ports, so
 no test can catch them. Sign-off's mutant check proves neither equivalent and counts both as
@@ -276,10 +300,16 @@ survivors, in the same run as above:
   copy the runs had 2,257 cycles with a parked event and none of them with the replay queue
   empty.
 
-The corner of the fourth newly caught mutant is narrow: the bench can push a slice's work queue
-in the very cycle in which it pops its last entry only by chance, and the random stalls of each
-slice alone meet that cycle only a few times a run (twice in slice 6, counted in a scratch copy
-of the RTL).
+The fourth newly caught mutant needs a slice's receive work queue pushed in the very cycle in
+which it pops its last entry. The random stalls of each slice alone meet that cycle only by
+chance, twice in slice 6 in a run, and mutants are drawn in any slice, so the work queue sweep of
+``ordering`` makes that cycle on purpose. Each of its ready patterns opens e_work1 for a cycle,
+closes it and opens it again, which empties the skid register while the hand-off read pushes the
+queue. In a scratch copy of the RTL that counted the cycle, the sweep met it 19 to 32 times in
+each slice with seeds 1 and 3, at least 8 times each with bit 82 of the pushed descriptor set and
+clear. With the mutant applied by hand to the queue of each slice in turn, ``ordering`` failed in
+all eight slices with seeds 1 and 2, with errors in the sweep every time. The random stalls
+before it caught only slice 4 and slice 6 with seed 1, and slice 6 with seed 2.
 
 What the bench does not check
 -----------------------------
