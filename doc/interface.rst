@@ -515,6 +515,6 @@ loads. It then runs and reports as above, with these differences, which follow f
 enables (Plan, section Clocks, resets and modes): the register file and the AXI port run on clk
 itself, so axi_clk and n_axi_clk are clk and the AXI side must keep up with it; n_pwr_req is held
 high and every clamp passes, so VDD_RING must be on and the slices powered up before the start;
-and BIST_STATUS may still show the previous run's done for up to 32 clk cycles after the start,
-so it is read from then on. scan_mode must not change while BIST runs. The testbench runs BIST
+and BIST_STATUS may still show the previous run's done for a few cycles after the start (the
+testbench reads it from the 32nd clk cycle on). scan_mode must not change while BIST runs. The testbench runs BIST
 once this way, in its bist run, and checks that it finishes with no fail.
