@@ -226,10 +226,10 @@ In the slice's sign-off run, ``signoff run signoff/rcm_slice.toml --only
 bench,coverage,mutants`` (where the eleven runs took 27.9 s, before the work queue sweep was
 added to ``ordering``), the bench catches 30 of the 30 mutants of the slice's main draw (one
 more is proved equivalent), against the bar of 85%, and 19 of the 20 of the control draw, with
-the runs widened as described above. The stale sweep of ``cfg`` catches the mutants of the stale records (the stale set of ring 51 slot 0,
-the ring match of the stale set, the stale clear), and the work port stalls of ``ordering``
-catch those of the receive room of the hand-off read, the hand-off request queue's write pointer
-and the transmit work queue's skid register. The one left forces the receive context SRAM's
+the runs widened as described above. The stale sweep of ``cfg`` catches the mutants of the
+stale records (the stale set of ring 51 slot 0, the ring match of the stale set, the stale
+clear), and the work port stalls of ``ordering`` catch those of the receive room of the hand-off
+read, the hand-off request queue's write pointer and the transmit work queue's skid register. The one left forces the receive context SRAM's
 write enable on while a transmit ring's context is written back beside a swap-in read of a
 receive ring. It overwrites only the word of the receive ring being swapped in, which is then
 resident: a context access of a resident ring uses the cache, its eviction writes the word back
@@ -264,8 +264,9 @@ sequencer's power-down pulse (the power-down of ``power`` requested with event e
   at most one return every second cycle (Plan, Swaps and stage T as built) and each work item
   needs one, while the hand-off unit reads one request a cycle. The mutant keeps that rate. It
   never acts while e_work1 is ready in every cycle and no other slice sends receive work, and
-  under backpressure the port sets the rate, not the read. Its only mark at the ports is a gap of one cycle while a backlog
-  drains after a stall, and a rule that caught it would have to fix the cycle of each hand-off.
+  under backpressure the port sets the rate, not the read. Its only mark at the ports is a gap
+  of one cycle while a backlog drains after a stall, and a rule that caught it would have to fix
+  the cycle of each hand-off.
   In a scratch copy of the RTL the condition came up 11 times in slice 5 in ``ordering`` (seed
   1), all of them in the work queue sweep, and the bench passed with the mutant applied, with
   seeds 1 and 2. In 3,000 cycles of six receive and two transmit rings streaming in slice 5, with
