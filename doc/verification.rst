@@ -222,19 +222,19 @@ signoff/rcm_slice.toml --only bench``, with 8.2 s for ``ordering``. The sweep le
 Mutants
 -------
 
-In the slice's sign-off run, ``signoff run signoff/rcm_slice.toml --only
-bench,coverage,mutants`` (where the eleven runs took 27.9 s, before the work queue sweep was
-added to ``ordering``), the bench catches 30 of the 30 mutants of the slice's main draw (one
-more is proved equivalent), against the bar of 85%, and 19 of the 20 of the control draw, with
-the runs widened as described above. The stale sweep of ``cfg`` catches the mutants of the
-stale records (the stale set of ring 51 slot 0, the ring match of the stale set, the stale
-clear), and the work port stalls of ``ordering`` catch those of the receive room of the hand-off
-read, the hand-off request queue's write pointer and the transmit work queue's skid register. The one left forces the receive context SRAM's
-write enable on while a transmit ring's context is written back beside a swap-in read of a
-receive ring. It overwrites only the word of the receive ring being swapped in, which is then
-resident: a context access of a resident ring uses the cache, its eviction writes the word back
-before anything reads it again, and a reset, power-up or BIST, the only other ends of its stay,
-lose the SRAM contents (Plan, Sequencer). No port can show it, so it stays as a known survivor.
+In the slice's sign-off run, ``signoff run signoff/rcm_slice.toml --only bench,coverage,mutants``
+(where the eleven runs took 27.9 s, before the work queue sweep was added to ``ordering``), the
+bench catches 30 of the 30 mutants of the slice's main draw (one more is proved equivalent), against
+the bar of 85%, and 19 of the 20 of the control draw, with the runs widened as described above. The
+stale sweep of ``cfg`` catches the mutants of the stale records (the stale set of ring 51 slot 0,
+the ring match of the stale set, the stale clear), and the work port stalls of ``ordering`` catch
+those of the receive room of the hand-off read, the hand-off request queue's write pointer and the
+transmit work queue's skid register. The one left forces the receive context SRAM's write enable on
+while a transmit ring's context is written back beside a swap-in read of a receive ring. It
+overwrites only the word of the receive ring being swapped in, which is then resident: a context
+access of a resident ring uses the cache, its eviction writes the word back before anything reads it
+again, and a reset, power-up or BIST, the only other ends of its stay, lose the SRAM contents (Plan,
+Sequencer). No port can show it, so it stays as a known survivor.
 
 At the top, in ``signoff run signoff/rcm_top.toml --only bench,coverage,mutants``, the bench
 catches 28 of the 30 mutants of the main draw (93.3%, against the bar of 85%; 23 of 30 before
