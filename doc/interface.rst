@@ -313,7 +313,11 @@ Latency. Without contention, a doorbell that finds the ring outside the cache is
 w_fetch within 13 cycles of the cycle that accepted it on w_db, in every slice.
 
 Throughput. Each slice retires one event a cycle to rings in its cache and one swap every two
-cycles. The cache holds CACHE_ENTRIES rings of each slice (see the plan).
+cycles. The cache holds CACHE_ENTRIES rings of each slice (see the plan). A slice hands off at
+most one work item every second cycle on average, since it takes at most one descriptor return
+every second cycle. No latency is set from a return or a completion to the work item it allows:
+a work item may leave a cycle later than it could, for example while a slice's work queue drains
+after the engine stalled it. Only each work item's order on its engine and its data are defined.
 
 Registers
 ---------
