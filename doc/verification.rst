@@ -258,8 +258,9 @@ sequencer's power-down pulse (the power-down of ``power`` requested with event e
   queue has exactly one free place. The queue holds entries only behind a full output register
   and skid register, so this happens only in the few cycles after e_work1, or the work merge's
   turn, has refused the slice, and the delayed item has at least two items ahead of it. Every
-  work item still leaves once, in order and with its data. The interface leaves free the cycle
-  in which a hand-off follows its event and gives no hand-off rate. The rate that the plan
+  work item still leaves once, in order and with its data. The interface (section Event ports,
+  Throughput) sets no latency from a return or completion to its work item and bounds the
+  hand-off rate only from above, so it lets this delay stand. The rate that the plan
   implies is at most one work item every second cycle for each slice, because the slice takes
   at most one return every second cycle (Plan, Swaps and stage T as built) and each work item
   needs one, while the hand-off unit reads one request a cycle. The mutant keeps that rate. It
