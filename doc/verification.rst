@@ -258,7 +258,7 @@ sequencer's power-down pulse (the power-down of ``power`` requested with event e
   queue has exactly one free place. The queue holds entries only behind a full output register
   and skid register, so this happens only in the few cycles after e_work1, or the work merge's
   turn, has refused the slice, and the delayed item has at least two items ahead of it. Every
-  work item still leaves once, in order and with its data. The interface (section Event ports,
+  work item still leaves once, in order and with its data. The interface (section Ring behaviour,
   Throughput) sets no latency from a return or completion to its work item and bounds the
   hand-off rate only from above, so it lets this delay stand. The rate that the plan
   implies is at most one work item every second cycle for each slice, because the slice takes
