@@ -317,10 +317,42 @@ Drop and routing
 The straps are unchanged, so routing resources and the router's input are unchanged too. Each V7
 cut counts 8.2 ohm in sign-off's drop analysis, so a crossing's array rises from 0.045 to
 0.158 ohm. Sign-off's segment currents of run 034 put at most 6.1 mA through one VDD_RING array
-and 5.2 mA through one VSS array (both over the slices), and 0.19 mA through the spine's VDD arrays.
-At most 0.69 mV (0.10%) is added to VDD_RING, 0.59 mV (0.08%) to VSS and 0.02 mV to VDD, against
-1.60%, 1.72% and 1.47% in run 034 and the top's share of 2.0%. These are upper bounds from the old
-currents. Sign-off's ir on the rebuilt top gives the figure.
+and 5.2 mA through one VSS array (both over the slices), and 0.19 mA through the spine's VDD
+arrays, which bounds the rise at 0.69 mV (0.10%), 0.59 mV (0.08%) and 0.02 mV.
+
+To measure it, the signed-off top's DEF was copied with the new V7 array in place of the old one
+(its only change, at all 7,156 crossings), and sign-off's power and drop checks ran on it alone
+(``signoff run signoff/rcm_top.toml --only power,ir -j 3 --out <own folder>``, with the build's
+other files as signed off). That is no sign-off. The rebuilt top gets its own figure from
+sign-off's whole run. The worst VDD_RING point moves from slice 4 to slice 0, 0.07% higher.
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 494 s
+   PASS  ir           3 of 3 items passed, 1021 s
+   drop/VDD       1.4829 % (at most 2), 10.4 mV at clkbuf_leaf_70_clk (5.859, 148.23)
+   drop/VDD_RING  1.6687 % (at most 2), 11.7 mV at u_slice0 (76.77, 76.264)
+   drop/VSS       1.7336 % (at most 2), 12.1 mV at input311 (1.512, 147.96)
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - run 034 (%)
+     - new V7 arrays (%)
+     - limit (%)
+   * - VDD
+     - 1.47
+     - 1.48
+     - 2.0
+   * - VDD_RING
+     - 1.60
+     - 1.67
+     - 2.0
+   * - VSS
+     - 1.72
+     - 1.73
+     - 2.0
 
 What stays
 ----------
@@ -341,6 +373,7 @@ What stays
 Not run
 -------
 
-No whole drc run and no drop analysis was made on a layout with the new grid. The expected counts
+No whole drc run was made on a layout with the new grid, and the drop was measured on the
+signed-off layout with only its V7 arrays changed, not on a rebuilt one. The expected counts
 above are the cut counts' ratio applied to run 034's markers. The second draw of windows (run
 037) was not sorted.
