@@ -375,5 +375,9 @@ Not run
 
 No whole drc run was made on a layout with the new grid, and the drop was measured on the
 signed-off layout with only its V7 arrays changed, not on a rebuilt one. The expected counts
-above are the cut counts' ratio applied to run 034's markers. The second draw of windows (run
-037) was not sorted.
+above are the cut counts' ratio applied to run 034's markers.
+
+The second draw of windows (run 037) sorts alike. Of the top's 364,788 markers, 244,846 lie on
+the top's grid (196,919 of them in V7.M8.AUX.2) and 48,376 on the slices' grid. Of the slice's
+30,198, 16,074 lie on its grid. Every marker of both draws lies on some shape of its rule's
+layers.
