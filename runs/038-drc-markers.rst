@@ -365,8 +365,9 @@ What stays
   worst VSS drop of run 034 lies.
 - The slice's grid (V4.M5.AUX.2, V2.M3.AUX.2 and V5.M6.AUX.2, 15,970 markers at the slice and
   44,732 at the top): the M2 to M5 stacks under 0.12 um M5 straps and the SRAMs' M4 to M5 vias,
-  as in a stock block's grid. Fewer cuts would raise the slice's drop, whose margin is small, and
-  would need every slice rebuilt, so the slice's grid is unchanged.
+  as in a stock block's grid. Fewer cuts would raise the slice's drop (0.27% in run 029, against
+  its share of 0.4%), whose worst points are the SRAMs fed through these M4 to M5 vias, and every
+  slice would have to be rebuilt, so the slice's grid is unchanged.
 - The router's vias and wires (V5.M6.AUX.2 on signal vias, M4.S.5 and M5.S.5) and the kit's
   cells (M1.S.2, LIG.S.4-5, GATE.S.1, V0.S.1, LIG.LISD.S.7), as in any stock block.
 
