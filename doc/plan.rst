@@ -116,8 +116,8 @@ u_desc    fakeram_256x128  256 x 128   two prefetched descriptors a ring    {dir
                                                                             slot}
 ========  ===============  ==========  ===================================  ==========================
 
-The SRAMs have no bit write mask, so a write-back must carry the whole 256-bit word. We therefore
-keep the static half (base, size, HopID, frame-delimiter masks) beside each cache entry. A swap is
+The SRAMs have no bit write mask, so a write-back must carry the whole 256-bit word. The slice therefore
+keeps the static half (base, size, HopID, frame-delimiter masks) beside each cache entry. A swap is
 then one read of the incoming context and one write of the victim. When both rings are in the same
 direction the two accesses share one SRAM and take two cycles, which is the specification's rate of
 one swap every two cycles. Re-reading the victim's static half would add a third access and miss
@@ -580,7 +580,7 @@ die edge are 10 um (at most 12), and measure 9.90 to 10.08 um as placed. The spi
 346.76 um tall, 1.68:1 and 202,300 um\ :sup:`2`.
 
 Over the slices only M7 is free for the top, and it runs vertically, so every east-west wire of the
-top runs inside the spine on M2, M4 and M6. The busiest cut is just east of column 0, where we estimate:
+top runs inside the spine on M2, M4 and M6. The busiest cut is just east of column 0, where the estimate is:
 
 ========================================  =====
 bus                                       wires
@@ -597,7 +597,7 @@ total                                     931
 ========================================  =====
 
 M2, M4 and M6 give about 62 horizontal tracks a micron (seven M2 tracks in each 270 nm cell row,
-and pitches of 48 and 64 nm on M4 and M6). After the spine's own cells, rails and straps, we count
+and pitches of 48 and 64 nm on M4 and M6). After the spine's own cells, rails and straps, the count is
 about 27 a micron, or 44%, as free for through-wires. A 30 um spine then gives about 820, too few
 for 931, and a 50 um spine about 1,370, so the cut would be 68% full.
 
@@ -621,7 +621,7 @@ Clock tree
 
 The clock runs along the spine from the mid-west pin to the clock pin of each slice and to the
 top's flops. The specification caps insertion delay at 650 ps to every flop, and at 760 ps through
-the divider. The east column's clock pins are about 507 um from the west edge. We give the trunk
+the divider. The east column's clock pins are about 507 um from the west edge. The trunk gets
 400 ps and the slice's own tree 250 ps. As built, the slice's tree reaches its flops in 191 to
 216 ps at SS, which leaves the trunk about 434 ps. The axi_clk branch passes the divider's clock
 gate and may take 110 ps more. Insertion is measured flat, at SS, to every flop of both levels.

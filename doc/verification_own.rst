@@ -3,7 +3,7 @@ Own simulations
 
 Muntinlupa-RCM switches its eight slices off while the top stays on, resets two clock domains
 apart, tests its 24 SRAMs with a March BIST and shifts 38 scan chains at the top. The main
-testbench runs in two states and cannot see unknown values, so four simulations of our own cover
+testbench runs in two states and cannot see unknown values, so four simulations of the project's own cover
 what it leaves out. All four run in the four-state simulator, on the RTL and on the final
 netlists. ``tools/run_sims.sh`` holds their command lines.
 

@@ -10,7 +10,7 @@ the rules that stock blocks also break unjudged and only counts their markers:
               stock blocks break too, and are not judged
    rcm_slice: 30508 markers lie in 10 rules that stock blocks break too, and are not judged
 
-We sorted every marker of both runs by what it lies on in the routed DEF, with
+Every marker of both runs was sorted by what it lies on in the routed DEF, with
 ``scripts/drc_breakdown.py``. A marker inside a slice is looked up in the slice's own DEF, so the
 top's table tells the top's grid from the slices' grid. The commands were:
 

@@ -2,8 +2,8 @@ Hand-off constraints that read without sign-off's procedures
 =============================================================
 
 The mode files source sign-off's SDC procedures from the machine's install path, so an integrator
-without that command can't read them. We keep them as they are for the flow and sign-off, and
-write a second set for hand-off: one plain SDC for each level and mode (slice func, shift, mbist;
+without that command can't read them. They stay as they are for the flow and sign-off, and a
+second set is written for hand-off: one plain SDC for each level and mode (slice func, shift, mbist;
 top func, func_off, shift, mbist), resolved on the final layout.
 
 ``make handoff-sdc`` loads each level's final layout in the router with the SS, TT and FF Liberty
