@@ -23,16 +23,16 @@ rcm_top,bench_miss_fetch_cycles,10
 rcm_top,bench_swaps_per_kcycle,547
 rcm_top,bench_workload_end_ns,7769
 rcm_top,bench_workload_start_ns,5267
-rcm_top,cell_area_um2,7049.43
+rcm_top,cell_area_um2,7426.73
 rcm_top,core_area_um2,32332.5
 rcm_top,die_area_um2,202341
-rcm_top,excepted_endpoints,30
+rcm_top,excepted_endpoints,38
 rcm_top,exceptions,16
-rcm_top,hold_slack_ns,0.006924
+rcm_top,hold_slack_ns,0.007818
 rcm_top,max_delays_ns,12.499
 rcm_top,period_ns,0.833
-rcm_top,power_mw,331.859
-rcm_top,setup_slack_ns,0.043315
-rcm_top,synth_cells,26683
-rcm_top,timed_endpoints,92472
-rcm_top,wire_length_um,766154
+rcm_top,power_mw,331.945
+rcm_top,setup_slack_ns,0.028117
+rcm_top,synth_cells,30636
+rcm_top,timed_endpoints,92438
+rcm_top,wire_length_um,794714
