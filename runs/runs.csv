@@ -36,3 +36,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 035,2026-12-21,e4badb7,rcm_slice,equivalence,,,,,,,,own equivalence of the routed slice of 8175704's build: proved in 33 to 39 s on 4 threads with the release queue's one unknown allowed any value; inverted ev_ready found (exit 1); before: no answer after 1161 to 1421 s
 036,2026-12-21,2cd53b3,both,ci,22.6,,7.9,,0,,,make ci in a clean clone: passed in 29 min (17 passed, no listed miss); slice's own equivalence proof passes; netlists and DEFs equal to those of runs 029 and 034
 037,2026-12-21,1ac89eb,both,drc,,,,,0,,,signoff --only drc --seed 2 on the build of 8175704: slice 40 of 196 windows pass in 948 s; top 413 of 2065 windows pass in 4917 s; markers only in unjudged stock rules
+038,2026-12-21,af65e72,both,drc,,,,,0,,,unjudged drc markers sorted by what they lie on: top 350702 (241380 on its own grid; V7.M8.AUX.2 one per V7 cut under the M8 straps) and slice 30508; M7 to M8 at twice the minimum cut pitch: 182 to 52 cuts a crossing
+039,2026-12-21,9b1e709,both,handoff sta,,,,,,,,hand-off SDCs of both levels and every mode read alone in plain OpenSTA; 21 sessions on the hand-off views of the 8175704 build within 1 ps of sign-off's setup and hold
+040,2026-12-21,4d32d14,rcm_top,final,47.1,0,8.1,,0,7427,49748,top rebuilt with n_pwr_req held by rst_n and clamps kept (no logic rebuilt); check-upf passes; sign-off --only with --record: 30636 cells setup +28.1 ps hold +7.8 ps 331.94 mW
