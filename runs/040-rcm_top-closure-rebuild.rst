@@ -21,7 +21,7 @@ top, final stage                                   setup at SS     hold at FF   
 clamps free (repair may rebuild logic)             +47.2 ps        +6.8 ps      FAIL, 8 items
 clamps dont-touch                                  -3.2 ps         +7.8 ps      PASS
 clamps dont-touch, setup repair keeping 15 ps      -16.0 ps        +7.1 ps      not run
-no logic rebuilt at the top (from 5d985aa on)        +47.1 ps        +8.1 ps      PASS
+no logic rebuilt at the top (from 5d985aa on)      +47.1 ps        +8.1 ps      PASS
 =================================================  ==============  ===========  ================
 
 With the clamps free, the router's setup repair rebuilt the clamps of about 136 slice outputs into
