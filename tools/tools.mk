@@ -40,6 +40,11 @@ synthesize = SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=
 # Files whose change redoes synthesis
 SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 
+# Router hooks that hold its own options; the layout scripts source them through the environment,
+# and the floorplan is redone when they change
+export ROUTER_TOP_FLOORPLAN_HOOK := $(CURDIR)/tools/router_top_floorplan.tcl
+ROUTER_HOOK_FILES := tools/router_top_floorplan.tcl
+
 # $(call router_script,SCRIPT,INPUT,OUTPUT): a flow script run alone, on one layout
 router_script = LAYOUT_IN=$(2) LAYOUT_OUT=$(3) $(ROUTER_EXE) -exit -no_init -threads $(THREADS) $(1)
 include tools/equiv.mk
