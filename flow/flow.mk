@@ -104,7 +104,7 @@ LATER_HOOKS_$(1) := $$(foreach stage,place cts route final views,$$(filter flow/
 build/$(1)/stamps/floorplan.hash: FORCE $$(BLOCK_VIEWS_$(1))
 	@$$(STAMP) $$@ flow/$(1)/config.mk $$(wildcard flow/$(1)/floorplan.mk) $$(SDC_FILES_$(1)) \
 		$$(filter-out $$(LATER_HOOKS_$(1)),$$(HOOKS_$(1))) \
-		flow/scripts/scan.tcl $$(BLOCK_VIEWS_$(1)) --text "$$(FLOW_DONT_USE)"
+		flow/scripts/scan.tcl $$(ROUTER_HOOK_FILES) $$(BLOCK_VIEWS_$(1)) --text "$$(FLOW_DONT_USE)"
 build/$(1)/stamps/place.hash: FORCE
 	@$$(STAMP) $$@ $$(wildcard flow/$(1)/place.mk) $$(filter flow/scripts/$(subst rcm_,,$(1))_place%,$$(HOOKS_$(1))) \
 		flow/scripts/scan.tcl
