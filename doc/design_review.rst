@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, and aga
 power, reset and context-write paths. Each row gives a case that failed on the plan as it then
 stood, the fix now in the plan or the interface, and the run that covers it. R1 to R13 come from
 the first review and S1 to S6 from the second. M1 to M5 were found by the protocol models in the
-plan as it stood before the slice RTL was written, and V1 by the slices-off simulation.
+plan as it stood before the slice RTL was written, and V1 by the slices-off simulation. H1 to H4
+come from a review of the signed-off design before its hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +187,35 @@ plan as it stood before the slice RTL was written, and V1 by the slices-off simu
      - A context access that arrives in DRAIN gets SLVERR at once, as in every state but ON. An
        access handed over before DRAIN began finishes normally.
      - slices-off simulation
+   * - H1
+     - VDD comes up with rst_n low and clk not yet running. The request flop behind n_pwr_req has
+       a synchronous reset, powers up at 1, and asks the regulator for VDD_RING with the slices
+       unisolated and the sequencer not in WAKE.
+     - serious
+     - n_pwr_req is (request AND rst_n) OR scan_mode, so the rst_n port holds it low from
+       power-on with no clock edge (Interface, section Resets, gives when every other output is
+       known).
+     - four-state run on the RTL and the final top netlist, which fails on the build of 8175704
+   * - H2
+     - The UPF names the clamps u_clamp0 to u_clamp7 and their enable, but the synthesized top
+       was flat and the router rebuilt some clamps into the logic behind them, so the UPF applied
+       to the RTL only.
+     - moderate
+     - Synthesis keeps each clamp as its own instance and the flow rebuilds no logic at the top,
+       so one UPF applies to the RTL and to the final netlists.
+     - check-upf on the final top netlist and DEF, and its bad case with a slice output read
+       around its clamp
+   * - H3
+     - A receive hand-off one cycle later than it could be (the top's mutant 26) and a descriptor
+       bit lost when the receive work queue pops its last entry while it is pushed (mutant 10)
+       were caught by nothing, or only by the bench's fixed random stalls.
+     - moderate
+     - The interface sets no latency from a return to its work item and bounds the rate from
+       above, so the first stands; the second gets a directed case in every slice.
+     - +test=ordering (work queue sweep), sign-off's mutants
+   * - H4
+     - Sign-off's drc leaves 350,702 markers at the top unjudged, two thirds of them one
+       V7.M8.AUX.2 marker for each V7 cut of the top's grid under its M8 straps.
+     - minor
+     - M7 meets M8 at twice the minimum cut pitch, 52 cuts a crossing instead of 182.
+     - run 038, sign-off's drc and ir in the release run
