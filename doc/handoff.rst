@@ -20,33 +20,33 @@ hand-off is never written as a whole one.
      - ``gds/rcm_slice.gds``, ``gds/rcm_top.gds``
      - each level's final GDS as the flow streams it (``build/LEVEL/out``). The flow merges the
        slice's GDS into the top's, and the target fails if the top's GDS has no rcm_slice layout.
-     - sign-off's drc and lvs of each level (runs 029 and 034), drc again on other windows in run
-       037
+     - sign-off's drc and lvs of each level in the release run (run 041); on the previous design,
+       drc on other windows too (run 037)
      - the SRAMs, which stay empty cells in both files because the kit has abstracts of them only,
        and every window outside drc's samples
    * - LEF
      - ``lef/rcm_slice.lef``, ``lef/rcm_top.lef``
      - the abstract that the router writes from each level's final layout (``make views-LEVEL``)
-     - the slice's by the top's flow and by sign-off's macros check of the top (run 034)
+     - the slice's by the top's flow and by sign-off's macros check of the top (run 041)
      - the top's LEF
    * - Liberty
      - ``lib/LEVEL_slow.lib``, ``_typical``, ``_fast``
      - one timing model a corner, each written in a session of its own from an SDC without a
        driving cell (``make views-LEVEL``)
-     - the slice's by the top's flow, by sign-off's timing of the top (run 034) and by
+     - the slice's by the top's flow, by sign-off's timing of the top (run 041) and by
        check-handoff-sta
      - the top's three views
    * - netlist
      - ``netlist/rcm_slice.v``, ``netlist/rcm_top.v``
      - the flow's final routed netlists, with the scan chains stitched
-     - the own simulations (run 031), the equivalence proofs (runs 035 and 036), check-upf and
-       check-handoff-sta. Sign-off reads its own export of the final layout instead.
+     - the own simulations, the equivalence proofs, check-upf and check-handoff-sta (all in the
+       release run, run 041). Sign-off reads its own export of the final layout instead.
      - none
    * - SPEF
      - ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``
      - sign-off's extraction of the final layout (``build/signoff/LEVEL/parasitics``). The target
        fails when these files are missing or older than the level's final DEF.
-     - sign-off's checks in the run that extracted them (runs 029 and 034), flat timing (run 030,
+     - sign-off's checks in the run that extracted them (run 041), flat timing (run 041,
        SS and FF) and check-handoff-sta (all three)
      - none. In the signed-off build the three files of a level are identical.
    * - SDC
@@ -66,9 +66,9 @@ hand-off is never written as a whole one.
      - ``bumps/rcm_top_bumps.csv``
      - ``scripts/gen_bumps.py`` on the top's final DEF, with the spine height of the top's flow
        settings. It must equal the committed ``flow/rcm_top/bumps.csv``.
-     - sign-off's ir of the top (run 034), through the feed points that
+     - sign-off's ir of the top (run 041), through the feed points that
        ``scripts/power_sources.py`` derives from it, and CI, which holds it to the routed top
-       (run 036)
+       (run 042)
      - none
    * - pin orders
      - ``pins/rcm_slice.txt``, ``pins/rcm_top.txt``
@@ -81,8 +81,8 @@ hand-off is never written as a whole one.
      - the slices-off run on the final netlists in ``make signoff``
        (``tools/run_sims.sh offsim netlist``). The target fails when the logs are missing, older
        than either final netlist, or end with a failure.
-     - only the check of their last result lines in ``make handoff`` (the signed-off build's run
-       is run 031)
+     - only the check of their last result lines in ``make handoff`` (the release build's run is
+       in run 041)
      - both logs
 
 ``MANIFEST.txt`` lists every file with its size in bytes, its SHA-256 and where it was copied

@@ -39,3 +39,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 038,2026-12-21,af65e72,both,drc,,,,,0,,,unjudged drc markers sorted by what they lie on: top 350702 (241380 on its own grid; V7.M8.AUX.2 one per V7 cut under the M8 straps) and slice 30508; M7 to M8 at twice the minimum cut pitch: 182 to 52 cuts a crossing
 039,2026-12-21,9b1e709,both,handoff sta,,,,,,,,hand-off SDCs of both levels and every mode read alone in plain OpenSTA; 21 sessions on the hand-off views of the 8175704 build within 1 ps of sign-off's setup and hold
 040,2026-12-21,4d32d14,rcm_top,final,47.1,0,8.1,,0,7427,49748,top rebuilt with n_pwr_req held by rst_n and clamps kept (no logic rebuilt); check-upf passes; sign-off --only with --record: 30636 cells setup +28.1 ps hold +7.8 ps 331.94 mW
+041,2026-12-21,de07a93,both,release,28.1,0,7.8,,0,7427,49748,make signoff on a clean clone: 19 steps passed in 143 min (flow 6 threads; sign-off 10 and 11; own scripts 4); SIGNOFF PASS at both levels with --release and the record compared (slice 29 passed; top 30 passed); make handoff wrote 31 views in 32 s
