@@ -13,8 +13,11 @@ Status: the RTL is frozen at commit a2fd76d (slice) and 658f74d (top). From here
 a reason from a report, a review or a failing test, and is recorded in runs/. The outline that joins
 the specification's limits at this freeze is a die of 583.52 x 346.76 um (202,341 um2, 1.68:1) with
 slices of 133.38 x 133.38 um, set by 63% slice utilization after placement and 10 um channels.
-Both levels of that design are signed off: the whole sign-off runs of the build of commit 8175704
-end in SIGNOFF PASS (runs 029 and 034).
+Both levels of that design were signed off on the build of commit 8175704 (runs 029 and 034). A
+hand-off review then changed the top (n_pwr_req held low by rst_n, the clamps kept as instances for
+the UPF, sparser V7 arrays in its grid; runs 038 and 040), and release 1.0 is commit de07a93: ``make
+signoff`` on a clean clone of it passes every step, with both levels in SIGNOFF PASS as release
+runs (run 041).
 
 Overview
 --------
