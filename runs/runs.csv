@@ -40,3 +40,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 039,2026-12-21,9b1e709,both,handoff sta,,,,,,,,hand-off SDCs of both levels and every mode read alone in plain OpenSTA; 21 sessions on the hand-off views of the 8175704 build within 1 ps of sign-off's setup and hold
 040,2026-12-21,4d32d14,rcm_top,final,47.1,0,8.1,,0,7427,49748,top rebuilt with n_pwr_req held by rst_n and clamps kept (no logic rebuilt); check-upf passes; sign-off --only with --record: 30636 cells setup +28.1 ps hold +7.8 ps 331.94 mW
 041,2026-12-21,de07a93,both,release,28.1,0,7.8,,0,7427,49748,make signoff on a clean clone: 19 steps passed in 143 min (flow 6 threads; sign-off 10 and 11; own scripts 4); SIGNOFF PASS at both levels with --release and the record compared (slice 29 passed; top 30 passed); make handoff wrote 31 views in 32 s
+042,2026-12-21,182aabf,both,ci,47.1,,8.1,,0,,,make ci in clean clones: on de07a93 beside the release run (4+4 threads) 19 passed in 33.5 min; on 182aabf alone (6+4) 19 passed in 19.9 min; no listed miss
