@@ -42,18 +42,41 @@ EQUIV_WALL_rcm_top := 1800
 EQUIV_BAD_OUTPUT_rcm_slice := ev_ready
 EQUIV_BAD_OUTPUT_rcm_top := w_db_ready
 
-# $(call equivalence,LEVEL,FOLDER,EXPECTED EXIT,EXTRA JOB OPTIONS). eqcheck refuses a path through a
-# link and inputs in its working folder, so it runs in the real folder with the inputs in in/.
-equivalence = netlist="$(call equiv_netlist,$(1))"; \
-	work=$$(readlink -f build)/$(1)/$(2); \
-	if [ -z "$$netlist" ]; then echo "FAIL no netlist of $(1)"; exit 1; fi; \
+# The reset isolation ECO of the top: the patched copy of the RTL against the ECO's netlist, with
+# the top's settings, in a folder of its own
+EQUIV_ECO_COPY := build/eco/reset_isolation
+EQUIV_TOP_rcm_top_eco := rcm_top
+EQUIV_WORK_rcm_top_eco := build/eco_checks/equiv_rcm_top_eco
+EQUIV_NETLIST_rcm_top_eco := build/rcm_top_eco/out/rcm_top.v
+RTL_rcm_top_eco = $(patsubst rtl/%,$(EQUIV_ECO_COPY)/rtl/%,$(RTL_rcm_top))
+BLACKBOXES_rcm_top_eco = $(BLACKBOXES_rcm_top)
+EQUIV_CONSTANTS_rcm_top_eco = $(EQUIV_CONSTANTS_rcm_top)
+EQUIV_CLOCKS_rcm_top_eco = $(EQUIV_CLOCKS_rcm_top)
+EQUIV_CONTROL_RULE_rcm_top_eco = $(EQUIV_CONTROL_RULE_rcm_top)
+EQUIV_GOLDEN_X_rcm_top_eco = $(EQUIV_GOLDEN_X_rcm_top)
+EQUIV_ALLOWED_X_rcm_top_eco = $(EQUIV_ALLOWED_X_rcm_top)
+EQUIV_WALL_rcm_top_eco = $(EQUIV_WALL_rcm_top)
+
+# The ECO's bad case is the release 1.0 netlist, whose clamps don't see rst_n, unchanged
+EQUIV_BAD_NETLIST_rcm_top_eco := build/rcm_top/out/rcm_top.v
+
+# Top module, netlist and work folder of a check, where they differ from its name
+equiv_top = $(or $(EQUIV_TOP_$(1)),$(1))
+equiv_work = $(or $(EQUIV_WORK_$(1)),build/$(1))
+
+# $(call equivalence,LEVEL,FOLDER,EXPECTED EXIT,EXTRA JOB OPTIONS[,NETLIST]). eqcheck refuses a path
+# through a link and inputs in its working folder, so it runs in the real folder with the inputs in
+# in/.
+equivalence = netlist="$(or $(5),$(EQUIV_NETLIST_$(1)),$(call equiv_netlist,$(1)))"; \
+	work=$$(readlink -f $(call equiv_work,$(1)))/$(2); \
+	if [ -z "$$netlist" ] || [ ! -f "$$netlist" ]; then echo "FAIL no netlist of $(1)"; exit 1; fi; \
 	echo "equivalence of $(1): $$netlist against its RTL in $$work"; \
 	rm -rf $$work && mkdir -p $$work/in || exit 1; \
-	$(EQUIV_REF_EXE) ref --top $(1) $(addprefix --lib ,$(LIBERTY_slow)) $(addprefix --blackbox ,$(BLACKBOXES_$(1))) \
+	$(EQUIV_REF_EXE) ref --top $(call equiv_top,$(1)) $(addprefix --lib ,$(LIBERTY_slow)) $(addprefix --blackbox ,$(BLACKBOXES_$(1))) \
 		$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
 		--findings $$work/in/ref.findings -o $$work/in/ref.v $(RTL_$(1)) > $$work/ref.log 2>&1 \
 		|| { tail -20 $$work/ref.log; echo "FAIL reference of $(1)"; exit 1; }; \
-	python3 $(EQUIV_JOB) --top $(1) --netlist $$netlist --work $$work --liberty $(LIBERTY_slow) \
+	python3 $(EQUIV_JOB) --top $(call equiv_top,$(1)) --netlist $$netlist --work $$work --liberty $(LIBERTY_slow) \
 		--clock $(EQUIV_CLOCKS_$(1)) --constant $(EQUIV_CONSTANTS_$(1)) --remove-port $(EQUIV_REMOVED_PORTS) \
 		--control-rule $(EQUIV_CONTROL_RULE_$(1)) --golden-x $(EQUIV_GOLDEN_X_$(1)) \
 		--findings $$work/in/ref.findings $(if $(EQUIV_ALLOWED_X_$(1)),--allowed-x $(EQUIV_ALLOWED_X_$(1))) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_$(1)) \
@@ -71,5 +94,12 @@ $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
 
 $(addprefix equiv-bad-,$(EQUIV_LEVELS)): equiv-bad-%:
 	@$(call equivalence,$*,equiv_bad,1,--invert-output $(EQUIV_BAD_OUTPUT_$*))
+
+.PHONY: equiv-rcm_top_eco equiv-bad-rcm_top_eco
+equiv-rcm_top_eco: $(EQUIV_ECO_COPY)/applied
+	@$(call equivalence,rcm_top_eco,equiv,0,)
+
+equiv-bad-rcm_top_eco: $(EQUIV_ECO_COPY)/applied
+	@$(call equivalence,rcm_top_eco,equiv_bad,1,,$(EQUIV_BAD_NETLIST_rcm_top_eco))
 
 .DEFAULT_GOAL := $(equiv_default_goal)

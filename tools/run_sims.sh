@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-3}
 BUILD=${BUILD:-build/sims}
 NETLIST_TOP=${NETLIST_TOP:-build/rcm_top/out/rcm_top.v}
+NETLIST_TOP_BEFORE=${NETLIST_TOP_BEFORE:-build/rcm_top/out/rcm_top.v}
 NETLIST_SLICE=${NETLIST_SLICE:-build/rcm_slice/out/rcm_slice.v}
 CHAINS_TOP=${CHAINS_TOP:-build/rcm_top/flow/reports/asap7/rcm_top/base/scan_chains.txt}
 CHAINS_SLICE=${CHAINS_SLICE:-build/rcm_slice/flow/reports/asap7/rcm_slice/base/scan_chains.txt}
@@ -189,6 +190,57 @@ run_scansim() {
   summary "$folder/sim.log" $?
 }
 
+# One run of the reset bench on a top netlist, in its own folder
+reset_bench() {
+  local folder=$1
+  local top_netlist=$2
+  shift 2
+  mkdir -p "$folder"
+  need_netlists "$top_netlist" "$NETLIST_SLICE"
+  cell_models
+  python3 tests/fourstate_reset/reset_nets.py "$top_netlist" "$NETLIST_SLICE" "$folder/reset_nets.svh" \
+    > "$folder/nets.log" 2>&1 || { cat "$folder/nets.log"; fail "reset: clamp outputs of $top_netlist not found"; }
+  sed 's/^\(\s*module\s\+\)rcm_slice\b/\1rcm_slice_core/' "$NETLIST_SLICE" > "$folder/rcm_slice_core.v"
+  $POPPY --top fourstate_reset_tb -I tests/offsim -I "$folder" -nospecify "$@" \
+    tests/fourstate_reset/fourstate_reset_tb.sv "$top_netlist" "$folder/rcm_slice_core.v" \
+    tests/fourstate_reset/rcm_slice_supply.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv \
+    "${NETLIST_CELLS[@]}" > "$folder/sim.log" 2>&1
+}
+
+# The three reset checks on NETLIST_TOP, and their bad cases, which must fail at their own check
+run_reset() {
+  local folder=$BUILD/reset
+  local wrong=0
+  mkdir -p "$folder"
+
+  reset_bench "$folder/checks" "$NETLIST_TOP"
+  summary "$folder/checks/sim.log" $?
+  local checks=$?
+  grep -E '^(PASS|FAIL) ' "$folder/checks/sim.log"
+
+  bad_case() {
+    local name=$1
+    local check=$2
+    local netlist=$3
+    shift 3
+    reset_bench "$folder/$name" "$netlist" "$@"
+    local status=$?
+    if [ $status -ne 0 ] && grep -q "^FAIL $check " "$folder/$name/sim.log"; then
+      echo "case $name: failed as expected ($(grep -m1 "^FAIL $check " "$folder/$name/sim.log" | cut -c1-160))"
+    else
+      echo "case $name: expected to fail at $check, did not (see $folder/$name/sim.log)"
+      wrong=$((wrong + 1))
+    fi
+  }
+
+  bad_case reset_before_eco power_on_clamps_closed "$NETLIST_TOP_BEFORE" -f tests/cases/fourstate_reset_before_eco.f
+  bad_case reset_two_edges stopped_release_after_edges "$NETLIST_TOP" -f tests/cases/fourstate_reset_two_edges.f
+  bad_case reset_late_capture phase0_nothing_survives "$NETLIST_TOP" -f tests/cases/fourstate_reset_late_capture.f
+
+  echo "reset: checks $(grep -E '^[0-9]+ passed, [0-9]+ failed' "$folder/checks/sim.log" | tail -1); $wrong bad cases wrong"
+  [ $checks -eq 0 ] && [ $wrong -eq 0 ]
+}
+
 # Bad inputs must fail and their good twins pass
 run_cases() {
   local folder=$BUILD/cases
@@ -259,6 +311,9 @@ case "${1:-}" in
   scansim)
     run_scansim "${2:-rcm_top}"
     ;;
+  reset)
+    run_reset
+    ;;
   cases)
     run_cases
     ;;
@@ -272,7 +327,7 @@ case "${1:-}" in
     [ $failures -eq 0 ]
     ;;
   *)
-    echo "usage: $0 offsim|fourstate|bistsim [rtl|netlist] | scansim rcm_slice|rcm_top | cases | all"
+    echo "usage: $0 offsim|fourstate|bistsim [rtl|netlist] | scansim rcm_slice|rcm_top | reset | cases | all"
     exit 2
     ;;
 esac
