@@ -9,10 +9,11 @@ SHELL := /bin/bash
 -include flow/upf.mk
 -include flow/handoff_sdc.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
-.PHONY: all model bench sims test-model ci signoff signoff-slice signoff-top
+.PHONY: all model bench sims test-model ci signoff signoff-slice signoff-top signoff-eco
 
-all: final-rcm_top
+all: final-rcm_top final-rcm_top_eco
 
 # Protocol models, outside CI
 model:
@@ -43,14 +44,14 @@ FLOW_THREADS := 6
 OWN_THREADS := 4
 
 # RECORD=1 writes a whole run's figures to runs/signoff.csv. Sign-off takes --record only outside a
-# release, which compares with the record, so only signoff-slice and signoff-top take it.
+# release, which compares with the record, so only signoff-slice, signoff-top and signoff-eco take it.
 RECORD ?= 0
 signoff_record = $(if $(filter 1,$(RECORD)),--record)
 
-# Whole sign-off of a clean checkout: both levels built, sign-off's release runs of the slice and
-# then the top, and every own script on the same build. The summary is in build/signoff.summary.
+# Whole sign-off of a clean checkout: both levels and the ECO on the top built, sign-off's release
+# runs of the slice and then the ECO top, and every own script on the same build. The summary is in build/signoff.summary.
 signoff:
-	@test "$(RECORD)" != 1 || { echo "signoff: a release run can't record; use make signoff-slice signoff-top RECORD=1"; false; }
+	@test "$(RECORD)" != 1 || { echo "signoff: a release run can't record; use make signoff-slice signoff-eco RECORD=1"; false; }
 	+SIGNOFF_THREADS=$(SIGNOFF_THREADS) TOP_SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) OWN_THREADS=$(OWN_THREADS) MAKE="$(MAKE)" \
 		bash scripts/release_steps.sh
 
@@ -60,3 +61,7 @@ signoff-slice: final-rcm_slice views-slice
 
 signoff-top: signoff-slice final-rcm_top
 	signoff run signoff/rcm_top.toml -j $(TOP_SIGNOFF_THREADS) $(signoff_record)
+
+# Release 1.1's top: the reset isolation ECO on release 1.0's routed top
+signoff-eco: signoff-slice final-rcm_top_eco
+	signoff run signoff/rcm_top_reset_isolation.toml -j $(TOP_SIGNOFF_THREADS) $(signoff_record)

@@ -19,3 +19,11 @@ check-upf-cases:
 	&& echo "$$output" | grep -qx "     u_slice0/out_b reaches _20_/A (XOR2x1_ASAP7_75t_R)" \
 	&& test "$$(echo "$$output" | grep -c '^FAIL')" -eq 2 \
 	&& echo "check-upf-cases: the bypass is found, and nothing else"
+
+# The reset isolation ECO's top against the patched power intent, whose enable now holds rst_n
+ECO_TOP_OUT ?= build/rcm_top_eco/out
+ECO_UPF := build/eco/reset_isolation/upf/rcm_top.upf
+
+.PHONY: check-upf-eco
+check-upf-eco: build/eco/reset_isolation/applied $(ECO_TOP_OUT)/rcm_top.v $(ECO_TOP_OUT)/rcm_top.def
+	$(call check_upf,$(ECO_UPF),$(ECO_TOP_OUT)/rcm_top.v,$(ECO_TOP_OUT)/rcm_top.def,$(UPF_LEF))
