@@ -11,7 +11,7 @@ MEASURE_LEF := $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28
 SLICE_DEF := build/rcm_slice/out/rcm_slice.def
 TOP_DEF := build/rcm_top/out/rcm_top.def
 
-.PHONY: measure measure-slice measure-top flat-timing measure-cases
+.PHONY: measure measure-slice measure-top flat-timing measure-cases measure-top-eco flat-timing-eco
 
 measure: measure-slice measure-top flat-timing
 
@@ -22,11 +22,22 @@ measure-slice:
 
 # The top's channels and the SLVT share at each level and together, from the final DEFs, and the
 # static drop of both levels added up from sign-off's reports
+define measure_top_commands
+$(MEASURE) channels --def $(1) --lef build/rcm_slice/out/rcm_slice.lef --block rcm_slice
+$(MEASURE) slvt --block-def $(SLICE_DEF) --top-def $(1) --block rcm_slice
+$(MEASURE) ir --block-report $(SIGNOFF_OUT)/rcm_slice/report.json --top-report $(2)/report.json \
+	--top-def $(1) --block rcm_slice
+endef
 measure-top:
-	$(MEASURE) channels --def $(TOP_DEF) --lef build/rcm_slice/out/rcm_slice.lef --block rcm_slice
-	$(MEASURE) slvt --block-def $(SLICE_DEF) --top-def $(TOP_DEF) --block rcm_slice
-	$(MEASURE) ir --block-report $(SIGNOFF_OUT)/rcm_slice/report.json --top-report $(SIGNOFF_OUT)/rcm_top/report.json \
-		--top-def $(TOP_DEF) --block rcm_slice
+	$(call measure_top_commands,$(TOP_DEF),$(SIGNOFF_OUT)/rcm_top)
+
+# The reset isolation ECO's top, with the ECO's own sign-off run. FLAT_ECO_SIGNOFF may point at
+# another run of it.
+ECO_TOP_OUT ?= build/rcm_top_eco/out
+ECO_TOP_DEF := $(ECO_TOP_OUT)/rcm_top.def
+FLAT_ECO_SIGNOFF ?= $(SIGNOFF_OUT)/rcm_top_reset_isolation
+measure-top-eco:
+	$(call measure_top_commands,$(ECO_TOP_DEF),$(FLAT_ECO_SIGNOFF))
 
 # Flat timing: one session for each mode and corner, as sign-off times each level, on the netlists
 # and parasitics that sign-off wrote for both levels. The top's constraints are its hand-off SDC,
@@ -37,32 +48,47 @@ FLAT_MODES := func func_off shift mbist
 FLAT_CORNERS := slow fast
 FLAT_SPEF_slow := SS
 FLAT_SPEF_fast := FF
-FLAT_NETLISTS := $(SIGNOFF_OUT)/rcm_slice/layout/final.v $(SIGNOFF_OUT)/rcm_top/layout/final.v
 
+# $(call flat_rules,MODE,CORNER,OUTPUT FOLDER,TOP SIGN-OFF RUN,TOP SDC FOLDER)
 define flat_rules
-FLAT_SPEF_$(1)_$(2) := $(SIGNOFF_OUT)/rcm_top/parasitics/$(FLAT_SPEF_$(2)).spef \
+FLAT_NETLISTS_$(3) := $(SIGNOFF_OUT)/rcm_slice/layout/final.v $(4)/layout/final.v
+FLAT_SPEF_$(3)_$(1)_$(2) := $(4)/parasitics/$(FLAT_SPEF_$(2)).spef \
 	$(SIGNOFF_OUT)/rcm_slice/parasitics/$(FLAT_SPEF_$(2)).spef
 
-$(FLAT_OUT)/$(1)_$(2).txt: THREADS := $(MEASURE_THREADS)
-$(FLAT_OUT)/$(1)_$(2).txt: flow/scripts/flat_timing.tcl $(HANDOFF_BUILD)/handoff_sdc/rcm_top_$(1).sdc \
-		$$(wildcard $(FLAT_NETLISTS) $$(FLAT_SPEF_$(1)_$(2)))
-	mkdir -p $(FLAT_OUT)
-	FLAT_TOP=rcm_top FLAT_BLOCK=rcm_slice FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(HANDOFF_BUILD)/handoff_sdc/rcm_top_$(1).sdc \
-	FLAT_LIBERTY="$(LIBERTY_$(2))" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEF="$$(FLAT_SPEF_$(1)_$(2))" \
-	FLAT_INSERTION=$(FLAT_OUT)/$(1)_$(2).insertion.tsv \
-	$$(call router_script,flow/scripts/flat_timing.tcl,,$$@.part) > $(FLAT_OUT)/$(1)_$(2).log 2>&1 \
-		|| { tail -20 $(FLAT_OUT)/$(1)_$(2).log; rm -f $$@.part; false; }
+$(3)/$(1)_$(2).txt: THREADS := $(MEASURE_THREADS)
+$(3)/$(1)_$(2).txt: flow/scripts/flat_timing.tcl $(5)/rcm_top_$(1).sdc \
+		$$(wildcard $$(FLAT_NETLISTS_$(3)) $$(FLAT_SPEF_$(3)_$(1)_$(2)))
+	mkdir -p $(3)
+	FLAT_TOP=rcm_top FLAT_BLOCK=rcm_slice FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(5)/rcm_top_$(1).sdc \
+	FLAT_LIBERTY="$(LIBERTY_$(2))" FLAT_NETLISTS="$$(FLAT_NETLISTS_$(3))" FLAT_SPEF="$$(FLAT_SPEF_$(3)_$(1)_$(2))" \
+	FLAT_INSERTION=$(3)/$(1)_$(2).insertion.tsv \
+	$$(call router_script,flow/scripts/flat_timing.tcl,,$$@.part) > $(3)/$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(3)/$(1)_$(2).log; rm -f $$@.part; false; }
 	mv $$@.part $$@
 endef
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	$(eval $(call flat_rules,$(mode),$(corner),$(FLAT_OUT),$(SIGNOFF_OUT)/rcm_top,$(HANDOFF_BUILD)/handoff_sdc))))
 
-FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner).txt))
+flat_summaries = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(1)/$(mode)_$(corner).txt))
+FLAT_SUMMARIES := $(call flat_summaries,$(FLAT_OUT))
 
 # Insertion is held to its cap in the modes at speed with the slices on. In scan shift the divider
 # is bypassed and the clock runs at 100 MHz, so no fabric or engine is balanced to it.
+define flat_timing_commands
+$(MEASURE) timing $(call flat_summaries,$(1))
+$(MEASURE) insertion $(foreach mode,func mbist,$(foreach corner,$(FLAT_CORNERS),$(1)/$(mode)_$(corner).insertion.tsv))
+endef
 flat-timing: $(FLAT_SUMMARIES)
-	$(MEASURE) timing $(FLAT_SUMMARIES)
-	$(MEASURE) insertion $(foreach mode,func mbist,$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner).insertion.tsv))
+	$(call flat_timing_commands,$(FLAT_OUT))
+
+# The ECO's top, as its sign-off exported and extracted it, with its hand-off constraints from the
+# patched copy
+FLAT_ECO_OUT := build/eco_checks/flat
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	$(eval $(call flat_rules,$(mode),$(corner),$(FLAT_ECO_OUT),$(FLAT_ECO_SIGNOFF),build/handoff_eco/sdc))))
+
+flat-timing-eco: $(call flat_summaries,$(FLAT_ECO_OUT))
+	$(call flat_timing_commands,$(FLAT_ECO_OUT))
 
 # Each check on a bad input, which it must fail with the failures named
 MEASURE_CASES := tests/cases/measure

@@ -34,6 +34,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--build", default="build", help="build folder")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--route-log", help="the detailed route's log, where it is not the flow's own")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build) / args.level
@@ -58,6 +59,8 @@ def main():
 
     # Router's own checks, once the level is routed
     route_log = build / "flow" / "logs" / "asap7" / args.level / "base" / "5_2_route.log"
+    if args.route_log:
+        route_log = pathlib.Path(args.route_log)
     if report.stem in ("5_route", "6_final"):
         if not route_log.exists():
             faults.append(("routing", f"{route_log} missing"))

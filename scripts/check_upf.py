@@ -16,6 +16,9 @@ CELL_KINDS = [
     ("inverter", re.compile(r"^INVx")),
 ]
 
+# Registers and latches, where the trace of an enable's logic stops
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+
 # Clamp gate for each pair of isolation sense and clamp value
 CLAMP_GATES = {("low", "0"): "and2", ("high", "1"): "or2"}
 
@@ -543,10 +546,52 @@ def trace_enable(netlist, net, signal, seen=None):
     return True, inversions, cells, ""
 
 
+def enable_cone(netlist, signal, switched, limit=2000):
+    """Logic that makes an isolation signal, back to ports and registers.
+
+    A switched element's output must never reach it, since that output floats while the element
+    is off."""
+    cells = set()
+    ports = set()
+    registers = set()
+    switched_outputs = []
+    pending = [signal]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            continue
+        name, pin = driver
+        if not name:
+            ports.add(pin)
+            continue
+        if name in switched:
+            switched_outputs.append(f"{name}/{pin}")
+            continue
+        if SEQUENTIAL.match(netlist.cells[name]):
+            registers.add(name)
+            continue
+        if name in cells:
+            continue
+        cells.add(name)
+        if len(cells) > limit:
+            raise InputError(f"the logic of {signal} has more than {limit} cells")
+        pending.extend(other for _, other in netlist.input_pins(name))
+    return cells, ports, registers, switched_outputs
+
+
 def check_isolation(report, upf, netlist, macros):
     always_on = {}
     ring_elements = set()
     isolated = set()
+    switched = set()
+    for elements in upf["domains"].values():
+        if "." not in elements:
+            switched.update(elements)
     for strategy in upf["isolation"]:
         label = strategy["name"]
         signal = strategy["signal"]
@@ -567,6 +612,13 @@ def check_isolation(report, upf, netlist, macros):
         driver = netlist.drivers.get(signal)
         if driver and driver[0]:
             always_on[driver[0]] = supply
+        if signal in netlist.net_names():
+            cells, ports, registers, switched_outputs = enable_cone(netlist, signal, switched)
+            always_on.update(dict.fromkeys(cells, supply))
+            report.line(not switched_outputs, f"{label}: {signal} is made by {len(cells)} cells from "
+                        f"ports {' '.join(sorted(ports)) or '(none)'} and {len(registers)} registers"
+                        + (f"; it reads {' '.join(sorted(switched_outputs)[:10])} of a switched element"
+                           if switched_outputs else ""))
         for element in strategy["elements"]:
             isolated.add(element)
             ring_elements.add(element)
@@ -629,10 +681,6 @@ def check_isolation(report, upf, netlist, macros):
                 print("     " + text)
             always_on.update(dict.fromkeys(clamps, supply))
             always_on.update(dict.fromkeys(buffers, supply))
-    switched = set()
-    for elements in upf["domains"].values():
-        if "." not in elements:
-            switched.update(elements)
     loose = sorted(switched - isolated)
     report.line(not loose, f"every element of a switched domain has an isolation strategy"
                 + (f"; none for {' '.join(loose)}" if loose else ""))

@@ -44,6 +44,16 @@ slice_function_pid=$!
 function_check rcm_top &
 top_function_pid=$!
 
+# The reset isolation ECO's function: the patched copies' design and bench
+eco_function_check() {
+  make --no-print-directory eco-copy > build/ci/eco_function.log 2>&1 \
+    && signoff run signoff/rcm_top_reset_isolation.toml --only lock,design,bench -j "$check_threads" \
+      --out build/ci/rcm_top_reset_isolation_function >> build/ci/eco_function.log 2>&1
+  echo $? > build/ci/eco_function.status
+}
+eco_function_check &
+eco_function_pid=$!
+
 # Own scripts and the reference model
 step model-tests python3 -m pytest -q tests tools
 step measure-cases make --no-print-directory measure-cases
@@ -52,6 +62,11 @@ step measure-cases make --no-print-directory measure-cases
 step slice-flow make --no-print-directory place-rcm_slice final-rcm_slice THREADS="$flow_threads"
 step slice-views make --no-print-directory views-slice THREADS="$flow_threads"
 step top-flow make --no-print-directory place-rcm_top final-rcm_top THREADS="$flow_threads"
+
+# The reset isolation ECO on the routed top, which must start from release 1.0's layouts
+step eco-start make --no-print-directory check-eco-start
+step eco-start-case make --no-print-directory check-eco-start-case
+step eco-flow make --no-print-directory final-rcm_top_eco THREADS="$flow_threads"
 
 # Constraints and taps on the placed layouts, and the floorplan and scan targets
 step slice-early signoff run signoff/rcm_slice.toml --early build/rcm_slice/out/placed.def -j "$flow_threads"
@@ -62,6 +77,7 @@ step top-floorplan make --no-print-directory check-floorplan-top
 # The power intent on the final top netlist, and the bypassed clamp that its check must find
 step upf make --no-print-directory check-upf
 step upf-cases make --no-print-directory check-upf-cases
+step upf-eco make --no-print-directory check-upf-eco
 
 # The committed bump assignment, and so sign-off's feed points, must be the routed top's
 step bumps bash -c 'python3 scripts/gen_bumps.py build/rcm_top/out/rcm_top.def -o build/ci/bumps.csv && diff -q build/ci/bumps.csv flow/rcm_top/bumps.csv'
@@ -69,15 +85,18 @@ step bumps bash -c 'python3 scripts/gen_bumps.py build/rcm_top/out/rcm_top.def -
 # Slack, router violations and unrouted nets that signoff/pending does not list
 step slice-result python3 scripts/check_flow.py rcm_slice
 step top-result python3 scripts/check_flow.py rcm_top
+step eco-result make --no-print-directory check-flow-eco
 
 # Equivalence of each level's last netlist with its RTL, and the cases that must be found unequal
 key=equivalence_rcm_slice step slice-equivalence make --no-print-directory equiv-rcm_slice
 key=equivalence_rcm_top step top-equivalence make --no-print-directory equiv-rcm_top
 step equivalence-bad-cases make --no-print-directory equiv-bad-rcm_slice equiv-bad-rcm_top
+step eco-equivalence make --no-print-directory equiv-rcm_top_eco
+step eco-equivalence-bad-case make --no-print-directory equiv-bad-rcm_top_eco
 
 # The function checks' verdicts
-wait "$slice_function_pid" "$top_function_pid"
-for level in rcm_slice rcm_top; do
+wait "$slice_function_pid" "$top_function_pid" "$eco_function_pid"
+for level in rcm_slice rcm_top eco; do
   tail -3 "build/ci/${level}_function.log"
   step "$level-function" test "$(cat "build/ci/${level}_function.status" 2>/dev/null)" = 0
 done

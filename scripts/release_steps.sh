@@ -69,29 +69,33 @@ verdict_pass() {
   tail -1 "$step_log" | grep -q '^SIGNOFF PASS'
 }
 
-# Own scripts that need only the final layouts and netlists, beside the top's sign-off run
+# Own scripts that need only the final layouts and netlists, beside the top's sign-off run. Release
+# 1.1's top is the reset isolation ECO: its netlist and layout are in build/rcm_top_eco/out.
+eco_netlist=build/rcm_top_eco/out/rcm_top.v
 own_scripts() {
   step check-floorplan-slice build $make --no-print-directory check-floorplan-slice
   step check-floorplan-top build $make --no-print-directory check-floorplan-top
   step check-floorplan-final build $make --no-print-directory check-floorplan-final-slice
-  step check-upf build $make --no-print-directory check-upf
+  step check-upf-eco eco $make --no-print-directory check-upf-eco
   step measure-slice build $make --no-print-directory measure-slice
   step equiv-rcm_slice build $make --no-print-directory equiv-rcm_slice EQUIV_THREADS="$own_threads"
-  step equiv-rcm_top build $make --no-print-directory equiv-rcm_top EQUIV_THREADS="$own_threads"
+  step equiv-rcm_top_eco eco $make --no-print-directory equiv-rcm_top_eco EQUIV_THREADS="$own_threads"
+  step equiv-bad-rcm_top_eco eco $make --no-print-directory equiv-bad-rcm_top_eco EQUIV_THREADS="$own_threads"
   step scansim-rcm_slice build env THREADS="$own_threads" bash tools/run_sims.sh scansim rcm_slice
-  step scansim-rcm_top build env THREADS="$own_threads" bash tools/run_sims.sh scansim rcm_top
-  step fourstate-netlist build env THREADS="$own_threads" bash tools/run_sims.sh fourstate netlist
-  step bistsim-netlist build env THREADS="$own_threads" bash tools/run_sims.sh bistsim netlist
-  step offsim-netlist build env THREADS="$own_threads" NETLIST_STATE="$offsim_state" \
+  step scansim-rcm_top eco env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" bash tools/run_sims.sh scansim rcm_top
+  step fourstate-netlist eco env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" bash tools/run_sims.sh fourstate netlist
+  step bistsim-netlist eco env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" bash tools/run_sims.sh bistsim netlist
+  step offsim-netlist eco env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" NETLIST_STATE="$offsim_state" \
     bash tools/run_sims.sh offsim netlist
+  step reset-netlist eco env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" bash tools/run_sims.sh reset
   step sims-bad-cases "" env THREADS="$own_threads" bash tools/run_sims.sh cases
 }
 
 # Own scripts that read both sign-off runs' outputs
 after_signoff() {
-  step flat-timing build $make --no-print-directory flat-timing MEASURE_THREADS="$own_threads"
-  step measure-top build $make --no-print-directory measure-top
-  step check-handoff-sta build $make --no-print-directory check-handoff-sta
+  step flat-timing eco $make --no-print-directory flat-timing-eco MEASURE_THREADS="$own_threads"
+  step measure-top eco $make --no-print-directory measure-top-eco
+  step check-handoff-sta eco $make --no-print-directory check-handoff-sta-eco
 }
 
 if [ $dry -eq 0 ]; then
@@ -99,24 +103,27 @@ if [ $dry -eq 0 ]; then
   mkdir -p "$steps"
 fi
 
-# Both levels from the committed files, slice and its views first
+# Both levels from the committed files, slice and its views first, then release 1.0's top, which
+# must equal that of its release run byte for byte, and the ECO on it with its views
 step build "" $make --no-print-directory final-rcm_slice views-rcm_slice final-rcm_top THREADS="$flow_threads"
+step eco-start build $make --no-print-directory check-eco-start check-eco-start-case
+step eco build $make --no-print-directory final-rcm_top_eco views-rcm_top_eco eco-timing THREADS="$flow_threads"
 
 # The own scripts beside both sign-off runs, one at a time; the slice's whole run first, which the
-# top's levels check reads from build/signoff/rcm_slice, then the top's (at most 15 threads in all)
+# top's levels check reads from build/signoff/rcm_slice, then the ECO top's (at most 15 threads)
 slice_signoff=(verdict_pass signoff run signoff/rcm_slice.toml --release -j "$signoff_threads")
-top_signoff=(verdict_pass signoff run signoff/rcm_top.toml --release -j "$top_signoff_threads")
+top_signoff=(verdict_pass signoff run signoff/rcm_top_reset_isolation.toml --release -j "$top_signoff_threads")
 if [ $dry -eq 1 ]; then
   step signoff-rcm_slice build "${slice_signoff[@]}"
-  step signoff-rcm_top build "${top_signoff[@]}"
+  step signoff-rcm_top_eco eco "${top_signoff[@]}"
   echo "-- beside both sign-off runs, one at a time:"
   own_scripts
-  echo "-- once signoff-rcm_top has ended:"
+  echo "-- once signoff-rcm_top_eco has ended:"
 else
   own_scripts > "$steps/own_scripts.out" 2>&1 &
   own_pid=$!
   step signoff-rcm_slice build "${slice_signoff[@]}"
-  step signoff-rcm_top build "${top_signoff[@]}"
+  step signoff-rcm_top_eco eco "${top_signoff[@]}"
 fi
 after_signoff
 [ $dry -eq 1 ] && exit 0

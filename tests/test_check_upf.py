@@ -151,3 +151,39 @@ def test_element_without_strategy_fails(tmp_path):
     result = run(upf=upf)
     assert result.returncode == 1
     assert "FAIL every element of a switched domain has an isolation strategy; none for u_slice1" in result.stdout
+
+
+def reset_enable(tmp_path, second_input="rst_n"):
+    """Clamp 0's enable with rst_n in it, as the reset isolation ECO builds it: (iso_n AND rst_n) OR scan_mode."""
+    netlist = edited(tmp_path, NETLIST, " input iso_n;\n", " input iso_n;\n input rst_n;\n")
+    netlist = edited(tmp_path, netlist, " OR2x2_ASAP7_75t_R \\u_clamp0/_0_  (.A(iso_n),",
+                     f" AND2x2_ASAP7_75t_R \\u_clamp0/_8_  (.A(iso_n),\n    .B({second_input}),\n"
+                     "    .Y(\\u_clamp0/_9_ ));\n OR2x2_ASAP7_75t_R \\u_clamp0/_0_  (.A(\\u_clamp0/_9_ ),")
+    return netlist
+
+
+def placed_reset_gate(tmp_path):
+    layout = edited(tmp_path, LAYOUT, "    - _20_ XOR2x1_ASAP7_75t_R",
+                    "    - u_clamp0/_8_ AND2x2_ASAP7_75t_R + PLACED ( 2268 20000 ) N ;\n    - _20_ XOR2x1_ASAP7_75t_R")
+    return edited(tmp_path, layout, "( _20_ VDD )", "( _20_ VDD ) ( u_clamp0/_8_ VDD )")
+
+
+def test_enable_with_reset_passes(tmp_path):
+    result = run(netlist=reset_enable(tmp_path), layout=placed_reset_gate(tmp_path))
+    assert result.returncode == 0, result.stdout
+    assert "PASS iso_slice0: u_clamp0/pass is made by 2 cells from ports iso_n rst_n scan_mode and 0 registers" \
+        in result.stdout
+    assert "PASS 11 clamp, buffer and enable cells are placed" in result.stdout
+
+
+def test_enable_from_slice_output_fails(tmp_path):
+    result = run(netlist=reset_enable(tmp_path, "s1_a0"), layout=placed_reset_gate(tmp_path))
+    assert result.returncode == 1
+    assert ("FAIL iso_slice0: u_clamp0/pass is made by 2 cells from ports iso_n scan_mode and 0 registers; "
+            "it reads u_slice1/out_a[0] of a switched element") in result.stdout
+
+
+def test_unplaced_enable_gate_fails(tmp_path):
+    result = run(netlist=reset_enable(tmp_path))
+    assert result.returncode == 1
+    assert "FAIL 11 clamp, buffer and enable cells are placed; not u_clamp0/_8_" in result.stdout

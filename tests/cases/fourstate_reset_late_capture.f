@@ -1,0 +1,2 @@
++poison_edges=10
++first=3

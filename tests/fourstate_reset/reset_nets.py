@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Writes the reset benches' net lists of a top netlist: the clamp outputs and the top's flops."""
+
+import argparse
+import re
+import sys
+
+CLAMP_PREFIX = re.compile(r"^u_clamp(\d)/")
+SLICE_INSTANCE = re.compile(r"^u_slice(\d)$")
+BUFFER = re.compile(r"^(BUFx|HB\dx)")
+FLOP = re.compile(r"^(SDFH|SDFL|DFFH|DFFL|DHL|DLL)")
+FLOP_OUTPUTS = ("QN", "Q")
+GATE_OUTPUT = "Y"
+CELL_OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
+SLICES = 8
+
+
+def tokens(text):
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    for match in re.finditer(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxzXZ_]+|\d+|\S",
+                             text):
+        yield match.group(0)
+
+
+def read_module(path, name):
+    """Returns the ports (name to direction and width) and instances of one module."""
+    with open(path, encoding="utf-8") as handle:
+        stream = list(tokens(handle.read()))
+    ports = {}
+    instances = {}
+    index = 0
+    inside = False
+    while index < len(stream):
+        token = stream[index]
+        if token == "module":
+            inside = stream[index + 1] == name
+            while stream[index] != ";":
+                index += 1
+            index += 1
+            continue
+        if token == "endmodule":
+            inside = False
+        if not inside:
+            index += 1
+            continue
+        if token in ("input", "output", "inout", "wire"):
+            width = 1
+            index += 1
+            if stream[index] == "[":
+                width = abs(int(stream[index + 1]) - int(stream[index + 3])) + 1
+                index += 5
+            while stream[index] != ";":
+                if stream[index] != "," and token != "wire":
+                    ports[stream[index]] = (token, width)
+                index += 1
+            index += 1
+            continue
+        if token == "assign":
+            raise SystemExit(f"{path}: assign statements are not read ({name})")
+
+        # cell instance: type, name, then .pin(net) or .pin({nets})
+        cell = token
+        instance = stream[index + 1].lstrip("\\")
+        index += 2
+        if stream[index] != "(":
+            raise SystemExit(f"{path}: unparsed statement at {cell} {instance}")
+        pins = {}
+        depth = 0
+        pin = None
+        while True:
+            token = stream[index]
+            if token == "(":
+                depth += 1
+            elif token == ")":
+                depth -= 1
+                if depth == 0:
+                    break
+            elif token == "." and depth == 1:
+                pin = stream[index + 1]
+                pins[pin] = []
+                index += 1
+            elif depth == 2 and token not in ("{", "}", ","):
+                pins[pin].append(token)
+            index += 1
+        while stream[index] != ";":
+            index += 1
+        index += 1
+        instances[instance] = (cell, pins)
+    if not instances:
+        raise SystemExit(f"{path}: no module {name} with instances")
+    return ports, instances
+
+
+def reference(net):
+    """Hierarchical name of a top net from the bench."""
+    if net.startswith("\\"):
+        return f"dut.{net} "
+    return f"dut.{net}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("top_netlist")
+    parser.add_argument("slice_netlist")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    slice_ports, _ = read_module(args.slice_netlist, "rcm_slice")
+    outputs = {name: width for name, (direction, width) in slice_ports.items() if direction == "output"}
+    _, instances = read_module(args.top_netlist, "rcm_top")
+
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        for pin, nets in pins.items():
+            if pin in CELL_OUTPUTS or (SLICE_INSTANCE.match(name) and pin in outputs):
+                continue
+            for net in nets:
+                loads.setdefault(net, []).append((name, pin))
+
+    # Slice output bits through buffers to the AND gate of their own clamp
+    clamp_nets = []
+    faults = []
+    per_slice = [0] * SLICES
+    for name, (cell, pins) in sorted(instances.items()):
+        match = SLICE_INSTANCE.match(name)
+        if not match:
+            continue
+        slice_index = int(match.group(1))
+        for port, width in sorted(outputs.items()):
+            nets = pins.get(port, [])
+            if len(nets) != width:
+                faults.append(f"{name}.{port}: {len(nets)} nets for {width} bits")
+                continue
+            for offset, net in enumerate(nets):
+                bit = f"{port}[{width - 1 - offset}]" if width > 1 else port
+                pending = [net]
+                found = []
+                while pending:
+                    current = pending.pop()
+                    for load, load_pin in loads.get(current, []):
+                        load_cell = instances[load][0]
+                        clamp = CLAMP_PREFIX.match(load)
+                        if BUFFER.match(load_cell):
+                            pending.extend(instances[load][1].get(GATE_OUTPUT, []))
+                        elif clamp and load_cell.startswith("AND2") and int(clamp.group(1)) == slice_index:
+                            found.append(instances[load][1][GATE_OUTPUT][0])
+                        else:
+                            faults.append(f"{name}.{bit} reaches {load}.{load_pin} ({load_cell})")
+                if len(found) != 1:
+                    faults.append(f"{name}.{bit}: {len(found)} clamp gates")
+                    continue
+                clamp_nets.append((found[0], f"u_clamp{slice_index}: {bit}"))
+                per_slice[slice_index] += 1
+
+    expected = SLICES * sum(outputs.values())
+    if faults or len(clamp_nets) != expected:
+        for text in faults[:20]:
+            print(text)
+        raise SystemExit(f"{len(clamp_nets)} clamp outputs of {expected} found, {len(faults)} faults")
+
+    flops = []
+    for name, (cell, pins) in sorted(instances.items()):
+        if FLOP.match(cell):
+            pin = next((pin for pin in FLOP_OUTPUTS if pin in pins), None)
+            if pin is None:
+                raise SystemExit(f"flop {name} ({cell}) has no output pin")
+            flops.append((name, pin))
+
+    with open(args.output, "w", encoding="utf-8") as out:
+        out.write(f"// Generated by tests/fourstate_reset/reset_nets.py from {args.top_netlist}\n")
+        out.write(f"`define CLAMP_COUNT {len(clamp_nets)}\n")
+        out.write("`define CLAMP_OUTPUTS { \\\n")
+        out.write(", \\\n".join(f"  {reference(net)}" for net, _ in clamp_nets) + "}\n")
+        out.write("`define CLAMP_FORCE \\\n")
+        out.write(" \\\n".join(f"  force {reference(net)} = 1'bx;" for net, _ in clamp_nets) + "\n")
+        out.write("`define CLAMP_RELEASE \\\n")
+        out.write(" \\\n".join(f"  release {reference(net)};" for net, _ in clamp_nets) + "\n")
+        out.write("`define CLAMP_NAMES '{ \\\n")
+        out.write(", \\\n".join(f'  "{label} ({net})"' for net, label in clamp_nets) + "}\n")
+        out.write(f"`define FLOP_COUNT {len(flops)}\n")
+        out.write("`define TOP_FLOPS { \\\n")
+        out.write(", \\\n".join(f"  dut.\\{name} .{pin}" for name, pin in flops) + "}\n")
+        out.write("`define FLOP_NAMES '{ \\\n")
+        out.write(", \\\n".join(f'  "{name}"' for name, _ in flops) + "}\n")
+    print(f"{len(clamp_nets)} clamp outputs ({' '.join(str(count) for count in per_slice)} by slice), "
+          f"{len(flops)} flops of the top")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
