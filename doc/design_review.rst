@@ -6,7 +6,8 @@ power, reset and context-write paths. Each row gives a case that failed on the p
 stood, the fix now in the plan or the interface, and the run that covers it. R1 to R13 come from
 the first review and S1 to S6 from the second. M1 to M5 were found by the protocol models in the
 plan as it stood before the slice RTL was written, and V1 by the slices-off simulation. H1 to H4
-come from a review of the signed-off design before its hand-off.
+come from a review of the signed-off design before its hand-off, and E1 to E5 from a review of the
+release 1.1 ECO, which closes the clamps while rst_n is low.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +220,60 @@ come from a review of the signed-off design before its hand-off.
      - minor
      - M7 meets M8 at twice the minimum cut pitch, 52 cuts a crossing instead of 182.
      - run 038, sign-off's drc and ir in the release run
+   * - E1
+     - rst_n falls in traffic and clk stops. pass and n_pwr_req fall, and the regulator switches
+       VDD_RING off. rst_n rises before clk restarts: iso_n is still 1, so every clamp passes the
+       unpowered slices' outputs, and the synchronizer never sampled 0, so the sequencer stays in
+       ON with the ports open. With one to three edges the clamps reopen until the 4th edge.
+     - serious
+     - The clock rule stays: at least eight rising clk edges with rst_n low before it rises, from
+       power-on too, stated in Interface, the integration notes and the README's known limits.
+     - tests/fourstate_reset (clk stopped in traffic, eight edges, release with no unknown; a
+       release after two edges must fail), and the ECO bench's check at every release of rst_n
+       (eco/reset_isolation/tb.patch), runs 043 and 045
+   * - E2
+     - rst_n is a reset crossing, which may reach only synchronizer chains. After the ECO it
+       reaches the spine stop registers, slices_idle, the context access response and the BIST
+       control through the clamps, so sign-off's crossings check fails.
+     - serious
+     - The ECO's configuration lists that crossing as an entry of its own with its reason: the
+       clamps close asynchronously, every register they reach is reset by the 4th edge before it
+       is read, and the release cannot move pass.
+     - tests/fourstate_reset (rst_n falling in traffic at several phases of the clk cycle, nothing
+       captured in edges 1 to 3 surviving), the crossings entry of the ECO's sign-off run
+       (signoff/rcm_top_reset_isolation.toml), runs 043, 044 and 045
+   * - E3
+     - The slice scan outputs reach scan_out through the clamps. In func, func_off and mbist
+       scan_out keeps its 50% output delay, so the path from rst_n has 416 ps, and the existing
+       rst_n net, by the review's estimate along the spine to the far clamps, misses that by
+       about 100 ps.
+     - serious
+     - rst_n gets a repeater chain of its own along the spine, the pass gate is sized for the
+       iso_n path, and the paths are reported at SS before sign-off. Only if scan_out still
+       misses does it get a bound of its own from rst_n where scan_mode is 0, with its reason,
+       never a full false path.
+     - the ECO stage's timing report of the rst_n paths at SS in func, func_off and mbist (44 ps
+       in hand to scan_out, 22 ps to the registers), and the slack of the ECO's sign-off run
+       (+27.0 ps at SS), runs 043, 044 and 045; no bound of its own was needed
+   * - E4
+     - The routed top has no free sites, since fill and decap cells fill every gap and the rows
+       beside the pass gates are abutted. New cells cannot be placed without removing cells of
+       the start database, and the stock fill removal renames every fill cell.
+     - serious
+     - Each new cell replaces only the fill and decap cells under it, found by query, and only
+       those gaps are filled again. Sign-off leaves fill out of its frozen comparison and fails an
+       except name that matches no change, so the 17 replaced cells are listed in the ECO's
+       report in place of its [frozen] table. Its goals count cells without fill.
+     - the frozen check and the goals of the ECO's sign-off run (12 cells added, none moved, 16
+       nets routed again), runs 043, 044 and 045
+   * - E5
+     - The far clamps close some hundreds of picoseconds after rst_n falls, and n_pwr_req falls
+       after its own path, with nothing ordering them. The clamps do not close within a gate
+       delay, and a regulator that follows n_pwr_req at once can cut a slice whose clamp still
+       passes.
+     - minor
+     - The regulator keeps VDD_RING up for one clk period (833 ps, the bound on both paths)
+       after n_pwr_req falls. The plan gives the closing delay as bounded by that period.
+     - the ECO stage's timing report of the rst_n paths at SS (the far pass nets at 232 ps, the
+       registers behind them within 784 ps), and the slack of the ECO's sign-off run, runs 043,
+       044 and 045

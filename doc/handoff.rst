@@ -6,7 +6,8 @@ together with the power intent, the bumps and the pin orders that the chip needs
 ``make handoff`` collects every view from the final layouts and from sign-off into
 ``build/handoff``, one folder a kind of view, and writes a checksum of each file to
 ``MANIFEST.txt`` there. A view that is missing stops the target with its name, so a partial
-hand-off is never written as a whole one.
+hand-off is never written as a whole one. The table gives release 1.0's views, and section Release
+1.1 gives what its ECO changes.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +89,60 @@ hand-off is never written as a whole one.
 ``MANIFEST.txt`` lists every file with its size in bytes, its SHA-256 and where it was copied
 from. ``make handoff`` removes files of an earlier hand-off that are no longer among these views.
 
+Release 1.1
+-----------
+
+Release 1.1 is the slice of release 1.0 with the reset isolation ECO on the top (Plan, section
+Release 1.1). It changes what the integration sees in three ways. The clamp enable is (iso_n AND
+rst_n) OR scan_mode, with rst_n the port itself, so the clamps close as soon as rst_n falls. clk may
+stop while rst_n is low, but at least eight rising clk edges must occur with rst_n low before it
+rises. The regulator keeps VDD_RING up for one clk period (833 ps) after n_pwr_req falls, in place
+of release 1.0's wait until the 4th clk edge. The slice's views are those of release 1.0. The top's
+views come from the ECO database in ``build/rcm_top_eco/out``, with the ECO's patched UPF and
+constraints, and ``make handoff`` collects them as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - rcm_top in release 1.1
+     - last read by
+   * - GDS
+     - ``rcm_top.gds`` of the ECO database, with the slices merged
+     - the ECO's sign-off run, run 045
+   * - LEF
+     - ``rcm_top.lef`` of the ECO database
+     - none
+   * - Liberty
+     - ``rcm_top_slow.lib``, ``_typical`` and ``_fast`` of the ECO database
+     - none
+   * - netlist
+     - ``rcm_top.v`` of the ECO database: the routed 1.0 netlist with the ECO's new cells and
+       nets
+     - the own simulations, the equivalence proof against the patched RTL, check-upf and
+       check-handoff-sta, run 045
+   * - SPEF
+     - parasitics of the ECO layout at SS, TT and FF
+     - the ECO's sign-off run and check-handoff-sta, run 045
+   * - SDC
+     - ``make handoff-sdc-eco`` on the ECO layout, from the patched constraints in
+       ``build/eco/reset_isolation/constraints``, written to ``build/handoff_eco/sdc``
+     - check-handoff-sta and flat timing, run 045
+   * - UPF
+     - the patched copy ``build/eco/reset_isolation/upf/rcm_top.upf``, whose clamp enable takes
+       rst_n
+     - check-upf on the ECO's netlist and DEF, run 045
+   * - bump assignment, pin orders
+     - generated from the ECO's DEF as for release 1.0. The ECO keeps the pins and the outline, so
+       both must equal the committed copies.
+     - the comparisons in ``make handoff``, run 045
+   * - slices-off simulation
+     - the slices-off run on the ECO's netlist
+     - the check of its last lines in ``make handoff``, run 045
+
+``make handoff`` after ``make signoff`` collects these in ``build/handoff``. Release 1.0's views
+are rebuilt by the same ``make signoff`` (the ECO starts from them) but are no longer collected.
+
 Pin orders
 ----------
 
@@ -109,8 +164,9 @@ same voltage and need no level shifters, and no state is retained while the slic
 Each slice has one isolation strategy on its outputs with a clamp value of 0, placed in the parent.
 The kit has no isolation cells, so the strategies point at the clamps that the RTL already has
 (u_clamp0 to u_clamp7, AND gates of rcm_iso_clamp) through their enable net ``pass``, which is
-``iso_n`` OR ``scan_mode`` and active low. A tool that reads this UPF must not insert cells of its
-own.
+``iso_n`` OR ``scan_mode`` and active low. In release 1.1 ``pass`` is (``iso_n`` AND ``rst_n``) OR
+``scan_mode``, and the ECO's patched copy of the UPF describes that enable. A tool that reads this
+UPF must not insert cells of its own.
 
 One UPF serves the RTL and both netlists. Synthesis keeps rcm_iso_clamp as a module, and the RTL
 marks ``pass`` to be kept, so the synthesized netlist has the instances u_clamp0 to u_clamp7, each
@@ -141,6 +197,8 @@ Checking the UPF against the netlist
   these gates is that clamp's ``pass``, directly or through buffers and pairs of inverters,
 - the clamp gates, the buffers in front of them and the cells of the enable stand in the top's
   rows and outside every slice, with their supply pins on VDD and VSS in the DEF's special nets,
+- the logic that makes each isolation signal, traced back to ports and registers, reads no output
+  of a slice, and its cells are held to the top's rows and to VDD as the clamp gates are,
 - the slices' supply pins are on VDD_RING and VSS, and the power pin of every other cell is on VDD.
 
 Buffers between a slice pin and its clamp are allowed when they stand in the top's rows on VDD and
@@ -163,6 +221,11 @@ must pass, and on ``upf_bypass.v``, where one slice output is read around its cl
 the only failure. ``tests/test_check_upf.py`` adds the other faults: an inverted or foreign
 enable, a clamp of the wrong kind, a clamp inside a slice or on VDD_RING, a slice on VDD, and
 names that the design lacks.
+
+``make check-upf-eco`` runs the check on the ECO's netlist and DEF with the patched UPF. There every
+``pass`` is made from rst_n, scan_mode and the iso_n register (9 to 13 cells a clamp), and the
+5,882 clamp, buffer and enable cells stand on VDD in the top's rows. The tests also hold an enable
+with rst_n in it, which must pass, and one that reads a slice output, which must fail.
 
 Which tool reads which command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

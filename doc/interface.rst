@@ -36,7 +36,8 @@ Top-level ports
      - in
      - 1
      - clk
-     - reset of the whole block, low active, synchronized inside
+     - reset of the whole block, low active, synchronized inside; in release 1.1 it also
+       closes the slices' isolation clamps directly, with no clock
    * - w_db_valid, w_db_ready, w_db_data
      - in, out, in
      - 1, 1, 32
@@ -473,6 +474,21 @@ released and no such response is outstanding. No port accepts a transfer while t
 it is in reset. The power sequencer leaves rst_n in SLEEP, with n_pwr_req low, and powers up
 again once n_pwr_good is seen low, if CONTROL bit 1 is 1.
 
+In release 1.1 the rst_n port itself closes the isolation clamps. Every slice output is held at 0
+in the top as soon as rst_n falls, with or without clk, and stays so while rst_n is low, so the
+always-on logic never reads a slice that the regulator switches off in reset. scan_mode overrides
+this, as it does iso_n. n_pwr_req falls with rst_n as well. Both paths from rst_n are bounded by one
+clk period, so a regulator that keeps VDD_RING up for one clk period (833 ps) after n_pwr_req falls
+never leaves an open clamp on an unpowered slice. In release 1.0 the clamps closed only at the 4th
+clk edge with rst_n low, when the sequencer's iso_n fell.
+
+Clock rule. clk may stop while rst_n is low, but at least eight rising clk edges must occur with
+rst_n low before rst_n rises, after power-on as after any other reset. The sequencer and iso_n are
+reset only through the synchronizer. After fewer than four edges iso_n may still be 1, so the release
+reopens the clamps onto slices that may be unpowered, and the sequencer may still be in ON with
+the event ports open. The block does not detect such a release, so the chip around it must keep
+the rule.
+
 rst_n is synchronized in two stages on clk, so most outputs take their reset values only after
 some clk edges. The table gives, for a start from power-on with every flop unknown, the edge from
 which each output that a neighbour acts on is known and at its reset value. Edges are the rising
@@ -487,6 +503,10 @@ edges of clk, counted from the first with rst_n low.
    * - n_pwr_req
      - 0
      - at once, with or without clk, because the rst_n port itself gates the request
+   * - scan_out[31:0], with scan_mode 0
+     - 0
+     - release 1.1: at once, with or without clk, because the rst_n port closes the clamps that
+       these outputs pass; release 1.0: the 4th edge with rst_n low, with iso_n
    * - w_db_ready, w_ret_ready, e_cpl0_ready, e_cpl1_ready
      - 0
      - the 3rd edge with rst_n low

@@ -203,6 +203,71 @@ synthesized with three threads (30,644 cells) and the slice netlist of the 81757
 8175704 run used that build's final top and slice netlists. The values measured for the other
 outputs agree with the table in every run.
 
+Reset isolation (release 1.1)
+-----------------------------
+
+Release 1.1 closes the clamps from the rst_n port itself and lets clk stop in reset (Plan, section
+Release 1.1). ``tests/fourstate_reset`` checks this in four states on a top netlist
+(``tools/run_sims.sh reset``, with the netlist in NETLIST_TOP). Every flop starts unknown. The
+slices are their real netlist inside a supply model (``rcm_slice_supply.sv``), whose outputs are
+unknown while VDD_RING is off and after power returns until the slice has seen a clk edge in reset.
+The regulator model drops VDD_RING one clk period after n_pwr_req falls, the least the interface
+allows. ``reset_nets.py`` lists the 3,904 clamp outputs from the netlist, following each slice
+output through buffers to its AND gate in its own clamp, and fails unless it finds 488 a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - power_on_clamps_closed
+     - from power-on, with rst_n low and clk still for 20 ns and then 16 edges in reset, every
+       clamp output is 0, sampled every 0.1 ns and at each edge
+   * - stopped_clamps_fall_without_clock
+     - rst_n falls in traffic and clk stops at once: 1 ps later every clamp output is 0, and stays
+       0 for 50 ns while the ring goes off
+   * - stopped_release_after_edges, stopped_power_up, stopped_traffic
+     - after eight rising edges with rst_n low and the release, the clamps stay closed while the
+       slices are off, no control output (nor data while its valid is high) is unknown, and
+       power-up and traffic resume
+   * - phase0_nothing_survives to phase4_nothing_survives
+     - rst_n falls in traffic at 0.02, 0.25, 0.5, 0.75 and 0.98 of a period, and every clamp output
+       is forced unknown through the 3rd edge after it, standing for anything captured then. None
+       of the 1,372 flops that the power-on reset defines is unknown from the 4th edge or at the
+       release, the clamp outputs read 0 from the 3rd edge, and at least one known flop did
+       capture an unknown, so the check is not empty
+
+The simulation has no delays, so the phases move only where the fall lies within the cycle.
+scan_out and data without a valid are left out of the unknown check, because registers without a
+reset hold unknowns from power-on.
+
+Three bad cases must each fail at their own check: the power-on check on the release 1.0 netlist
+(``tests/cases/fourstate_reset_before_eco.f``), where the clamps wait for iso_n, a release after
+two edges (``fourstate_reset_two_edges.f``), where a clamp opens while the slices are off, and
+unknowns held through the 10th edge (``fourstate_reset_late_capture.f``), where 36 reset flops stay
+unknown.
+
+The ECO's bench checks every release of rst_n (``eco/reset_isolation/tb.patch``): one clk edge
+after rst_n rises with scan_mode at 0, n_pwr_req must be 0. iso_n is set only in the sequencer
+states that also hold the regulator request, so this shows that iso_n was cleared. The bench reads
+the ports only, since sign-off's design check refuses a bench that reaches inside the design, and
+the netlist keeps no iso_n net. The bench fault ``+test=resets +inject=short_reset`` releases rst_n
+after two edges and is caught by this check.
+
+=======================================  ============================================================
+netlist                                  result
+=======================================  ============================================================
+ECO top, run 043 build                   22 of 22 passed; all three bad cases failed at their check.
+                                         In the phase runs 1,689 to 1,784 known flops captured an
+                                         unknown, and no reset-defined flop was unknown from edge 4
+release 1.0 top (for comparison)         14 passed, 8 failed: the power-on check (all 3,904 clamp
+                                         outputs unknown), the stopped-clock check (2,124 clamp
+                                         outputs not 0) and all five phases
+=======================================  ============================================================
+
+The release run (run 045) runs the checks again on its own build, with the slices-off, four-state,
+BIST and scan shift simulations on the ECO's netlist.
+
 BIST
 ----
 
