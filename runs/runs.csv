@@ -41,3 +41,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 040,2026-12-21,4d32d14,rcm_top,final,47.1,0,8.1,,0,7427,49748,top rebuilt with n_pwr_req held by rst_n and clamps kept (no logic rebuilt); check-upf passes; sign-off --only with --record: 30636 cells setup +28.1 ps hold +7.8 ps 331.94 mW
 041,2026-12-21,de07a93,both,release,28.1,0,7.8,,0,7427,49748,make signoff on a clean clone: 19 steps passed in 143 min (flow 6 threads; sign-off 10 and 11; own scripts 4); SIGNOFF PASS at both levels with --release and the record compared (slice 29 passed; top 30 passed); make handoff wrote 31 views in 32 s
 042,2026-12-21,182aabf,both,ci,47.1,,8.1,,0,,,make ci in clean clones: on de07a93 beside the release run (4+4 threads) 19 passed in 33.5 min; on 182aabf alone (6+4) 19 passed in 19.9 min; no listed miss
+043,2026-12-22,7887e49,rcm_top,eco,27.0,0,7.8,,0,7428,49760,reset isolation ECO on the routed 1.0 top (start equal to run 041 byte for byte): 8 AND2 reset gates and 4 rst_n repeaters over 17 fill cells; 16 nets rerouted with 0 router violations in 13 s; rst_n to scan_out +44.0 ps and to registers +22.4 ps at SS; one 190 um hop tried and 8 ps slower; sign-off --only setup +27.0 ps hold +7.8 ps (commit not kept in the history; its files stand in c61b91d to a3b5e91)
+044,2026-12-22,c020ab7,rcm_top,signoff,27.0,0,7.8,,0,7428,49760,whole sign-off of the ECO configuration with --record on 12 threads in 77 min: SIGNOFF PASS 30 passed; frozen 12 cells added 0 moved 16 nets rerouted; 208382 unjudged drc markers; mutants 28/30 and 18/20; after a whole slice run (PASS 29) on the same build (commit not kept in the history; its files stand in c61b91d to a3b5e91)
+045,2026-12-22,3ce49ac,both,release,27.0,0,7.8,,0,7428,49760,make signoff on a clean clone: 23 steps passed in 125 min; SIGNOFF PASS rcm_slice 29 passed and rcm_top_reset_isolation 31 passed as release runs with the record compared; make handoff wrote 31 views from the ECO database (commit not kept in the history; its files stand in c61b91d to a3b5e91)
+046,2026-12-22,c020ab7,both,ci,27.0,,7.8,,0,,,make ci in a clean clone with 2+1 threads beside run 044: 27 passed in 54 min, no listed miss; not timed alone (commit not kept in the history; its files stand in c61b91d to a3b5e91)

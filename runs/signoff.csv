@@ -36,3 +36,22 @@ rcm_top,setup_slack_ns,0.028117
 rcm_top,synth_cells,30636
 rcm_top,timed_endpoints,92438
 rcm_top,wire_length_um,794714
+rcm_top_reset_isolation,bench_cycles,3000
+rcm_top_reset_isolation,bench_hit_events_per_kcycle,1000
+rcm_top_reset_isolation,bench_miss_fetch_cycles,10
+rcm_top_reset_isolation,bench_swaps_per_kcycle,547
+rcm_top_reset_isolation,bench_workload_end_ns,7769
+rcm_top_reset_isolation,bench_workload_start_ns,5267
+rcm_top_reset_isolation,cell_area_um2,7428.48
+rcm_top_reset_isolation,core_area_um2,32332.5
+rcm_top_reset_isolation,die_area_um2,202341
+rcm_top_reset_isolation,excepted_endpoints,15442
+rcm_top_reset_isolation,exceptions,16
+rcm_top_reset_isolation,hold_slack_ns,0.007778
+rcm_top_reset_isolation,max_delays_ns,12.499
+rcm_top_reset_isolation,period_ns,0.833
+rcm_top_reset_isolation,power_mw,331.945
+rcm_top_reset_isolation,setup_slack_ns,0.026989
+rcm_top_reset_isolation,synth_cells,30663
+rcm_top_reset_isolation,timed_endpoints,92454
+rcm_top_reset_isolation,wire_length_um,795117
