@@ -109,7 +109,7 @@ constraints, and ``make handoff`` collects them as for release 1.0.
      - last read by
    * - GDS
      - ``rcm_top.gds`` of the ECO database, with the slices merged
-     - the ECO's sign-off run, run 045
+     - the ECO's sign-off run, run 047
    * - LEF
      - ``rcm_top.lef`` of the ECO database
      - none
@@ -120,25 +120,25 @@ constraints, and ``make handoff`` collects them as for release 1.0.
      - ``rcm_top.v`` of the ECO database: the routed 1.0 netlist with the ECO's new cells and
        nets
      - the own simulations, the equivalence proof against the patched RTL, check-upf and
-       check-handoff-sta, run 045
+       check-handoff-sta, run 047
    * - SPEF
      - parasitics of the ECO layout at SS, TT and FF
-     - the ECO's sign-off run and check-handoff-sta, run 045
+     - the ECO's sign-off run and check-handoff-sta, run 047
    * - SDC
      - ``make handoff-sdc-eco`` on the ECO layout, from the patched constraints in
        ``build/eco/reset_isolation/constraints``, written to ``build/handoff_eco/sdc``
-     - check-handoff-sta and flat timing, run 045
+     - check-handoff-sta and flat timing, run 047
    * - UPF
      - the patched copy ``build/eco/reset_isolation/upf/rcm_top.upf``, whose clamp enable takes
        rst_n
-     - check-upf on the ECO's netlist and DEF, run 045
+     - check-upf on the ECO's netlist and DEF, run 047
    * - bump assignment, pin orders
      - generated from the ECO's DEF as for release 1.0. The ECO keeps the pins and the outline, so
        both must equal the committed copies.
-     - the comparisons in ``make handoff``, run 045
+     - the comparisons in ``make handoff``, run 047
    * - slices-off simulation
      - the slices-off run on the ECO's netlist
-     - the check of its last lines in ``make handoff``, run 045
+     - the check of its last lines in ``make handoff``, run 047
 
 ``make handoff`` after ``make signoff`` collects these in ``build/handoff``. Release 1.0's views
 are rebuilt by the same ``make signoff`` (the ECO starts from them) but are no longer collected.

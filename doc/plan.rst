@@ -17,7 +17,9 @@ Both levels of that design were signed off on the build of commit 8175704 (runs 
 hand-off review then changed the top (n_pwr_req held low by rst_n, the clamps kept as instances for
 the UPF, sparser V7 arrays in its grid; runs 038 and 040), and release 1.0 is commit de07a93: ``make
 signoff`` on a clean clone of it passes every step, with both levels in SIGNOFF PASS as release
-runs (run 041).
+runs (run 041). Release 1.1, an ECO on the routed 1.0 top that closes the clamps while rst_n is
+low, is commit b0feef1: ``make signoff`` on a clean clone passes all 23 steps, with the slice and
+the ECO top in SIGNOFF PASS as release runs (run 047; see Release 1.1).
 
 Overview
 --------
@@ -475,7 +477,8 @@ regulator when all links sleep. A UPF describes both domains and the isolation. 
 isolation cells, so the clamps are ordinary AND gates in the top, placed beside each slice's pins,
 that hold every slice output at 0. Their enable is iso_n OR scan_mode, because the slices are
 powered in every test mode and their scan outputs must pass in shift. The slices stay in
-synchronous reset until isolation lifts.
+synchronous reset until isolation lifts. Release 1.1 adds the rst_n port to the enable, so that the
+clamps close as soon as rst_n falls (see Release 1.1).
 
 Scan must not switch the slices off. The sequencer's flops are on scan chains, so in shift the
 flop behind n_pwr_req follows the scan data. The n_pwr_req port is therefore that flop OR
@@ -713,3 +716,140 @@ Flat timing judges every path between registers and macros across both levels, i
 SS and FF. The top's port budgets count from the mean clock arrival at the registers, and in a
 flat session that mean takes in the slices' flops too; the port paths are therefore reported
 there but judged by the top's own sign-off run, where the budgets are defined.
+
+Release 1.1: reset isolation ECO
+--------------------------------
+
+Release 1.1 changes one term in the enable of every clamp. The slices, their layout and their
+sign-off stay those of release 1.0, and the top's change is made as an ECO on its routed 1.0
+database.
+
+Reason
+~~~~~~
+
+In release 1.0 the clamps close only when the sequencer's iso_n register falls. The sequencer sees
+the synchronized reset, so iso_n falls at the 4th clk edge after rst_n falls, while n_pwr_req falls
+at once through its gate on rst_n. The regulator may therefore switch VDD_RING off while the clamps
+still pass. If clk is stopped while rst_n is low, the clamps never close at all, and the always-on
+logic reads the outputs of unpowered slices. Release 1.0 therefore asks the integration to keep clk
+running in reset and to hold VDD_RING up for some nanoseconds after n_pwr_req falls, and lists this
+as a known limit.
+
+Change
+~~~~~~
+
+The enable of each clamp u_clamp0 to u_clamp7 becomes::
+
+    pass = (iso_n AND rst_n) OR scan_mode
+
+rst_n is the raw port, not the synchronized reset. The clamps now close as soon as rst_n falls, with
+no clock edge, within the delay of rst_n's repeaters, the gates in front of pass and the tree of the
+pass net. In scan_mode the clamps still pass, so scan shift and BIST with scan_mode high behave as
+in release 1.0, and func_off keeps iso_n at 0. The release of rst_n cannot reopen the clamps,
+because iso_n is 0 by then under the clock rule below. n_pwr_req already falls with rst_n and is
+unchanged.
+
+Clock rule
+~~~~~~~~~~
+
+clk may stop while rst_n is low. At least eight rising clk edges must occur with rst_n low before
+rst_n rises, after power-on too. Part of the old rule stays, because iso_n and the sequencer are
+reset only by the synchronized reset, which needs clk edges to get through the synchronizer. If
+rst_n rose after fewer than four edges, iso_n would still be 1, so the clamps would reopen onto
+slices that the regulator may already have switched off, and the top would leave reset with its
+sequencer still in ON. Eight edges is the hold time that release 1.0 already asks for, twice the
+four that reach iso_n and the sequencer.
+
+Regulator hold
+~~~~~~~~~~~~~~
+
+The far clamps close some hundreds of picoseconds after rst_n falls, and n_pwr_req falls after its
+own gate and wire. Nothing orders the two. The regulator must therefore keep VDD_RING up for one
+clk period (833 ps) after n_pwr_req falls. One period is the bound that the constraints set on both
+paths from rst_n, to n_pwr_req and to the clamps, and n_pwr_req cannot fall before rst_n, so every
+clamp is closed within the hold. This replaces release 1.0's wait until the 4th clk edge.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The ECO keeps the frozen design intact. Release 1.0's RTL and testbench are locked, and its
+constraints, flow scripts and make rules stay as they are, so ``make`` still rebuilds the 1.0
+databases byte for byte. Every source change is a patch under ``eco/reset_isolation/``: the RTL
+(rcm_iso_clamp takes rst_n), the UPF's description of the enable, the ECO's constraints and the
+testbench's change. ``make eco-copy`` applies them to copies of rtl, tb, upf and constraints in
+``build/eco/reset_isolation/``, and the ECO reads only those copies.
+
+The physical change is a scripted stage on the routed 1.0 top database. In each clamp a 2-input
+AND gate is placed ahead of the pass gate's iso_n input and takes iso_n and rst_n. It is sized so
+that the iso_n path keeps its slack. rst_n gets a repeater chain of its own along the spine to the
+eight clamps. The routed top has no free sites, because fill and decap cells fill every gap. Each
+new cell therefore replaces only the fill and decap cells under it, found by query at its location,
+and only those gaps are filled again. No other placed cell moves, and only the new and touched nets
+are routed again. The clock tree, the pins, the outline and every other placed cell stay as they
+are. The stage writes the ECO database to ``build/rcm_top_eco/out``.
+
+Release 1.1 is the slice of release 1.0 with the ECO top, and its hand-off views come from the ECO
+database (Hand-off views, section Release 1.1).
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new paths run from rst_n through its repeaters, the new AND gates, the pass gates and the pass
+nets' trees to the clamp gates, and from there to the registers behind them and to scan_out[31:0].
+The existing bound on rst_n covers them: a maximum delay of one period, ignoring clock latency, with
+no hold check. The comment on that bound in the ECO's constraints says that rst_n now reaches the
+clamps as well as the synchronizer.
+
+The tightest of these paths ends at scan_out. The slice scan outputs reach scan_out[31:0] through
+the clamps, and in func, func_off and mbist scan_out keeps its 50% output delay, so the path from
+rst_n has only 416 ps of the period left. The repeater chain is sized for it, and the ECO stage
+reports the rst_n paths at SS in func, func_off and mbist before sign-off. If the path to scan_out
+still misses, it gets a bound of its own from rst_n to scan_out in the modes with scan_mode at 0,
+with its written reason: scan_out is read only in shift, where scan_mode holds pass at 1. It never
+becomes a full false path, since an asynchronous input keeps a bound.
+
+It did not miss. The chain is four BUFx12f, one beside the pin and one at each of the three groups
+of pass gates (x = 143, 248 and 319 to 346 um), with the long hops on M6, and each clamp's new gate
+is an AND2x2 beside its pass gate. At SS rst_n reaches the far pass nets at 232 ps and scan_out at
+372 ps, 44 ps inside the bound, and the slowest register behind the clamps at 784 ps of its 806
+(run 043). Those register paths are now the slowest of the top in func and mbist, at +27.0 ps by
+sign-off against release 1.0's worst of +28.1 ps. A single hop of 190 um in place of the middle
+repeater was 8 ps slower.
+
+Reset crossing through the clamps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rst_n is a reset crossing, which may reach only synchronizer chains. After the ECO it also reaches
+registers through the clamps: the spine stops, the DMA and host ports behind them, slices_idle, the
+context access response and the BIST status, and through the spine's ready logic the slices' ready
+inputs and the port clock gates' enables. The clamps close asynchronously, but the synchronized
+reset clears the valid, credit and state registers among them by the 4th edge, before anything
+reads them, and the data registers without reset are read only behind those valid bits. The
+release of rst_n cannot move pass, because iso_n is then 0. The ECO's sign-off configuration lists this crossing as an entry of its
+own, ahead of the reset entry, with those registers and this reason. A four-state test holds the
+reason: rst_n falls in mid-traffic at several phases of the clk cycle, and nothing captured in
+edges 1 to 3 survives the reset.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/rcm_top_reset_isolation.toml``. It includes
+the same locked limits as the top and points its design at the patched copy. Its ``[frozen]`` table
+names the routed 1.0 top as the start and keeps the ports, pins, pin order, outline, placement and
+clock tree. Sign-off leaves fill out of that comparison and fails an ``except`` name that matches
+no change, so the fill and decap cells that the new cells replace are listed in the ECO's report
+(``build/rcm_top_eco/reports/removed_cells.txt``, 17 cells) and not in the table. The configuration
+sets its own goals, counted without fill: 12 cells added, none moved, removed or resized, 16 nets
+routed again, and setup and hold slack within 2 ps and 0.1 ps of release 1.0's sign-off, since the
+rst_n paths above are now the slowest.
+
+The ECO netlist also gets the project's own checks. A four-state run from power-on with clk still
+must see every clamp output at 0 while rst_n is low, and it fails on the 1.0 netlist. A reset in
+mid-traffic with clk stopped right after must see every clamp output fall without a clock edge and,
+eight edges later, a release with no unknown. A release after only two edges must fail. The ECO's
+testbench checks every release of rst_n from the ports: one clk edge after it, n_pwr_req must be 0,
+which holds only if iso_n was cleared, since iso_n is set only in the sequencer states that also
+request the ring. A bench may not reach inside the design for iso_n itself. The
+slices-off, scan shift and BIST simulations, check-upf against the patched UPF, the equivalence
+proof against the patched RTL, flat timing with the slices and the hand-off timing check run on the
+ECO database as on release 1.0's.

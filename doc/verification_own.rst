@@ -265,7 +265,7 @@ release 1.0 top (for comparison)         14 passed, 8 failed: the power-on check
                                          outputs not 0) and all five phases
 =======================================  ============================================================
 
-The release run (run 045) runs the checks again on its own build, with the slices-off, four-state,
+The release run (run 047) runs the checks again on its own build, with the slices-off, four-state,
 BIST and scan shift simulations on the ECO's netlist.
 
 BIST

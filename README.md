@@ -9,61 +9,86 @@ VDD_RING, under an always-on top (`rcm_top`) on VDD.
 
 ![The routed top: eight slices in two rows around the spine, whose signal wiring fills the middle](runs/img/top_routed.png)
 
-The picture is the routed top of the release build (run 041), drawn by OpenROAD from its DEF by
-`make images`; the slices appear as their abstracts, and the supply grid is left out. The plan's
+The picture is the routed top of release 1.0 (run 041), drawn by OpenROAD from its DEF by
+`make images`; the slices appear as their abstracts, and the supply grid is left out. Release 1.1's
+ECO adds 12 cells and 16 rerouted nets in its spine, shown in the picture under Release 1.1. The plan's
 slice floorplan section shows the routed slice.
 
-**Status.** Release 1.0 is the design at commit de07a93. `make signoff` on a clean clone of that
-commit, with an empty build folder, passed all 19 steps (run 041): both levels end in SIGNOFF PASS
-as sign-off's release runs, with their figures compared with `runs/signoff.csv`, and every one of
-the project's own scripts passes on the same build. `signoff/pending`, where a known miss would
-stand with its figure and reason, is empty.
+**Status.** Release 1.1 is release 1.0's slice with the reset isolation ECO on its routed top
+(commit b0feef1). `make signoff` on a clean clone of that commit passed all 23 steps (run 047):
+the slice and the ECO top end in SIGNOFF PASS as sign-off's release runs, with their figures
+compared with `runs/signoff.csv`, and every own script passes on the ECO's netlist. `make handoff`
+then wrote 31 views. `signoff/pending` is empty.
+
+## Release 1.1
+
+- **What changed from 1.0, and why:** each clamp's enable is now (iso_n AND rst_n) OR scan_mode,
+  with rst_n the port itself. In 1.0 the clamps closed only at the 4th clk edge after rst_n fell,
+  while n_pwr_req fell at once, so the regulator could switch VDD_RING off under open clamps, and
+  with clk stopped in reset they never closed. Now they close within 372 ps of rst_n at SS, with
+  no clock. clk may stop while rst_n is low, and the regulator keeps VDD_RING up one clk period
+  after n_pwr_req falls (Plan, section Release 1.1; Integration notes).
+- **How:** release 1.0's RTL, bench, constraints and flow are untouched, and `make` rebuilds its
+  layouts byte for byte (`make check-eco-start` holds them to the checksums of run 041). The RTL,
+  constraint, UPF and bench changes are patches in `eco/reset_isolation`, applied to copies in the
+  build folder. The ECO is a scripted stage on the routed 1.0 top
+  (`flow/scripts/eco_reset_isolation.tcl`): an AND2 ahead of each of the eight pass gates and four
+  rst_n repeaters along the spine, each over fill and decap cells only, with 16 nets routed again
+  and nothing moved (run 043). Its own sign-off configuration is
+  `signoff/rcm_top_reset_isolation.toml`, with the top's locked limits, a `[frozen]` table and its
+  own goals.
+- **Release 1.1:** commit b0feef1; later commits change records and documents only. Verdicts (run
+  047, `--release`): `SIGNOFF PASS rcm_slice: 29 passed` and `SIGNOFF PASS
+  rcm_top_reset_isolation: 31 passed`; 23 of 23 steps in 60 minutes on at most 15 threads. Runs
+  043 to 046 were made on commits that are not in this history; their files stand in commits
+  c61b91d to b0feef1, and run 047 repeats their build and sign-off.
+
+![The ECO's cells and rerouted nets in the spine, from the rst_n pin (left) to the far clamps](runs/img/eco_spine.png)
+
+The ECO's repeaters, reset gates and refilled gaps, with rst_n's new wires, highlighted along the
+spine by `make eco-image` from the ECO's DEF (run 043).
 
 ## Release 1.0
 
-- **Commit:** de07a93. Later commits change records, documents and pictures only.
-- **Verdicts** (run 041, `signoff run --release` on one clean build):
-  `SIGNOFF PASS rcm_slice: 29 passed` and `SIGNOFF PASS rcm_top: 30 passed`; not applicable:
-  frozen, antenna, rebuilt and faults at both levels, and levels at the slice.
-- **Release run:** `make signoff` then `make handoff` on a clean clone (run 041): 19 steps passed in
-  143 minutes on at most 15 threads, and the hand-off set of 31 files was written with its
-  MANIFEST.txt in 32 seconds.
-- **Hand-off:** `make handoff` after `make signoff` collects GDS (the top with the slices merged),
-  LEF, Liberty at three corners, the final netlists, SPEF at SS, TT and FF, plain hand-off SDC per
-  level and mode, the UPF, the bump assignment, both pin orders and the slices-off logs into
-  `build/handoff` (`doc/handoff.rst` gives each view's source and what last read it).
-- **Closed in this release:** n_pwr_req is 0 from power-on while rst_n is low, with no clock; the
-  UPF applies to the RTL and the final netlists, held by `make check-upf`; hand-off constraints read
-  without the sign-off tool and reproduce its slack within 1.4 ps; mutant 10 is caught in any slice
-  whatever the seed; sparser V7 arrays in the top's grid took its unjudged drc markers from 350,702
-  to 208,368; and one command signs off a clean checkout.
-- **Open:** the items under Known limits below, none of which sign-off fails.
+- **Commit:** de07a93, signed off by `make signoff` on a clean clone (run 041): `SIGNOFF PASS
+  rcm_slice: 29 passed` and `SIGNOFF PASS rcm_top: 30 passed` as release runs, and every own script
+  passed. Its slice is release 1.1's, and its top is the ECO's start.
 
 ## Targets
 
+Figures of release 1.1 are those of its release run (run 047, commit b0feef1), which compared
+sign-off's figures with the ECO's recorded whole run (run 044) and found them equal; the rst_n
+timing of the router is from the ECO record (run 043). The slice's
+are release 1.0's, whose layout release 1.1 keeps.
+
 | target | specification | measured | commit | run |
 |---|---|---|---|---|
-| slice cells after synthesis | 32,000 planned, 64,000 ceiling | 32,891 (CACHE_ENTRIES 14) | de07a93 | run 041 |
-| top's own cells after synthesis | 30,000 planned, 60,000 ceiling | 30,636, with the clamps as gates of their own (26,683 before) | de07a93 | runs 040, 041 |
-| cells of all levels | 286,000 | 293,687 as synthesized (8 x 32,887 logic cells and the top's 30,591) | de07a93 | run 041 |
-| core clock at SS, slice | 833 ps, every mode and corner | sign-off slack passes, 54 of 54 items (setup +29.6 ps, hold +8.1 ps) | de07a93 | run 041 |
-| core clock at SS, top | 833 ps, every mode and corner | sign-off slack passes, 69 of 69 items (setup +28.1 ps, hold +7.8 ps) | de07a93 | run 041 |
-| flat timing, top with eight slices | 833 ps, every mode and corner | met: setup +29.3 ps at SS, hold +8.2 ps at FF; port paths within 1.3 ps of the top's own sign-off | de07a93 | run 041 |
-| hand-off constraints | read alone, slack as sign-off's | 21 sessions within 1.4 ps of sign-off | de07a93 | run 041 |
-| events to resident rings | 1000 per kcycle | 1000 | de07a93 | run 041 (bench, hits) |
-| swaps | 500 per kcycle | 547 | de07a93 | run 041 (bench, swaps) |
-| missing doorbell to fetch | 13 cycles | 10 | de07a93 | run 041 (bench, latency) |
+| slice cells after synthesis | 32,000 planned, 64,000 ceiling | 32,891 (CACHE_ENTRIES 14) | de07a93 | runs 041, 047 |
+| top's own cells after synthesis | 30,000 planned, 60,000 ceiling | 30,663 for the patched RTL (1.0: 30,636) | b0feef1 | run 047 |
+| cells of all levels | 286,000 | 293,714 as synthesized | b0feef1 | run 047 |
+| core clock at SS, slice | 833 ps, every mode and corner | sign-off slack passes, 54 of 54 items (setup +29.6 ps, hold +8.1 ps) | de07a93 | runs 041, 047 |
+| core clock at SS, top | 833 ps, every mode and corner | sign-off slack passes, 69 of 69 items (setup +27.0 ps, hold +7.8 ps; 1.0: +28.1, +7.8) | b0feef1 | run 047 |
+| clamps close when rst_n falls | with no clock, within one clk period | 232 ps to the far pass nets, 372 ps to scan_out at SS; every clamp output 0 from power-on and 1 ps after rst_n falls with clk stopped (four-state, 22 of 22) | b0feef1 | run 047 |
+| rst_n paths through the clamps | one period, scan_out within 416 ps | +44.0 ps to scan_out, +22.4 ps to the registers (the router's timing at SS) | b0feef1 | runs 043, 047 |
+| ECO's own goals | 12 cells, none moved, 16 nets | 12 cells added, 0 moved, removed or resized, 16 nets rerouted, 0 router violations | b0feef1 | runs 043, 047 |
+| flat timing, top with eight slices | 833 ps, every mode and corner | met: setup +29.3 ps at SS, hold +8.2 ps at FF, port setup +21.2 ps | b0feef1 | run 047 |
+| hand-off constraints | read alone, slack as sign-off's | 12 sessions of the ECO top within 1.5 ps of sign-off | b0feef1 | run 047 |
+| events to resident rings | 1000 per kcycle | 1000 | b0feef1 | run 047 (bench, hits) |
+| swaps | 500 per kcycle | 547 | b0feef1 | run 047 (bench, swaps) |
+| missing doorbell to fetch | 13 cycles | 10 | b0feef1 | run 047 (bench, latency) |
 | slice utilization | 63% | 62.9% placed, 64.6% routed | de07a93 | run 041 |
-| top channels | at most 12 um | 9.90 to 10.08 um | de07a93 | run 041 |
-| SLVT share | at most 32% of cells | 2.8% slice, 9.8% top, 3.8% together | de07a93 | run 041 |
-| clock insertion | 650 ps, 760 through the divider | 461.1 ps to clk registers, 434.5 ps to axi_clk registers (flat, SS) | de07a93 | run 041 |
-| static IR drop at 1.25 x workload | 3% summed over the levels | slice 0.27% on VDD and VSS (its share 0.4%); top 1.32% VDD, 1.67% VDD_RING, 1.64% VSS (its share 2.0%); summed and scaled, 1.66% VDD, 2.43% VDD_RING, 2.39% VSS | de07a93 | run 041 |
-| mutants caught | 85% | slice 30 of 30 (control 19 of 20), top 28 of 30 (93.3%; control 18 of 20) | de07a93 | run 041 |
-| slices-off netlist simulation | passes on the final netlist | 25 of 25 checks, none of 10,679 always-on flops unknown | de07a93 | run 041 |
-| scan shift, BIST and four-state runs on the final netlists | pass | scan shift 4 slice and 39 top checks; BIST 3 of 3 clean and with a stuck bit; four-state 12 of 12, n_pwr_req 0 from power-on | de07a93 | run 041 |
-| UPF on the final top netlist | every name resolves, every slice output through its clamp | check-upf passes: 3,904 outputs, each through its own clamp | de07a93 | run 041 |
-| whole sign-off | SIGNOFF PASS at both levels | slice: 29 passed; top: 30 passed (release runs, record compared) | de07a93 | run 041 |
-| CI (`make ci`) | passes, about 30 minutes | passes in 20 minutes, 19 steps, no listed miss (33.5 minutes beside the release run) | 182aabf, de07a93 | run 042 |
+| top channels | at most 12 um | at most 10.08 um | b0feef1 | run 047 |
+| SLVT share | at most 32% of cells | 2.8% slice, 9.8% top, 3.8% together | b0feef1 | run 047 |
+| clock insertion | 650 ps, 760 through the divider | 461.1 ps to clk registers, 434.5 ps to axi_clk registers (flat, SS) | b0feef1 | run 047 |
+| static IR drop at 1.25 x workload | 3% summed over the levels | top 1.32% VDD, 1.67% VDD_RING, 1.64% VSS (as 1.0); slice 0.27%; summed and scaled, 1.66% VDD, 2.43% VDD_RING, 2.39% VSS | b0feef1 | run 047 (make measure-top-eco) |
+| power at TT on the workload | - | 331.95 mW (1.0: 331.94) | b0feef1 | run 047 |
+| mutants caught | 85% | slice 30 of 30 (control 19 of 20), top 28 of 30 (93.3%; control 18 of 20) | b0feef1 | runs 041, 047 |
+| slices-off netlist simulation | passes on the final netlist | 25 of 25 checks on the ECO top, none of 10,679 always-on flops unknown | b0feef1 | run 047 |
+| scan shift, BIST and four-state runs on the final netlists | pass | scan shift 39 top checks; BIST 3 of 3 clean and with a stuck bit; four-state 12 of 12 | b0feef1 | run 047 |
+| UPF on the final top netlist | every name resolves, every slice output through its clamp | check-upf-eco passes with the patched UPF: every enable from rst_n, scan_mode and iso_n | b0feef1 | run 047 |
+| equivalence of the ECO top | equal to the patched RTL | proved (exit 0 in 23 s); the 1.0 netlist found unequal | b0feef1 | run 047 |
+| whole sign-off | SIGNOFF PASS at both levels | slice: 29 passed; ECO top: 31 passed (release runs, record compared) | b0feef1 | run 047 |
+| CI (`make ci`) | passes, about 30 minutes | 27 steps passed, no listed miss, in 54 minutes on 2+1 threads beside the recorded run; not yet timed alone | c020ab7 | run 046 |
 
 ## Known limits
 
@@ -73,7 +98,8 @@ What the sign-off runs and the project's own checks leave open, as measured:
   second draw of as many passed at both levels in run 037). It does not judge markers in rules that
   stock blocks break too. Two thirds of the top's (run 034) lay on its own grid, one V7.M8.AUX.2
   marker for each V7 cut under the 2 um M8 straps (run 038); M7 now meets M8 at twice the minimum
-  cut pitch, which took the top's unjudged markers from 350,702 to 208,368 in the release run. The
+  cut pitch, which took the top's unjudged markers from 350,702 to 208,368 in 1.0's release run
+(208,382 on the ECO top, runs 044 and 047). The
   rest lie on the slices' grid stacks (whose dense M6 to M7 arrays carry up to 5.3 mA each), the
   spine's M2 to M4 vias under the worst VSS point, the router's vias and wires, and the kit's cells,
   as in stock blocks. The slice keeps its 30,508, half of them on its own grid, whose drop (0.27%)
@@ -95,8 +121,18 @@ What the sign-off runs and the project's own checks leave open, as measured:
 - The slice's own equivalence proof lets one unknown of the RTL stand for any value: the 13-entry
   release queue's read past its end, which the pointers never reach (run 035). Its pass line says
   so, and any other unknown refuses the job.
-- n_pwr_req falls at once when rst_n falls, while the slices are isolated only at the 4th clk edge
-  after it; the regulator must keep VDD_RING up that long (Integration notes, Supplies and UPF).
+- Clock rule: clk may stop while rst_n is low, but at least eight rising clk edges must occur with
+  rst_n low before it rises, from power-on too, since iso_n and the sequencer are reset only
+  through the reset synchronizer. The regulator must keep VDD_RING up one clk period (833 ps)
+  after n_pwr_req falls, the bound on both the n_pwr_req and the clamp paths (Integration notes).
+  This replaces release 1.0's limit, under which the clamps closed only at the 4th clk edge after
+  rst_n fell.
+- The ECO's bench checks each release of rst_n from the ports (n_pwr_req 0 one clk edge later)
+  and not by an assertion on iso_n, since sign-off's design check refuses a bench that reaches
+  inside the design. The 17 fill and decap cells that the ECO replaced are listed in its report,
+  not under `except` in its `[frozen]` table, since sign-off leaves fill out of its comparison and
+  fails names that match no change. The crossing from rst_n through the clamps is taken on its
+  reason (scheme other, printed as not verified); the four-state phase runs hold that reason.
 - The hand-off constraints' port budgets count from one reference register for all three corners,
   where sign-off picks one a corner: every session came within 1 ps of sign-off on the 8175704 build
   (run 039) and within 1.4 ps on the release build (run 041). OpenSTA with the kit's sequential
@@ -122,23 +158,29 @@ The whole sign-off of a clean checkout is
 
     make signoff
 
-It builds both levels to GDS and runs sign-off's release run of the slice and then of the top on
-that build, and beside them, on the same final netlists, the project's own scripts: scan shift
-through every chain, the four-state run, BIST clean and with a stuck bit, the slices-off simulation
-with the always-on flops, the bad cases of the simulations, both equivalence proofs, the floorplan
-and UPF checks, and after the sign-off runs flat timing, the targets that sign-off does not measure
-(`make measure-slice measure-top`) and the hand-off timing against sign-off's figures. Threads are
-pinned in the Makefile (flow 6; sign-off 10 for the slice and 11 for the top, with the own scripts
-on 4 beside them). Each step prints one line with PASS or FAIL and its seconds, kept in
-`build/signoff.summary`, and the command fails if any step fails or can't run; `make -n signoff`
-lists the steps. On this machine it took 143 minutes (run 041). `make signoff-slice signoff-top
-RECORD=1` writes a whole run's figures to `runs/signoff.csv`, since a release run only compares with
-them.
+It builds both levels of release 1.0 to GDS, checks them against the checksums of 1.0's release
+run, builds the reset isolation ECO on the top with its views and rst_n timing report, and runs
+sign-off's release run of the slice and then of the ECO top
+(`signoff/rcm_top_reset_isolation.toml`) on that build. Beside them, on the ECO's netlist and the
+slice's, run the project's own scripts: scan shift through every chain, the four-state run, the
+reset isolation checks with their bad cases, BIST clean and with a stuck bit, the slices-off
+simulation with the always-on flops, the bad cases of the simulations, the equivalence proofs of
+the slice and of the ECO top (and the 1.0 top's netlist found unequal to the patched RTL), the
+floorplan and UPF checks, and after the sign-off runs flat timing, the targets that sign-off does
+not measure (`make measure-slice measure-top-eco`) and the hand-off timing against sign-off's
+figures. Threads are pinned in the Makefile (flow 6; sign-off 10 for the slice and 11 for the top,
+with the own scripts on 4 beside them). Each step prints one line with PASS or FAIL and its
+seconds, kept in `build/signoff.summary`, and the command fails if any step fails or can't run;
+`make -n signoff` lists the steps. On this machine it took 60 minutes (run 047). `make
+signoff-slice signoff-eco RECORD=1` writes a whole run's figures to `runs/signoff.csv`, since a
+release run only compares with them.
 
-`make handoff`, after `make signoff`, collects the hand-off views of both levels in
-`build/handoff` with `MANIFEST.txt` (see `doc/handoff.rst`).
+`make handoff`, after `make signoff`, collects the hand-off views in `build/handoff` with
+`MANIFEST.txt`: the slice's, and the top's from the ECO database with the patched UPF and SDC (see
+`doc/handoff.rst`).
 
-Other targets: `make final-rcm_slice views-slice final-rcm_top` builds both levels to GDS,
+Other targets: `make final-rcm_slice views-slice final-rcm_top` builds both levels of release 1.0
+to GDS, `make final-rcm_top_eco` the ECO on the top (`make eco-copy` alone applies the patches),
 `make sims` the project's own simulations on the RTL, `make model` the protocol models, `make
 bench` the testbench and `make images` the pictures. `build/` is the build folder.
 
