@@ -46,3 +46,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 045,2026-12-22,3ce49ac,both,release,27.0,0,7.8,,0,7428,49760,make signoff on a clean clone: 23 steps passed in 125 min; SIGNOFF PASS rcm_slice 29 passed and rcm_top_reset_isolation 31 passed as release runs with the record compared; make handoff wrote 31 views from the ECO database (commit not kept in the history; its files stand in c61b91d to a3b5e91)
 046,2026-12-22,c020ab7,both,ci,27.0,,7.8,,0,,,make ci in a clean clone with 2+1 threads beside run 044: 27 passed in 54 min, no listed miss; not timed alone (commit not kept in the history; its files stand in c61b91d to a3b5e91)
 047,2026-12-22,b0feef1,both,release,27.0,0,7.8,,0,7428,49760,make signoff on a clean clone: 23 steps passed in 60 min; SIGNOFF PASS rcm_slice 29 passed and rcm_top_reset_isolation 31 passed as release runs with the record compared; make handoff wrote 31 views from the ECO database in 46 s
+048,2026-12-22,56aedde,both,ci,,,,,,,,make ci alone in a clean clone (flow 6 threads; checks 4): 27 passed in 15 min; no listed miss

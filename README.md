@@ -88,7 +88,7 @@ are release 1.0's, whose layout release 1.1 keeps.
 | UPF on the final top netlist | every name resolves, every slice output through its clamp | check-upf-eco passes with the patched UPF: every enable from rst_n, scan_mode and iso_n | b0feef1 | run 047 |
 | equivalence of the ECO top | equal to the patched RTL | proved (exit 0 in 23 s); the 1.0 netlist found unequal | b0feef1 | run 047 |
 | whole sign-off | SIGNOFF PASS at both levels | slice: 29 passed; ECO top: 31 passed (release runs, record compared) | b0feef1 | run 047 |
-| CI (`make ci`) | passes, about 30 minutes | 27 steps passed, no listed miss, in 54 minutes on 2+1 threads beside the recorded run; not yet timed alone | c020ab7 | run 046 |
+| CI (`make ci`) | passes, about 30 minutes | 27 steps passed, no listed miss, in 15 minutes alone (flow 6 threads, checks 4) | 56aedde | run 048 |
 
 ## Known limits
 
