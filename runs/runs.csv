@@ -2,7 +2,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 001,2026-12-21,8bef136,rcm_slice,synth,-31,,,,,9109,27638,CACHE_ENTRIES 12; 8777 registers; estimated slack at 833 ps; at 14: 29590 cells; at 4: 22360
 002,2026-12-21,8bef136,rcm_top,synth,-134,-11316,,,,5736,39073,top's own cells with rcm_slice as a black box; 10265 registers; target 30000
 003,2026-12-21,8bef136,rcm_slice,place,-234,-606979,2,,,10488,32936,122.04 x 123.12 um at 72%; scan_en tree to 8777 SE pins timed at speed with a 60% port budget
-004,2026-12-21,41fa590,rcm_slice,synth,-1,,,,,9762,32440,CACHE_ENTRIES 14, the setting kept; 10068 registers; estimated slack at 833 ps
+004,2026-12-21,41fa590,rcm_slice,synth,-1,,,,,9762,32440,"CACHE_ENTRIES 14, the setting kept; 10068 registers; estimated slack at 833 ps"
 005,2026-12-21,41fa590,rcm_slice,place,41.8,0,5.2,,,10782,35250,133.38 x 133.38 um at 62.6%; scan_en and bist_sel with the whole period in the flow; setup repair after detailed placement; SLVT 3.4%
 006,2026-12-21,69fb60f,rcm_slice,cts,23.7,0,10.0,,,10982,36684,SLVT tree buffers; insertion 193-213 ps; skew 20 ps; SLVT 2.5%
 007,2026-12-21,d27f139,rcm_slice,route,25.1,0,10.2,16,0,11106,37940,global route with repair; 15 gcell edges over the adjusted capacity all with free tracks; detailed route 0 violations
@@ -20,21 +20,21 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 019,2026-12-21,2f32aa2,rcm_top,final,54.0,0,6.8,5,0,6905,42887,sign-off slack and electrical passed in every mode and corner; top registers 400-445 ps after the tree; slice pins 265-296 ps; axi_clk 404-466 ps
 020,2026-12-21,4e031c8,rcm_top,equivalence,,,,,,,44552,routed top (before the final stage) equal to the RTL of b9c554c in 27 s on 4 threads; slices as boxes at their pins; control rule on; inverted w_db_ready found (exit 1)
 021,2026-12-21,3100fd1,rcm_top,netlist simulation,,,,,,,,own simulations on the final netlists of both levels: scan shift through 4 slice and 38 top chains; BIST clean and with a stuck bit; four-state reset; slices-off with 25 checks and 10679 top flops known; all passed
-022,2026-12-21,1b33ff6,rcm_top,final,,,,4,0,,,grid for the drop on a trial layout with sign-off's own drop script and powers: VDD 2.33% to 1.15%, VDD_RING 2.11% to 1.62%, VSS 1.59% (estimates)
-023,2026-12-21,1b33ff6,rcm_top,final,12.1,0,7.3,1,0,7137,45721,top rebuilt on the frozen RTL (port registers); placed +14.7 ps; sign-off slack, electrical and clocks passed: latency 427 ps, skew 35 ps, port skew 15 ps, clock slew 33 ps
+022,2026-12-21,1b33ff6,rcm_top,final,,,,4,0,,,"grid for the drop on a trial layout with sign-off's own drop script and powers: VDD 2.33% to 1.15%, VDD_RING 2.11% to 1.62%, VSS 1.59% (estimates)"
+023,2026-12-21,1b33ff6,rcm_top,final,12.1,0,7.3,1,0,7137,45721,"top rebuilt on the frozen RTL (port registers); placed +14.7 ps; sign-off slack, electrical and clocks passed: latency 427 ps, skew 35 ps, port skew 15 ps, clock slew 33 ps"
 024,2026-12-21,1b33ff6,rcm_top,final,,,,,,,45721,sign-off ir passed on the rebuilt top: VDD 1.57% VDD_RING 1.60% VSS 1.74% (at most 2.0% each) at the bumps of flow/rcm_top/bumps.csv
 025,2026-12-21,3100fd1,both,signoff,26.3,0,5.3,,0,,,whole sign-off of a clean build of the frozen RTL; slack passes at both levels (54 and 69 items); slice ir 0.413%/0.526% against 0.4; top ir feed points off the moved straps; flat hold -1.8 ps; insertion 471 ps
 026,2026-12-21,48a9681,both,ci,22.6,,,,0,,,make ci on a fresh machine in 57 min: every step passed but the top's mutants (76.7%); slice equivalence no answer (listed)
 027,2026-12-21,40b8335,rcm_slice,final,22.6,0,7.9,,0,11128,38599,M5 straps at offset 0.714 um and rows' halo 1.89 um: sign-off drop 0.413%/0.526% to 0.274%/0.274% (slice's 0.4%)
 028,2026-12-21,48a9681,both,flat timing,35.0,0,8.2,,,,,flat timing between registers and macros met in every mode; port paths apart (their budgets count from the mean over all flops); 149 unannotated drivers all without loads
 029,2026-12-21,8175704,rcm_slice,signoff,29.6,0,8.1,,0,6542,38599,whole sign-off run with --record: SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); 71 min on 4 threads
-030,2026-12-21,8175704,both,flat timing,29.3,0,7.3,,,,,flat timing on the build of run 029: met in every mode and corner, port paths met too; insertion 470.0 ps clk and 449.7 ps axi_clk at SS
+030,2026-12-21,8175704,both,flat timing,29.3,0,7.3,,,,,"flat timing on the build of run 029: met in every mode and corner, port paths met too; insertion 470.0 ps clk and 449.7 ps axi_clk at SS"
 031,2026-12-21,8175704,both,netlist simulation,,,,,,,,own simulations on the final netlists of run 029's build: slices-off 25 of 25 with 10679 always-on flops known; four-state 7 of 7; BIST 3 of 3; scan shift 4 slice and 39 top checks
-032,2026-12-21,d6b34d4,both,ci,,,,,0,,,make ci in a clean clone: passed in 47 min (16 passed, slice's own equivalence a listed miss); mutants 30 of 30 slice, 28 of 30 top
+032,2026-12-21,d6b34d4,both,ci,,,,,0,,,"make ci in a clean clone: passed in 47 min (16 passed, slice's own equivalence a listed miss); mutants 30 of 30 slice, 28 of 30 top"
 033,2026-12-21,8175704,rcm_top,signoff,43.3,0,6.9,,0,,45556,whole sign-off run: all 25 checks that finished passed (slack ir gatesim lvs bench equiv and the rest); drc (413 windows at about 2.8 min each on 4 threads) mutants levels goals record unfinished at the session's end
 034,2026-12-21,8175704,rcm_top,signoff,43.3,0,6.9,,0,,45556,whole sign-off run with --record on 14 threads: SIGNOFF PASS (29 passed; frozen antenna rebuilt faults record not applicable); drc 413 windows in about 60 min; mutants 28 of 30 and control 18 of 20
 035,2026-12-21,e4badb7,rcm_slice,equivalence,,,,,,,,own equivalence of the routed slice of 8175704's build: proved in 33 to 39 s on 4 threads with the release queue's one unknown allowed any value; inverted ev_ready found (exit 1); before: no answer after 1161 to 1421 s
-036,2026-12-21,2cd53b3,both,ci,22.6,,7.9,,0,,,make ci in a clean clone: passed in 29 min (17 passed, no listed miss); slice's own equivalence proof passes; netlists and DEFs equal to those of runs 029 and 034
+036,2026-12-21,2cd53b3,both,ci,22.6,,7.9,,0,,,"make ci in a clean clone: passed in 29 min (17 passed, no listed miss); slice's own equivalence proof passes; netlists and DEFs equal to those of runs 029 and 034"
 037,2026-12-21,1ac89eb,both,drc,,,,,0,,,signoff --only drc --seed 2 on the build of 8175704: slice 40 of 196 windows pass in 948 s; top 413 of 2065 windows pass in 4917 s; markers only in unjudged stock rules
 038,2026-12-21,af65e72,both,drc,,,,,0,,,unjudged drc markers sorted by what they lie on: top 350702 (241380 on its own grid; V7.M8.AUX.2 one per V7 cut under the M8 straps) and slice 30508; M7 to M8 at twice the minimum cut pitch: 182 to 52 cuts a crossing
 039,2026-12-21,9b1e709,both,handoff sta,,,,,,,,hand-off SDCs of both levels and every mode read alone in plain OpenSTA; 21 sessions on the hand-off views of the 8175704 build within 1 ps of sign-off's setup and hold
@@ -44,6 +44,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 043,2026-12-22,7887e49,rcm_top,eco,27.0,0,7.8,,0,7428,49760,reset isolation ECO on the routed 1.0 top (start equal to run 041 byte for byte): 8 AND2 reset gates and 4 rst_n repeaters over 17 fill cells; 16 nets rerouted with 0 router violations in 13 s; rst_n to scan_out +44.0 ps and to registers +22.4 ps at SS; one 190 um hop tried and 8 ps slower; sign-off --only setup +27.0 ps hold +7.8 ps (commit not kept in the history; its files stand in c61b91d to a3b5e91)
 044,2026-12-22,c020ab7,rcm_top,signoff,27.0,0,7.8,,0,7428,49760,whole sign-off of the ECO configuration with --record on 12 threads in 77 min: SIGNOFF PASS 30 passed; frozen 12 cells added 0 moved 16 nets rerouted; 208382 unjudged drc markers; mutants 28/30 and 18/20; after a whole slice run (PASS 29) on the same build (commit not kept in the history; its files stand in c61b91d to a3b5e91)
 045,2026-12-22,3ce49ac,both,release,27.0,0,7.8,,0,7428,49760,make signoff on a clean clone: 23 steps passed in 125 min; SIGNOFF PASS rcm_slice 29 passed and rcm_top_reset_isolation 31 passed as release runs with the record compared; make handoff wrote 31 views from the ECO database (commit not kept in the history; its files stand in c61b91d to a3b5e91)
-046,2026-12-22,c020ab7,both,ci,27.0,,7.8,,0,,,make ci in a clean clone with 2+1 threads beside run 044: 27 passed in 54 min, no listed miss; not timed alone (commit not kept in the history; its files stand in c61b91d to a3b5e91)
+046,2026-12-22,c020ab7,both,ci,27.0,,7.8,,0,,,"make ci in a clean clone with 2+1 threads beside run 044: 27 passed in 54 min, no listed miss; not timed alone (commit not kept in the history; its files stand in c61b91d to a3b5e91)"
 047,2026-12-22,b0feef1,both,release,27.0,0,7.8,,0,7428,49760,make signoff on a clean clone: 23 steps passed in 60 min; SIGNOFF PASS rcm_slice 29 passed and rcm_top_reset_isolation 31 passed as release runs with the record compared; make handoff wrote 31 views from the ECO database in 46 s
 048,2026-12-22,56aedde,both,ci,,,,,,,,make ci alone in a clean clone (flow 6 threads; checks 4): 27 passed in 15 min; no listed miss
