@@ -1,0 +1,20 @@
+"""Lines as the router writes them in its detailed route log."""
+
+import router_log
+
+PASSES = ("[INFO DRT-0199]   Number of violations = 4318.\n"
+          "[INFO DRT-0199]   Number of violations = 58.\n"
+          "[INFO DRT-0199]   Number of violations = 0.\n")
+
+
+def test_counts_of_every_pass_in_order():
+    assert router_log.violation_counts(PASSES) == ["4318", "58", "0"]
+
+
+def test_log_cut_before_the_first_count_gives_none():
+    assert router_log.violation_counts("[INFO DRT-0194] Start detail routing.\n") == []
+
+
+def test_unrouted_nets():
+    assert router_log.unrouted_counts(PASSES + "3 Unrouted nets\n") == ["3"]
+    assert router_log.unrouted_counts(PASSES) == []
