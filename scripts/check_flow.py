@@ -7,6 +7,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "tools"))
+import router_log  # noqa: E402
+
 STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 
 
@@ -66,14 +69,14 @@ def main():
             faults.append(("routing", f"{route_log} missing"))
         else:
             log = route_log.read_text(errors="replace")
-            counts = re.findall(r"Number of violations = (\d+)", log)
+            counts = router_log.violation_counts(log)
             if not counts:
                 faults.append(("routing", "no violation count in the routing log"))
             elif int(counts[-1]) > 0:
                 faults.append(("routing", f"{counts[-1]} router DRC violations"))
             else:
                 print(f"{args.level}: router DRC violations 0")
-            unrouted = re.findall(r"(\d+) unrouted net", log, re.I)
+            unrouted = router_log.unrouted_counts(log)
             if unrouted and int(unrouted[-1]) > 0:
                 faults.append(("routing", f"{unrouted[-1]} unrouted nets"))
 
