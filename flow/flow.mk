@@ -8,6 +8,16 @@ FLOW_MAKE := $(FLOW_HOME)/Makefile
 STAMP := python3 scripts/stamp.py
 LEVELS := rcm_slice rcm_top
 
+# Each level builds one design (its top module); a speed grade is a level of its own that builds
+# the same design into a folder of its own (flow/grade.mk). Its settings are flow/LEVEL plus the
+# folders it reads settings from, and its hooks those of the design's short name, plus its own.
+DESIGN_rcm_slice := rcm_slice
+DESIGN_rcm_top := rcm_top
+FLOW_DIRS_rcm_slice := flow/rcm_slice
+FLOW_DIRS_rcm_top := flow/rcm_top
+HOOK_DIRS_rcm_slice := flow/scripts
+HOOK_DIRS_rcm_top := flow/scripts
+
 # Liberty of each corner: LVT first, since the first file sets the units, then SLVT and RVT,
 # and the SRAM views (typical only) last
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -59,21 +69,24 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: FORCE
 FORCE:
 
+# The speed grades' levels, built from the same scripts
+include flow/grade.mk
+
 # Synthesis
 define synth_rules
 .PHONY: synth-$(1)
-synth-$(1): build/$(1)/synth/$(1).v
+synth-$(1): build/$(1)/synth/$(DESIGN_$(1)).v
 
-build/$(1)/stamps/synth.hash: FORCE
+build/$(1)/stamps/synth.hash: FORCE $$(SYNTH_NEEDS_$(1))
 	@$$(STAMP) $$@ $$(RTL_$(1)) $$(SDC_FILES_$(1)) $$(SYNTH_TOOL_FILES) --text "$$(BLACKBOXES_$(1))"
 
-build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.hash
+build/$(1)/synth/$(DESIGN_$(1)).v: build/$(1)/stamps/synth.hash
 	mkdir -p build/$(1)/synth
 	@echo "synthesis of $(1)"
-	@$$(call synthesize,$(1),$$(RTL_$(1)),$$(SYNTH_SDC_$(1)),$$(BLACKBOXES_$(1)),$$@,build/$(1)/synth)
+	@$$(call synthesize,$(DESIGN_$(1)),$$(RTL_$(1)),$$(SYNTH_SDC_$(1)),$$(BLACKBOXES_$(1)),$$@,build/$(1)/synth)
 	grep -E "cells|area|slack" build/$(1)/synth/results.txt || true
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Flow stages. The flow starts from the synthesized netlist: its own synthesis is marked
 # old (-o), and its first database is removed whenever the netlist's content changes.
@@ -83,14 +96,14 @@ RESULTS_$(1) := $$(FLOW_WORK_$(1))/results/asap7/$(1)/base
 FLOW_$(1) = $$(MAKE) --no-print-directory -f $$(FLOW_MAKE) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(FLOW_WORK_$(1)) \
 	NUM_CORES=$$(THREADS) OPENROAD_EXE=$$(ROUTER_EXE) DONT_USE_CELLS="$$(FLOW_DONT_USE)" \
-	-o $$(RESULTS_$(1))/1_2_yosys.v -o $$(RESULTS_$(1))/1_2_yosys.sdc
+	-o $$(RESULTS_$(1))/1_2_yosys.v -o $$(RESULTS_$(1))/1_2_yosys.sdc $$(ROUTER_FLOW_ARGS_$(1))
 
-build/$(1)/stamps/netlist.hash: build/$(1)/synth/$(1).v
+build/$(1)/stamps/netlist.hash: build/$(1)/synth/$(DESIGN_$(1)).v
 	@$$(STAMP) $$@ $$<
 
 $$(RESULTS_$(1))/1_2_yosys.v: build/$(1)/stamps/netlist.hash
 	mkdir -p $$(RESULTS_$(1))
-	cp build/$(1)/synth/$(1).v $$@
+	cp build/$(1)/synth/$(DESIGN_$(1)).v $$@
 	cp $$(FLOW_SDC_$(1)) $$(RESULTS_$(1))/1_2_yosys.sdc
 	rm -f $$(RESULTS_$(1))/1_synth.odb $$(RESULTS_$(1))/1_synth.sdc
 
@@ -98,20 +111,23 @@ $$(RESULTS_$(1))/1_2_yosys.v: build/$(1)/stamps/netlist.hash
 # cts.mk, route.mk), and its hook scripts flow/scripts/SHORT_*.tcl; those named for a later stage
 # count there, the rest (floorplan, pins, macros, grid and what they source) for the floorplan.
 # The picture scripts (SHORT_image.tcl) only draw a built layout, and count for no stage.
-HOOKS_$(1) := $$(filter-out %_image.tcl,$$(wildcard flow/scripts/$(subst rcm_,,$(1))_*.tcl))
-LATER_HOOKS_$(1) := $$(foreach stage,place cts route final views,$$(filter flow/scripts/$(subst rcm_,,$(1))_$$(stage)%,$$(HOOKS_$(1))))
+SHORT_$(1) := $(subst rcm_,,$(DESIGN_$(1)))
+HOOKS_$(1) := $$(filter-out %_image.tcl,$$(wildcard $$(addsuffix /$$(SHORT_$(1))_*.tcl,$$(HOOK_DIRS_$(1)))))
+stage_hooks_$(1) = $$(filter $$(addsuffix /$$(SHORT_$(1))_$$(1)%,$$(HOOK_DIRS_$(1))),$$(HOOKS_$(1)))
+LATER_HOOKS_$(1) := $$(foreach stage,place cts route final views,$$(call stage_hooks_$(1),$$(stage)))
+stage_settings_$(1) = $$(wildcard $$(addsuffix /$$(1).mk,$$(FLOW_DIRS_$(1))))
 
 build/$(1)/stamps/floorplan.hash: FORCE $$(BLOCK_VIEWS_$(1))
-	@$$(STAMP) $$@ flow/$(1)/config.mk $$(wildcard flow/$(1)/floorplan.mk) $$(SDC_FILES_$(1)) \
+	@$$(STAMP) $$@ $$(addsuffix /config.mk,$$(FLOW_DIRS_$(1))) $$(call stage_settings_$(1),floorplan) $$(SDC_FILES_$(1)) \
 		$$(filter-out $$(LATER_HOOKS_$(1)),$$(HOOKS_$(1))) \
-		flow/scripts/scan.tcl $$(ROUTER_HOOK_FILES) $$(BLOCK_VIEWS_$(1)) --text "$$(FLOW_DONT_USE)"
+		flow/scripts/scan.tcl $$(ROUTER_HOOK_FILES) $$(ROUTER_HOOK_FILES_$(1)) $$(BLOCK_VIEWS_$(1)) --text "$$(strip $$(FLOW_DONT_USE) $$(ROUTER_FLOW_ARGS_$(1)))"
 build/$(1)/stamps/place.hash: FORCE
-	@$$(STAMP) $$@ $$(wildcard flow/$(1)/place.mk) $$(filter flow/scripts/$(subst rcm_,,$(1))_place%,$$(HOOKS_$(1))) \
+	@$$(STAMP) $$@ $$(call stage_settings_$(1),place) $$(call stage_hooks_$(1),place) \
 		flow/scripts/scan.tcl
 build/$(1)/stamps/cts.hash: FORCE
-	@$$(STAMP) $$@ $$(wildcard flow/$(1)/cts.mk) $$(filter flow/scripts/$(subst rcm_,,$(1))_cts%,$$(HOOKS_$(1)))
+	@$$(STAMP) $$@ $$(call stage_settings_$(1),cts) $$(call stage_hooks_$(1),cts)
 build/$(1)/stamps/route.hash: FORCE
-	@$$(STAMP) $$@ $$(wildcard flow/$(1)/route.mk) $$(filter flow/scripts/$(subst rcm_,,$(1))_route%,$$(HOOKS_$(1)))
+	@$$(STAMP) $$@ $$(call stage_settings_$(1),route) $$(call stage_hooks_$(1),route)
 
 $$(RESULTS_$(1))/2_floorplan.odb: $$(RESULTS_$(1))/1_2_yosys.v build/$(1)/stamps/floorplan.hash
 	$$(FLOW_$(1)) clean_floorplan
@@ -134,7 +150,7 @@ floorplan-$(1): $$(RESULTS_$(1))/2_floorplan.odb
 place-$(1): build/$(1)/out/placed.def build/$(1)/reports/3_place.txt
 cts-$(1): $$(RESULTS_$(1))/4_cts.odb build/$(1)/reports/4_cts.txt
 route-$(1): $$(RESULTS_$(1))/5_route.odb build/$(1)/reports/5_route.txt
-final-$(1): build/$(1)/out/$(1).def build/$(1)/out/$(1).spef build/$(1)/reports/6_final.txt
+final-$(1): build/$(1)/out/$(DESIGN_$(1)).def build/$(1)/out/$(DESIGN_$(1)).spef build/$(1)/reports/6_final.txt
 
 # Slack, area and Vt mix of each saved stage, at both corners
 build/$(1)/reports/%.txt: $$(RESULTS_$(1))/%.odb flow/scripts/report_timing.tcl
@@ -149,17 +165,17 @@ build/$(1)/reports/%.txt: $$(RESULTS_$(1))/%.odb flow/scripts/report_timing.tcl
 build/$(1)/out/placed.def: $$(RESULTS_$(1))/3_place.odb
 	mkdir -p build/$(1)/out
 	$$(call router_script,flow/scripts/write_def.tcl,$$<,$$@)
-build/$(1)/out/$(1).def: $$(RESULTS_$(1))/6_final.odb
+build/$(1)/out/$(DESIGN_$(1)).def: $$(RESULTS_$(1))/6_final.odb
 	mkdir -p build/$(1)/out
 	$$(call router_script,flow/scripts/write_def.tcl,$$<,$$@)
-	cp $$(RESULTS_$(1))/6_final.gds build/$(1)/out/$(1).gds
-	cp $$(RESULTS_$(1))/6_final.v build/$(1)/out/$(1).v
-build/$(1)/out/$(1).gds build/$(1)/out/$(1).v: build/$(1)/out/$(1).def ;
-build/$(1)/out/$(1).spef: $$(RESULTS_$(1))/6_final.odb
+	cp $$(RESULTS_$(1))/6_final.gds build/$(1)/out/$(DESIGN_$(1)).gds
+	cp $$(RESULTS_$(1))/6_final.v build/$(1)/out/$(DESIGN_$(1)).v
+build/$(1)/out/$(DESIGN_$(1)).gds build/$(1)/out/$(DESIGN_$(1)).v: build/$(1)/out/$(DESIGN_$(1)).def ;
+build/$(1)/out/$(DESIGN_$(1)).spef: $$(RESULTS_$(1))/6_final.odb
 	mkdir -p build/$(1)/out
 	cp $$(RESULTS_$(1))/6_final.spef $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call flow_rules,$(level))))
 
 # Views of each level: an abstract and one timing view a corner, each corner in a session of its
 # own, from the routed level with its tree and extracted parasitics, which they build first. The
@@ -173,18 +189,18 @@ VIEW_SOURCE_$(1) := $$(RESULTS_$(1))/6_final.odb
 VIEW_SPEF_$(1) := $$(RESULTS_$(1))/6_final.spef
 
 .PHONY: views-$(1)
-views-$(1): $(foreach corner,slow typical fast,build/$(1)/out/$(1)_$(corner).lib) build/$(1)/out/$(1).lef
+views-$(1): $(foreach corner,slow typical fast,build/$(1)/out/$(DESIGN_$(1))_$(corner).lib) build/$(1)/out/$(DESIGN_$(1)).lef
 
-build/$(1)/out/$(1)_%.lib: $$(VIEW_SOURCE_$(1)) $$(VIEW_SDC_$(1)) flow/scripts/views.tcl
+build/$(1)/out/$(DESIGN_$(1))_%.lib: $$(VIEW_SOURCE_$(1)) $$(VIEW_SDC_$(1)) flow/scripts/views.tcl
 	mkdir -p build/$(1)/out
-	VIEW_DESIGN=$(1) VIEW_SDC=$$(VIEW_SDC_$(1)) VIEW_CORNER=$$* VIEW_SPEF=$$(VIEW_SPEF_$(1)) \
+	VIEW_DESIGN=$(DESIGN_$(1)) VIEW_SDC=$$(VIEW_SDC_$(1)) VIEW_CORNER=$$* VIEW_SPEF=$$(VIEW_SPEF_$(1)) \
 	VIEW_TREE=$$(if $$(VIEW_SPEF_$(1)),1,0) VIEW_LIBERTY="$$(LIBERTY_$$*) $$(MACRO_LIBERTY_$$*_$(1))" \
 	$$(call router_script,flow/scripts/views.tcl,$$<,$$@) > build/$(1)/out/views_$$*.log 2>&1 \
 		|| { tail -20 build/$(1)/out/views_$$*.log; false; }
 
-build/$(1)/out/$(1).lef: build/$(1)/out/$(1)_slow.lib
+build/$(1)/out/$(DESIGN_$(1)).lef: build/$(1)/out/$(DESIGN_$(1))_slow.lib
 endef
-$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call views_rules,$(level))))
 
 .PHONY: views-slice views-top
 views-slice: views-rcm_slice
