@@ -7,7 +7,8 @@ stood, the fix now in the plan or the interface, and the run that covers it. R1 
 the first review and S1 to S6 from the second. M1 to M5 were found by the protocol models in the
 plan as it stood before the slice RTL was written, and V1 by the slices-off simulation. H1 to H4
 come from a review of the signed-off design before its hand-off, and E1 to E5 from a review of the
-release 1.1 ECO, which closes the clamps while rst_n is low.
+release 1.1 ECO, which closes the clamps while rst_n is low. G1 to G4 come from a review of the
+release 1.2 speed grade at 1.4 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +278,48 @@ release 1.1 ECO, which closes the clamps while rst_n is low.
      - the ECO stage's timing report of the rst_n paths at SS (the far pass nets at 232 ps, the
        registers behind them within 784 ps), and the slack of the ECO's sign-off run, runs 043,
        044 and 045
+   * - G1
+     - The grade was planned as a drop-in whose views alone are swapped. The locked RTL makes
+       n_axi_clk by dividing clk by two, so it runs at 700 MHz, not 600 MHz, and the outside time
+       falls on every interface: north 749.7 to 642.6 ps, west 416.5 to 357 ps, east 333.2 to
+       285.6 ps. An AXI master that uses 700 ps of its 749.7 ps misses by 57 ps.
+     - serious
+     - The grade keeps the footprint (outlines, pins, bumps, placement) but not the interface
+       timing. The host fabric and the DMA engines run at 1.4 GHz and the AXI master at 700 MHz,
+       and the plan, Interface and the integration notes give each grade's outside times in ps.
+     - flat timing of the grade at 714 ps and 1.428 ns in ``make signoff-1400``, the grade's
+       hand-off SDC in build/handoff_1400 and the hand-off timing check on it, with the integration
+       notes' tables checked against its port delays, run RUN-TO-COME
+   * - G2
+     - scan_out keeps its 50% output delay in every mode, so it has 357 ps inside the block at
+       714 ps. rst_n reaches scan_out[26] in 372 ps in release 1.1, and a slice's last scan flop
+       met flat timing through its clamp to scan_out by 44 ps at 833 ps, about -15 ps at 714 ps.
+       Both paths carry the hold buffers that keep port hold at FF near +6 ps.
+     - serious
+     - Both paths are reported at SS and FF from the first placement and are closed by cells and
+       buffering first. Only if they still miss do they get a setup bound of their own where
+       scan_mode is 0, with its written reason, keeping hold, never a full false path.
+     - the grade's placed and routed timing reports of the rst_n and scan_out paths at SS and FF,
+       and the top's sign-off in func and mbist in ``make signoff-1400``, run RUN-TO-COME
+   * - G3
+     - The plan let the slice's utilization rise above 63% in the fixed outline and only report it.
+       The slice was 62.9% placed and 64.6% routed in release 1.1, and at 714 ps the faster adder,
+       the buffering and the hold repair add cells.
+     - serious
+     - 63% within 3 points stays a pass or fail figure of the grade, placed and routed. Speed
+       comes from threshold swaps first, which cost no area, and sizing, buffering and hold repair
+       are held to the 241 um\ :sup:`2` left on the routed slice. A miss is listed as pending with
+       its figure.
+     - the grade's measured utilization of the placed and the routed slice in
+       ``make signoff-1400``, run RUN-TO-COME
+   * - G4
+     - Rebuilding rst_n's buffering cannot find the 97 ps that the rst_n-to-stop paths lack at
+       714 ps (784 ps of 806 in release 1.1, against 687). The far pass gates are 346 um from the
+       pin, about 160 ps of repeated M6 wire at 0.46 ps/um, so rst_n needs about 180 ps to the far
+       pass nets however it is buffered.
+     - minor
+     - The budget is split into about 180 ps from the pin to the pass nets and about 505 ps from
+       them through the clamps and merges to the stop registers, and the clamp-to-stop logic is
+       the first place for faster cells.
+     - the grade's timing report of rst_n to the pass nets and to the stop registers at SS, and the
+       top's sign-off in ``make signoff-1400``, run RUN-TO-COME

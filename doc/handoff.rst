@@ -6,8 +6,8 @@ together with the power intent, the bumps and the pin orders that the chip needs
 ``make handoff`` collects every view from the final layouts and from sign-off into
 ``build/handoff``, one folder a kind of view, and writes a checksum of each file to
 ``MANIFEST.txt`` there. A view that is missing stops the target with its name, so a partial
-hand-off is never written as a whole one. The table gives release 1.0's views, and section Release
-1.1 gives what its ECO changes.
+hand-off is never written as a whole one. The table gives release 1.0's views, section Release 1.1
+gives what its ECO changes, and section Release 1.2 gives the views of the 1.4 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +142,68 @@ constraints, and ``make handoff`` collects them as for release 1.0.
 
 ``make handoff`` after ``make signoff`` collects these in ``build/handoff``. Release 1.0's views
 are rebuilt by the same ``make signoff`` (the ECO starts from them) but are no longer collected.
+
+Release 1.2: the 1.4 GHz grade
+------------------------------
+
+The 1.4 GHz grade is release 1.1's design built again at 714 ps in the same footprint (Plan,
+section Release 1.2). ``make handoff`` writes its views to ``build/handoff_1400`` beside the 1.2 GHz
+grade's in ``build/handoff``, with the same kinds of file in the same folders and a
+``MANIFEST.txt`` of its own, and a missing view stops it in the same way. Both levels come from the
+grade's own builds, ``build/rcm_slice_1400/out`` and ``build/rcm_top_1400/out``, and its parasitics
+from the grade's own sign-off runs. The cells keep the names rcm_slice and rcm_top, so a chip picks
+a grade by the folder that it reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - both levels in the 1.4 GHz grade
+     - read by
+   * - GDS
+     - ``rcm_slice.gds`` and ``rcm_top.gds`` from the grade's final layouts, with the grade's slice
+       merged into the top. The target fails if the top's GDS has no rcm_slice layout.
+     - sign-off's drc and lvs of the grade's levels
+   * - LEF
+     - the abstracts of the grade's final layouts (``make views-rcm_slice_1400`` and
+       ``make views-rcm_top_1400``). The grade keeps the outlines and pins, so each has the size and
+       pins of the 1.2 GHz grade's.
+     - the slice's by the grade's top flow and by sign-off's macros check of the grade's top
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``_typical`` and ``_fast`` of the grade's layouts at 714 ps, the slice's
+       written with ``constraints/1400/rcm_slice_views.sdc`` and the top's with
+       ``constraints/1400/rcm_top_func.sdc``
+     - the slice's by the grade's top flow, by sign-off's timing of the grade's top and by the
+       hand-off timing check
+   * - netlist
+     - the grade's final routed netlists, with the scan chains stitched
+     - the own simulations, the equivalence proofs against release 1.1's RTL, check-upf and the
+       hand-off timing check, all in ``make signoff-1400``
+   * - SPEF
+     - sign-off's extraction of the grade's final layouts at SS, TT and FF. The target fails when
+       these files are missing or older than the grade's final DEF.
+     - the grade's sign-off, its flat timing at SS and FF and the hand-off timing check
+   * - SDC
+     - each level's modes resolved on the grade's final layout and written as plain SDC: func,
+       func_off and mbist from ``constraints/1400`` (clk 714 ps, n_axi_clk 1.428 ns), and shift
+       from ``constraints/rcm_slice_shift.sdc`` and release 1.1's patched ``rcm_top_shift.sdc``
+       (10 ns)
+     - the hand-off timing check, which times each level, mode and corner with them and compares
+       the figures with the grade's sign-off, and the grade's flat timing
+   * - UPF
+     - the patched copy ``build/eco/reset_isolation/upf/rcm_top.upf``, as in release 1.1. Its clamp
+       enable takes rst_n, which the grade's top has from synthesis.
+     - check-upf on the grade's top netlist and DEF
+   * - bump assignment, pin orders
+     - generated from the grade's DEFs as for the 1.2 GHz grade. The grade keeps the pins and the
+       outline, so both must equal the committed copies.
+     - the comparisons in ``make handoff``
+   * - slices-off simulation
+     - the slices-off run on the grade's final netlists
+     - the check of its last lines in ``make handoff``
+
+The outside times that the grade's SDC holds are given for each grade in Integration notes, section
+Clock.
 
 Pin orders
 ----------
@@ -279,4 +341,5 @@ constraints (``make handoff-sdc``) hold what those procedures resolved on the fi
 in a plain STA session with no other file; their timing is held to sign-off's figures by ``make
 check-handoff-sta``. ``make handoff`` needs the parasitics of a whole sign-off run of each level and
 the slices-off netlist simulation, both of which ``make signoff`` runs on the same build, before it
-can collect every view.
+can collect every view. The 1.4 GHz grade's views need the same of that grade, from
+``make signoff-1400`` or ``make signoff`` on the same build.

@@ -31,7 +31,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 1.2 GHz (100 MHz in scan shift)
+     - core clock, 1.2 GHz or 1.4 GHz by speed grade (100 MHz in scan shift)
    * - rst_n
      - in
      - 1
@@ -77,7 +77,7 @@ Top-level ports
      - out
      - 1
      -
-     - forwarded AXI clock, 600 MHz: every second pulse of clk, so it is high for a quarter of its period; held low from at most four clk cycles after rst_n falls, since rst_n is synchronized first, until eight of its own cycles after rst_n rises
+     - forwarded AXI clock, half the frequency of clk (600 MHz or 700 MHz by speed grade): every second pulse of clk, so it is high for a quarter of its period; held low from at most four clk cycles after rst_n falls, since rst_n is synchronized first, until eight of its own cycles after rst_n rises
    * - n_axi_aresetn
      - in
      - 1
@@ -110,6 +110,47 @@ Top-level ports
      - 38, 38
      - clk
      - scan chains: bits 4s+c are chain c of slice s, bits 37:32 are the top's six chains
+
+Speed grades
+------------
+
+rcm_top comes in two speed grades, 1.2 GHz (release 1.1) and 1.4 GHz (release 1.2). Both have the
+same ports, formats, registers and behaviour, so everything else on this page holds for either. The
+1.4 GHz grade is built from release 1.1's RTL, so what this page says of release 1.1 holds for it
+too. The grades differ in their clock periods, and so in the time that each port group leaves to
+the neighbour across the pin. That outside time is the maximum input delay of an input or the
+maximum output delay of an output, counted from the edge of the group's clock at the pin. Every
+minimum delay is 0. The neighbours of the 1.4 GHz grade must run at its frequencies: the host
+fabric and the DMA engines at 1.4 GHz and the AXI4-Lite master at 700 MHz.
+
+1.2 GHz grade
+
+======================================  =========  ========  ==================
+ports                                   clock      period    outside (share)
+======================================  =========  ========  ==================
+w_db, w_fetch, w_ret                    clk        833 ps    416.5 ps (50%)
+e_work0, e_work1, e_cpl0, e_cpl1        clk        833 ps    333.2 ps (40%)
+AXI4-Lite channels                      n_axi_clk  1,666 ps  749.7 ps (45%)
+scan_in, scan_out, scan_en, scan_mode   clk        833 ps    416.5 ps (50%)
+every group in scan shift               clk        10 ns     5,000 ps (50%)
+======================================  =========  ========  ==================
+
+1.4 GHz grade
+
+======================================  =========  ========  ==================
+ports                                   clock      period    outside (share)
+======================================  =========  ========  ==================
+w_db, w_fetch, w_ret                    clk        714 ps    357.0 ps (50%)
+e_work0, e_work1, e_cpl0, e_cpl1        clk        714 ps    285.6 ps (40%)
+AXI4-Lite channels                      n_axi_clk  1,428 ps  642.6 ps (45%)
+scan_in, scan_out, scan_en, scan_mode   clk        714 ps    357.0 ps (50%)
+every group in scan shift               clk        10 ns     5,000 ps (50%)
+======================================  =========  ========  ==================
+
+rst_n, n_axi_aresetn, n_pwr_req and n_pwr_good are asynchronous and have no outside time. A fall
+of rst_n reaches n_pwr_req and every isolation clamp within one clk period of the grade, 833 ps or
+714 ps (see Resets). The throughput and the 13-cycle fetch latency of section Ring behaviour are
+counted in clk cycles and hold at both grades.
 
 Payload formats
 ---------------
@@ -478,9 +519,10 @@ In release 1.1 the rst_n port itself closes the isolation clamps. Every slice ou
 in the top as soon as rst_n falls, with or without clk, and stays so while rst_n is low, so the
 always-on logic never reads a slice that the regulator switches off in reset. scan_mode overrides
 this, as it does iso_n. n_pwr_req falls with rst_n as well. Both paths from rst_n are bounded by one
-clk period, so a regulator that keeps VDD_RING up for one clk period (833 ps) after n_pwr_req falls
-never leaves an open clamp on an unpowered slice. In release 1.0 the clamps closed only at the 4th
-clk edge with rst_n low, when the sequencer's iso_n fell.
+clk period, so a regulator that keeps VDD_RING up for one clk period after n_pwr_req falls (833 ps
+in the 1.2 GHz grade, 714 ps in the 1.4 GHz grade) never leaves an open clamp on an unpowered
+slice. In release 1.0 the clamps closed only at the 4th clk edge with rst_n low, when the
+sequencer's iso_n fell.
 
 Clock rule. clk may stop while rst_n is low, but at least eight rising clk edges must occur with
 rst_n low before rst_n rises, after power-on as after any other reset. The sequencer and iso_n are

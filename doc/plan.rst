@@ -19,7 +19,8 @@ the UPF, sparser V7 arrays in its grid; runs 038 and 040), and release 1.0 is co
 signoff`` on a clean clone of it passes every step, with both levels in SIGNOFF PASS as release
 runs (run 041). Release 1.1, an ECO on the routed 1.0 top that closes the clamps while rst_n is
 low, is commit b0feef1: ``make signoff`` on a clean clone passes all 23 steps, with the slice and
-the ECO top in SIGNOFF PASS as release runs (run 047; see Release 1.1).
+the ECO top in SIGNOFF PASS as release runs (run 047; see Release 1.1). Release 1.2 adds a 1.4 GHz
+speed grade of the same design in the same footprint (see Release 1.2).
 
 Overview
 --------
@@ -853,3 +854,252 @@ request the ring. A bench may not reach inside the design for iso_n itself. The
 slices-off, scan shift and BIST simulations, check-upf against the patched UPF, the equivalence
 proof against the patched RTL, flat timing with the slices and the hand-off timing check run on the
 ECO database as on release 1.0's.
+
+Release 1.2: a 1.4 GHz speed grade
+----------------------------------
+
+Release 1.2 adds a second speed grade of the same design, with the core clock at 1.4 GHz at SS
+(0.63 V, 100 C), for routers that want more headroom on each link. The grade is release 1.1's
+design built again from its RTL, which is rtl/ with the reset isolation patch applied to a copy, so
+the clamp enable with rst_n is synthesized rather than added by an ECO. The testbench, modes, port
+names, registers, power intent and test structure are those of release 1.1. The grade keeps the
+footprint of the 1.2 GHz grade, so the chip's floorplan and package are the same for both.
+
+Its interface timing does change. Every port group is synchronous to clk or to n_axi_clk, and the
+locked RTL makes n_axi_clk by dividing clk by two. The host fabric and the DMA engines must
+therefore run at 1.4 GHz and the AXI4-Lite master at 700 MHz, with less time outside the block on
+every port (see Port budgets). The 1.2 GHz grade stays release 1.1 (commit b0feef1), built and
+signed off as before.
+
+=================================  =================================  ==============================
+item                               1.2 GHz grade (release 1.1)        1.4 GHz grade
+=================================  =================================  ==============================
+sign-off configurations            rcm_slice,                         rcm_slice_1400, rcm_top_1400
+                                   rcm_top_reset_isolation
+specification's limits             rcm_slice.limits.toml,             rcm_slice_1400.limits.toml,
+                                   rcm_top.limits.toml                rcm_top_1400.limits.toml
+build folders                      build/rcm_slice, build/rcm_top,    build/rcm_slice_1400,
+                                   build/rcm_top_eco                  build/rcm_top_1400
+constraints of the modes at speed  constraints/, the top's from       constraints/1400
+                                   the ECO's patched copy
+constraints of shift               rcm_slice_shift.sdc and the        the same files
+                                   patched rcm_top_shift.sdc
+hand-off views                     build/handoff                      build/handoff_1400
+clk in func, func_off and mbist    833 ps (1.2 GHz)                   714 ps (1.4 GHz)
+axi_clk and n_axi_clk (clk / 2)    1.667 ns (600 MHz)                 1.428 ns (700 MHz)
+clk in shift                       10 ns                              10 ns
+uncertainty, setup and hold        25 and 8 ps                        25 and 8 ps
+SRAM power for IR                  6.0 mW (64x256), 5.0 mW            7.0 mW (64x256), 5.84 mW
+                                   (256x128)                          (256x128)
+VDD_RING hold after n_pwr_req      833 ps                             714 ps
+=================================  =================================  ==============================
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+Setup uncertainty stays 25 ps and hold uncertainty 8 ps, with 5% OCV on cells and nets and 10% on
+the SRAMs. The port budgets stay the same shares of the period: 50% outside on the west ports, 40%
+on the east ports, 45% of n_axi_clk's period on the north ports and 50% on every other port, and
+the slice's own 60%. The insertion cap stays 650 ps, and 760 ps through the divider, because the
+host fabric and the DMA engines are balanced to it in picoseconds, not as a share of the period.
+SLVT stays at most 32% of cells. The IR target and its split between the levels, the cell
+ceilings, the outline goals and the bench's figures per kcycle are the same. The bench counts in
+cycles, so the 13 cycles from a missing doorbell to its fetch take 9.3 ns at 1.4 GHz where they
+took 10.8 ns.
+
+Footprint
+~~~~~~~~~
+
+The grade is a drop-in for the 1.2 GHz grade in the chip's floorplan and package. Both levels keep
+their outlines (the slice 133.38 x 133.38 um, the die 583.52 x 346.76 um), the shape, layer,
+position and order of every pin, the bumps, the placement of the SRAMs inside the slice and the
+placement of the slices inside the top. The grade's flow settings include those of the 1.2 GHz
+levels, so the same floorplan, pin, bump and grid scripts build both.
+
+Sign-off holds the outline and the pins. The ``[frozen]`` table of each of the grade's
+configurations starts from the 1.2 GHz grade's routed DEF (build/rcm_slice/out/rcm_slice.def for
+the slice, release 1.1's ECO top build/rcm_top_eco/out/rcm_top.def for the top) and keeps ports,
+pins, pin order and outline. Those keeps do not cover the locations of the SRAMs and the slices, so
+the project's floorplan check holds every SRAM and every slice of the grade to the location and
+orientation that it has in the 1.2 GHz grade. The grade's bump assignment and pin orders must
+equal the committed copies, as for the 1.2 GHz grade. Inside the outline the cells, the clock
+trees, the routing and the top's grid straps may differ between the grades.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port group keeps the same share of its clock's period outside the block, so its time in
+picoseconds falls with the period on both sides of the pin. The outside time is the maximum input
+or output delay at the pin. The inside time is the rest of the period, and the 25 ps of setup
+uncertainty still come off it. n_axi_clk's period is 2 x 833 = 1,666 ps at 1.2 GHz and
+2 x 714 = 1,428 ps at 1.4 GHz. In ps:
+
+=====================  =====  ====================  ========  ====================  ========
+ports                  share  outside at 1.2 GHz    inside    outside at 1.4 GHz    inside
+=====================  =====  ====================  ========  ====================  ========
+west (w\_)             50%    0.50 x 833 = 416.5    416.5     0.50 x 714 = 357.0    357.0
+east (e\_)             40%    0.40 x 833 = 333.2    499.8     0.40 x 714 = 285.6    428.4
+north (n_axi\_)        45%    0.45 x 1,666 = 749.7  916.3     0.45 x 1,428 = 642.6  785.4
+scan ports             50%    0.50 x 833 = 416.5    416.5     0.50 x 714 = 357.0    357.0
+rcm_slice, every port  60%    0.60 x 833 = 499.8    333.2     0.60 x 714 = 428.4    285.6
+=====================  =====  ====================  ========  ====================  ========
+
+Every other port of the top has 50% as well. Those are the scan ports (scan_in, scan_out, scan_en
+and scan_mode), since rst_n, n_axi_aresetn, n_pwr_req and n_pwr_good have zero delay and bounds of
+their own instead. In shift every group of the top has 50% of 10 ns, 5,000 ps on each side, at
+both grades.
+
+The neighbours lose time as the block does. An AXI master that uses 700 ps of the 749.7 ps at
+600 MHz misses by 57 ps at 700 MHz, and a host fabric port that launched its doorbell 400 ps
+after the edge no longer fits in 357 ps.
+
+The slice's budget is the project's own, not the specification's, and scales with the period.
+Every slice port is registered beside its pin and the top's spine register sits at most one channel
+away, so the slice keeps 40% of the period for its pin-to-register wire and the top takes 60% for
+its clamps and the channel.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade met 833 ps with 93% of the slice's cells RVT, and SLVT was 3.8% of the cells of
+all levels, so most of the speed can come from the cells. In the kit's SS Liberty a NAND2 at mid
+load takes 27 ps in RVT, 22 ps in LVT and 19 ps in SLVT. The slice's worst internal path, from
+u_event_update.live to the live_q registers of u_ring_cache, takes 703 ps from the launch clock
+pin to D. It passes a ripple of eight full-adder cells, a compare and a select that drives 14
+loads at a 139 ps slew, and its capture clock arrives 35 ps before its launch clock. At 714 ps it
+has about 606 ps, so it must become about 97 ps (14%) faster. LVT takes about 19% off a gate but
+nothing off the wires between gates.
+
+The levers are taken in this order:
+
+1. Threshold swaps: LVT in place of RVT wherever the slack is short, and SLVT where LVT is not
+   enough, within the 32% share. They cost no area (see Area).
+2. A faster adder structure from synthesis in place of the ripple.
+3. Sizing and buffering of the high-fanout selects, such as the one with 14 loads.
+4. Useful skew on the cache entries.
+
+The RTL is not changed for the grade, and rtl/ and tb/ stay locked. At the top, the spine's
+stop-to-stop paths and the east work merge are the other paths to watch, because their wires do
+not speed up with the cells. The stops stand one a column, about 146 um apart.
+
+Reset paths
+~~~~~~~~~~~
+
+Every path from rst_n keeps its bound of one period, a maximum delay that ignores clock latency
+and has no hold check, as in release 1.1. The registers behind the clamps had 806 ps of it at
+833 ps and have 806 - 119 = 687 ps at 714 ps. In release 1.1 the slowest of them, a spine stop
+register in the east column, is reached in 784 ps: 232 ps from the pin to the far pass nets and
+552 ps from there through the clamps and the merges. That is 784 - 687 = 97 ps too slow at 714 ps.
+
+Rebuilding rst_n's buffering alone cannot find 97 ps. The pin stays at the west end of the spine,
+and the far pass gates are 346 um away. A repeated M6 wire costs about 0.46 ps/um, so the wire
+alone takes 346 x 0.46 = 159 ps, and with the repeaters and the reset gate in front of each pass
+net rst_n needs about 180 ps to the far pass nets however it is buffered. The budget is therefore
+split in two:
+
+============================================  ============  =============
+segment                                       release 1.1   1.4 GHz grade
+============================================  ============  =============
+rst_n pin to the far pass nets                232 ps        about 180 ps
+pass nets through clamps and merges to stops  552 ps        about 505 ps
+whole path, against the bound                 784 of 806    685 of 687
+============================================  ============  =============
+
+The rebuilt repeater chain gives 232 - 180 = 52 ps, and the clamp-to-stop logic must give the
+other 552 - 505 = 47 ps. It is the first place for faster cells. The flow builds rst_n's repeaters
+from the synthesized netlist, since the grade has no ECO stage. The same clamp-to-stop logic
+carries the slice outputs on their functional paths, which lose the whole 119 ps as well.
+
+The regulator's hold follows the period. One period bounds both n_pwr_req and the paths to the
+clamps, so the regulator must keep VDD_RING up for 714 ps after n_pwr_req falls in this grade (see
+Regulator hold).
+
+scan_out
+~~~~~~~~
+
+scan_out keeps its 50% output delay in every mode, so in func, func_off and mbist it has 357 ps
+inside the block, 59.5 ps less than before. Two paths end there. rst_n reaches scan_out[26] in
+372 ps in release 1.1, 15 ps more than 357 ps. The path from a slice's last scan flop through its
+clamp to scan_out met flat timing by 44 ps at 833 ps, which becomes 44 - 59.5 = about -15 ps at
+714 ps. Both paths also hold the hold buffers that keep port hold at FF at about +6 ps, and a
+buffer taken out for setup at SS gives up roughly half its delay of hold margin at FF.
+
+Both paths are reported at SS and FF from the first placement and are closed by faster cells and
+the pin-side buffering first. Only if they still miss may they get, in the modes where scan_mode is
+0, a setup bound of their own with its written reason: scan_out is read only in shift, where
+scan_mode holds every clamp open. Their hold check stays, and neither becomes a full false path.
+
+Area
+~~~~
+
+The slice's outline is fixed, and its utilization target stays 63% within the project's band of
+3 points (60 to 66%). It is a pass or fail figure of the grade after placement and on the routed
+slice, measured as for release 1.1. The core is 131.22 x 131.22 = 17,219 um\ :sup:`2`, and
+release 1.1's slice leaves this room:
+
+=============  ===========  ======================  ================================
+slice          utilization  area used (um2)         left below 66% (um2)
+=============  ===========  ======================  ================================
+placed         62.9%        10,831                  17,219 x 3.1% = 534
+routed         64.6%        11,123                  17,219 x 1.4% = 241
+=============  ===========  ======================  ================================
+
+About 240 um\ :sup:`2` are left on the routed slice, the area of some 2,350 BUFx4 cells. Threshold
+swaps cost no area, since the kit's R, L and SL cells share their footprints, so the speed comes
+from swaps first. Sizing, buffering, the faster adder and hold repair are held to that room. A miss
+is listed as pending with its figure. The top's channels stay at most 12 um, as placed.
+
+Power and IR
+~~~~~~~~~~~~
+
+Dynamic power rises with the clock, by 1.4 / 1.2 = 1.17, and leakage with the share of LVT and
+SLVT cells. The SRAMs' power for IR follows their access rate, so the specification's 6 and 5 mW
+become 6 x 1.17 = 7.0 mW and 5 x 1.17 = 5.84 mW (rounded up), and a slice counts
+2 x 7.0 + 5.84 = 19.84 mW of SRAM power instead of 17 mW.
+
+The split stays as in section Bumps and IR drop: 0.4% in the slice and 2.0% in the top at the
+workload's power, summed and scaled by 1.25 to at most 3%. Release 1.1's drops at the workload's
+power, scaled by 1.17 before the new leakage, give:
+
+=========  ===============  ===============  ================  ==============================
+supply     slice, 1.2 GHz   top, 1.2 GHz     slice and top,    summed x 1.25, 1.4 GHz
+                                             1.4 GHz
+=========  ===============  ===============  ================  ==============================
+VDD        none             1.32%            none and 1.54%    1.54 x 1.25 = 1.93%
+VDD_RING   0.27%            1.67%            0.32% and 1.95%   (0.32 + 1.95) x 1.25 = 2.84%
+VSS        0.27%            1.64%            0.32% and 1.92%   (0.32 + 1.92) x 1.25 = 2.80%
+=========  ===============  ===============  ================  ==============================
+
+The sums fit 3%, but the top's VDD_RING drop of 1.95% leaves 0.05 points of its 2.0% share before
+the leakage grows. The top's grid must therefore gain margin inside the same bumps: wider or
+denser M8 straps over the slices, and more via cuts where the spine's M2 to M4 stacks meet the
+worst VSS point. The slice keeps about 0.08 points of its 0.4%.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Each grade has its own sign-off configurations and release runs. The grade's configurations
+include its limits, point their designs at the patched copy of release 1.1's RTL, and carry the
+``[frozen]`` tables of section Footprint. Every own script runs on the grade's final netlists: scan
+shift through every chain, BIST clean and with a stuck bit, the four-state and reset isolation
+runs with their bad cases, the slices-off simulation, the equivalence proof against release 1.1's
+RTL, check-upf against the patched UPF, flat timing with the slices at 714 ps and 1.428 ns, the
+hand-off timing check, and the measured targets (slice utilization placed and routed, channels,
+SLVT share, insertion delay and the summed IR drop).
+
+``make signoff`` signs off both grades from a clean checkout, release 1.1's steps first and then
+the grade's, and fails on any failure. ``make signoff-1200`` and ``make signoff-1400`` run one
+grade alone. ``make handoff`` writes the 1.2 GHz grade's views to build/handoff and the 1.4 GHz
+grade's to build/handoff_1400, each with its own SDC and the patched UPF (Hand-off views, section
+Release 1.2).
+
+The period is not relaxed. If three different, well-founded implementation attempts cannot close
+714 ps, the failing path is recorded with its report and the grade's period stays listed in
+signoff/pending with the best period reached and its cause. Hand-off then goes on from the best
+routed database, and the README says that the grade is not signed off. A pipeline change would be
+a new RTL release with a review of its own.
+
+Results
+~~~~~~~
+
+- RESULTS-TO-COME
