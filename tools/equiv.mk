@@ -66,9 +66,12 @@ equiv_work = $(or $(EQUIV_WORK_$(1)),build/$(1))
 
 # $(call equivalence,LEVEL,FOLDER,EXPECTED EXIT,EXTRA JOB OPTIONS[,NETLIST]). eqcheck refuses a path
 # through a link and inputs in its working folder, so it runs in the real folder with the inputs in
-# in/.
+# in/. readlink -f gives nothing for a folder whose parent is missing, so the folder is made first.
 equivalence = netlist="$(or $(5),$(EQUIV_NETLIST_$(1)),$(call equiv_netlist,$(1)))"; \
-	work=$$(readlink -f $(call equiv_work,$(1)))/$(2); \
+	mkdir -p $(call equiv_work,$(1)) || exit 1; \
+	real=$$(readlink -f $(call equiv_work,$(1))); \
+	if [ -z "$$real" ] || [ ! -d "$$real" ]; then echo "FAIL no real path of $(call equiv_work,$(1))"; exit 1; fi; \
+	work=$$real/$(2); \
 	if [ -z "$$netlist" ] || [ ! -f "$$netlist" ]; then echo "FAIL no netlist of $(1)"; exit 1; fi; \
 	echo "equivalence of $(1): $$netlist against its RTL in $$work"; \
 	rm -rf $$work && mkdir -p $$work/in || exit 1; \

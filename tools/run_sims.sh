@@ -65,6 +65,7 @@ run_offsim() {
   local files
   local defines=()
   local check=()
+  local simulator=$POPPY
   mkdir -p "$folder"
 
   if [ "$mode" = rtl ]; then
@@ -89,9 +90,13 @@ run_offsim() {
            tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv "${NETLIST_CELLS[@]}")
     defines=(+define+NETLIST "+define+SEQUENCER_STATE=$NETLIST_STATE" -nospecify -initreg random:1)
     check=(--cell-flops)
+
+    # One simulating thread in a fixed order (--repeat). With several, this run's time on the
+    # same build went from 23 minutes to more than two hours, with the same values in the dump.
+    simulator="poppy sim --threads 1 --repeat --build-threads $THREADS"
   fi
 
-  $POPPY --top offsim_tb -I tests/offsim "${defines[@]}" +define+DUMP_FILE=\"$folder/offsim.vcd\" \
+  $simulator --top offsim_tb -I tests/offsim "${defines[@]}" +define+DUMP_FILE=\"$folder/offsim.vcd\" \
     tests/offsim/offsim_tb.sv "${files[@]}" --x-initial 0 +vcd_arrays > "$folder/sim.log" 2>&1
   local bench=$?
   summary "$folder/sim.log" $bench
