@@ -69,6 +69,16 @@ verdict_pass() {
   tail -1 "$step_log" | grep -q '^SIGNOFF PASS'
 }
 
+# Time limits of the simulation steps, past which a step fails. The short runs took 8 to 45 s in
+# release runs. The slices-off run took 23 to 25 minutes there on four simulator threads, and takes
+# 9 minutes alone on one (534 and 557 s). Each limit is about six times a run alone, which leaves room
+# for a machine loaded by sign-off and still stops a run that has stalled, as one did for two hours.
+short_sim_limit=300
+offsim_limit=3600
+limit() {
+  bash scripts/time_limit.sh "$@"
+}
+
 # Own scripts that need only the final layouts and netlists, beside the top's sign-off run. Release
 # 1.1's top is the reset isolation ECO: its netlist and layout are in build/rcm_top_eco/out.
 eco_netlist=build/rcm_top_eco/out/rcm_top.v
@@ -81,14 +91,19 @@ own_scripts() {
   step equiv-rcm_slice build $make --no-print-directory equiv-rcm_slice EQUIV_THREADS="$own_threads"
   step equiv-rcm_top_eco eco $make --no-print-directory equiv-rcm_top_eco EQUIV_THREADS="$own_threads"
   step equiv-bad-rcm_top_eco eco $make --no-print-directory equiv-bad-rcm_top_eco EQUIV_THREADS="$own_threads"
-  step scansim-rcm_slice build env THREADS="$own_threads" bash tools/run_sims.sh scansim rcm_slice
-  step scansim-rcm_top eco env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" bash tools/run_sims.sh scansim rcm_top
-  step fourstate-netlist eco env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" bash tools/run_sims.sh fourstate netlist
-  step bistsim-netlist eco env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" bash tools/run_sims.sh bistsim netlist
-  step offsim-netlist eco env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" NETLIST_STATE="$offsim_state" \
-    bash tools/run_sims.sh offsim netlist
-  step reset-netlist eco env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" bash tools/run_sims.sh reset
-  step sims-bad-cases "" env THREADS="$own_threads" bash tools/run_sims.sh cases
+  step scansim-rcm_slice build limit $short_sim_limit env THREADS="$own_threads" \
+    bash tools/run_sims.sh scansim rcm_slice
+  step scansim-rcm_top eco limit $short_sim_limit env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" \
+    bash tools/run_sims.sh scansim rcm_top
+  step fourstate-netlist eco limit $short_sim_limit env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" \
+    bash tools/run_sims.sh fourstate netlist
+  step bistsim-netlist eco limit $short_sim_limit env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" \
+    bash tools/run_sims.sh bistsim netlist
+  step offsim-netlist eco limit $offsim_limit env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" \
+    NETLIST_STATE="$offsim_state" bash tools/run_sims.sh offsim netlist
+  step reset-netlist eco limit $short_sim_limit env THREADS="$own_threads" NETLIST_TOP="$eco_netlist" \
+    bash tools/run_sims.sh reset
+  step sims-bad-cases "" limit $short_sim_limit env THREADS="$own_threads" bash tools/run_sims.sh cases
 }
 
 # Own scripts that read both sign-off runs' outputs
