@@ -10,6 +10,7 @@ SHELL := /bin/bash
 -include flow/handoff_sdc.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/grade_checks.mk
 
 .PHONY: all model bench sims test-model ci signoff signoff-slice signoff-top signoff-eco
 
