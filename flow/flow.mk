@@ -144,6 +144,7 @@ $$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/4_cts.odb build/$(1)/stamps/route
 $$(RESULTS_$(1))/6_final.odb: $$(RESULTS_$(1))/5_route.odb
 	$$(FLOW_$(1)) clean_finish
 	$$(FLOW_$(1)) finish
+	$$(FINISH_ECO_$(1))
 
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 floorplan-$(1): $$(RESULTS_$(1))/2_floorplan.odb

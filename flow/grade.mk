@@ -45,3 +45,25 @@ VIEW_SDC_rcm_top_1400 := $(GRADE_SDC)/rcm_top_func.sdc
 
 # The router's own settings of the grade's levels
 include tools/router_grade.mk
+
+# The grade's top ends with an ECO on its final database (flow/scripts/1400/top_final_eco.tcl):
+# threshold swaps alone, on the paths under 25 ps of setup slack at SS in the functional mode, on cells
+# whose hold slack at FF stays 10 ps or more. The final DEF and netlist are written again and the GDS
+# merged again from them. The finish is redone when the script or these settings change.
+FINAL_ECO_SETUP_MARGIN := 25
+FINAL_ECO_HOLD_KEEP := 10
+GRADE_TOP_RESULTS := $(CURDIR)/build/rcm_top_1400/flow/results/asap7/rcm_top_1400/base
+FINISH_ECO_rcm_top_1400 = cp $(GRADE_TOP_RESULTS)/6_final.odb $(GRADE_TOP_RESULTS)/6_final_before_eco.odb && \
+	mkdir -p build/rcm_top_1400/reports && \
+	LIBERTY_SLOW="$(LIBERTY_slow) $(MACRO_LIBERTY_slow_rcm_top_1400)" \
+	LIBERTY_FAST="$(LIBERTY_fast) $(MACRO_LIBERTY_fast_rcm_top_1400)" ECO_SDC=$(GRADE_SDC)/rcm_top_func.sdc \
+	ECO_SPEF=$(GRADE_TOP_RESULTS)/6_final.spef ECO_RESULTS=$(GRADE_TOP_RESULTS) \
+	FINAL_ECO_SETUP_MARGIN=$(FINAL_ECO_SETUP_MARGIN) FINAL_ECO_HOLD_KEEP=$(FINAL_ECO_HOLD_KEEP) \
+	$(call router_script,flow/scripts/1400/top_final_eco.tcl,$(GRADE_TOP_RESULTS)/6_final_before_eco.odb,$(GRADE_TOP_RESULTS)/6_final.odb) \
+		> build/rcm_top_1400/reports/final_eco.log 2>&1 || { tail -20 build/rcm_top_1400/reports/final_eco.log; false; }; \
+	grep '^final eco: [^ ]* *[0-9]*\|^final eco: \(before\|after\|setup\)' build/rcm_top_1400/reports/final_eco.log; \
+	$(FLOW_rcm_top_1400) do-gds
+
+build/rcm_top_1400/stamps/finish.hash: FORCE
+	@$(STAMP) $@ flow/scripts/1400/top_final_eco.tcl --text "$(FINAL_ECO_SETUP_MARGIN) $(FINAL_ECO_HOLD_KEEP)"
+$(GRADE_TOP_RESULTS)/6_final.odb: build/rcm_top_1400/stamps/finish.hash

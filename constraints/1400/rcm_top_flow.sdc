@@ -31,3 +31,9 @@ set west_share 50
 set east_share 40
 set axi_share 45
 source build/eco/reset_isolation/constraints/rcm_top_ports.tcl
+
+# The flow reads the forwarded n_axi_clk with both corners in one session, and sign-off, one corner
+# at a time, read the hold of the AXI outputs at FF up to 11 ps worse (run 049). The flow keeps 10 ps
+# more hold on them than the port budget asks.
+set_output_delay {*}$axi -min -10 [get_ports {n_axi_awready n_axi_wready n_axi_bvalid n_axi_bresp[*]
+  n_axi_arready n_axi_rvalid n_axi_rdata[*] n_axi_rresp[*]}]
