@@ -12,9 +12,13 @@ SHELL := /bin/bash
 -include flow/eco.mk
 -include flow/grade_checks.mk
 
-.PHONY: all model bench sims test-model ci signoff signoff-slice signoff-top signoff-eco
+.PHONY: all model bench sims test-model ci signoff signoff-1200 signoff-1400 signoff-slice signoff-top signoff-eco \
+	signoff-slice-1400 signoff-top-1400 grade-1400
 
-all: final-rcm_top final-rcm_top_eco
+all: final-rcm_top final-rcm_top_eco grade-1400
+
+# The 1.4 GHz grade's levels with their views
+grade-1400: final-rcm_slice_1400 views-rcm_slice_1400 final-rcm_top_1400 views-rcm_top_1400
 
 # Protocol models, outside CI
 model:
@@ -50,11 +54,17 @@ RECORD ?= 0
 signoff_record = $(if $(filter 1,$(RECORD)),--record)
 
 # Whole sign-off of a clean checkout: both levels and the ECO on the top built, sign-off's release
-# runs of the slice and then the ECO top, and every own script on the same build. The summary is in build/signoff.summary.
-signoff:
+# runs of the slice and then the ECO top, and every own script on the same build; then the same for
+# the 1.4 GHz grade's slice and top. The summary is in build/signoff.summary.
+# make signoff-1200 and make signoff-1400 run one speed grade alone (release 1.1's 1.2 GHz grade, and
+# release 1.2's 1.4 GHz grade, which builds the 1.2 GHz layouts first since it keeps their footprint).
+GRADES := 1200 1400
+signoff-1200: GRADES := 1200
+signoff-1400: GRADES := 1400
+signoff signoff-1200 signoff-1400:
 	@test "$(RECORD)" != 1 || { echo "signoff: a release run can't record; use make signoff-slice signoff-eco RECORD=1"; false; }
-	+SIGNOFF_THREADS=$(SIGNOFF_THREADS) TOP_SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) OWN_THREADS=$(OWN_THREADS) MAKE="$(MAKE)" \
-		bash scripts/release_steps.sh
+	+GRADES="$(GRADES)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) TOP_SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) \
+		OWN_THREADS=$(OWN_THREADS) MAKE="$(MAKE)" bash scripts/release_steps.sh
 
 # A whole run of one level, outside a release
 signoff-slice: final-rcm_slice views-slice
@@ -66,3 +76,11 @@ signoff-top: signoff-slice final-rcm_top
 # Release 1.1's top: the reset isolation ECO on release 1.0's routed top
 signoff-eco: signoff-slice final-rcm_top_eco
 	signoff run signoff/rcm_top_reset_isolation.toml -j $(TOP_SIGNOFF_THREADS) $(signoff_record)
+
+# Whole runs of the 1.4 GHz grade's levels, outside a release; the top's levels check reads the
+# grade slice's own run
+signoff-slice-1400: final-rcm_slice_1400 views-rcm_slice_1400
+	signoff run signoff/rcm_slice_1400.toml -j $(SIGNOFF_THREADS) $(signoff_record)
+
+signoff-top-1400: signoff-slice-1400 final-rcm_top_1400
+	signoff run signoff/rcm_top_1400.toml -j $(TOP_SIGNOFF_THREADS) $(signoff_record)

@@ -54,6 +54,15 @@ eco_function_check() {
 eco_function_check &
 eco_function_pid=$!
 
+# The 1.4 GHz grade's function: its configurations' lock, design and bench, on the patched copies
+grade_function_check() {
+  local level=$1
+  make --no-print-directory eco-copy > "build/ci/${level}_function.log" 2>&1 \
+    && signoff run "signoff/$level.toml" --only lock,design,bench -j "$check_threads" \
+      --out "build/ci/${level}_function" >> "build/ci/${level}_function.log" 2>&1
+  echo $? > "build/ci/${level}_function.status"
+}
+
 # Own scripts and the reference model
 step model-tests python3 -m pytest -q tests tools
 step measure-cases make --no-print-directory measure-cases
@@ -82,6 +91,22 @@ step upf-eco make --no-print-directory check-upf-eco
 # The committed bump assignment, and so sign-off's feed points, must be the routed top's
 step bumps bash -c 'python3 scripts/gen_bumps.py build/rcm_top/out/rcm_top.def -o build/ci/bumps.csv && diff -q build/ci/bumps.csv flow/rcm_top/bumps.csv'
 
+# The 1.4 GHz grade: its slice routed with its views, which the grade's top places, and its top
+# through placement, with sign-off's constraints and taps on both placed layouts. The grade's function
+# checks start once the ECO's have ended, so that at most two run at a time.
+step grade-slice-flow make --no-print-directory place-rcm_slice_1400 final-rcm_slice_1400 views-rcm_slice_1400 \
+  THREADS="$flow_threads"
+step grade-top-place make --no-print-directory place-rcm_top_1400 THREADS="$flow_threads"
+step grade-slice-early signoff run signoff/rcm_slice_1400.toml --early build/rcm_slice_1400/out/placed.def -j "$flow_threads" \
+  --out build/ci/rcm_slice_1400_early
+step grade-top-early signoff run signoff/rcm_top_1400.toml --early build/rcm_top_1400/out/placed.def -j "$flow_threads" \
+  --out build/ci/rcm_top_1400_early
+wait "$eco_function_pid"
+grade_function_check rcm_slice_1400 &
+grade_slice_function_pid=$!
+grade_function_check rcm_top_1400 &
+grade_top_function_pid=$!
+
 # Slack, router violations and unrouted nets that signoff/pending does not list
 step slice-result python3 scripts/check_flow.py rcm_slice
 step top-result python3 scripts/check_flow.py rcm_top
@@ -95,8 +120,8 @@ step eco-equivalence make --no-print-directory equiv-rcm_top_eco
 step eco-equivalence-bad-case make --no-print-directory equiv-bad-rcm_top_eco
 
 # The function checks' verdicts
-wait "$slice_function_pid" "$top_function_pid" "$eco_function_pid"
-for level in rcm_slice rcm_top eco; do
+wait "$slice_function_pid" "$top_function_pid" "$grade_slice_function_pid" "$grade_top_function_pid"
+for level in rcm_slice rcm_top eco rcm_slice_1400 rcm_top_1400; do
   tail -3 "build/ci/${level}_function.log"
   step "$level-function" test "$(cat "build/ci/${level}_function.status" 2>/dev/null)" = 0
 done

@@ -11,6 +11,19 @@ own_threads=${OWN_THREADS:?set by the Makefile}
 make="${MAKE:-make} -j1"
 steps=build/signoff_steps
 summary=build/signoff.summary
+# Speed grades to sign off: 1200 is release 1.1 (the 1.2 GHz grade), 1400 the 1.4 GHz grade of
+# release 1.2. The 1.4 GHz grade needs the 1.2 GHz grade's layouts, whose footprint it keeps, so both
+# grades' builds run for either.
+grades=${GRADES:-1200 1400}
+for grade in $grades; do
+  case $grade in
+    1200|1400) ;;
+    *) echo "GRADES: unknown grade $grade"; exit 2 ;;
+  esac
+done
+grade() {
+  [[ " $grades " == *" $1 "* ]]
+}
 
 # make -n signoff lists the steps and runs none
 dry=0
@@ -113,6 +126,36 @@ after_signoff() {
   step check-handoff-sta eco $make --no-print-directory check-handoff-sta-eco
 }
 
+# The 1.4 GHz grade's own scripts on its final netlists and layouts (flow/grade_checks.mk), as
+# release 1.1's above
+own_scripts_1400() {
+  step check-floorplan-1400 build-1400 $make --no-print-directory check-floorplan-1400-slice \
+    check-floorplan-1400-top check-floorplan-1400-final
+  step check-floorplan-grade build-1400 $make --no-print-directory check-floorplan-grade check-floorplan-grade-case
+  step check-upf-1400 build-1400 $make --no-print-directory check-upf-1400
+  step measure-1400-slice build-1400 $make --no-print-directory measure-1400-slice
+  step equiv-rcm_slice_1400 build-1400 $make --no-print-directory equiv-rcm_slice_1400 EQUIV_THREADS="$own_threads"
+  step equiv-rcm_top_1400 build-1400 $make --no-print-directory equiv-rcm_top_1400 EQUIV_THREADS="$own_threads"
+  step equiv-bad-rcm_top_1400 build-1400 $make --no-print-directory equiv-bad-rcm_top_1400 EQUIV_THREADS="$own_threads"
+  step scansim-1400-slice build-1400 limit $short_sim_limit $make --no-print-directory scansim-1400-slice \
+    THREADS="$own_threads"
+  step scansim-1400-top build-1400 limit $short_sim_limit $make --no-print-directory scansim-1400-top \
+    THREADS="$own_threads"
+  step fourstate-1400 build-1400 limit $short_sim_limit $make --no-print-directory fourstate-1400 \
+    THREADS="$own_threads"
+  step bistsim-1400 build-1400 limit $short_sim_limit $make --no-print-directory bistsim-1400 \
+    THREADS="$own_threads"
+  step offsim-1400 build-1400 limit $offsim_limit $make --no-print-directory offsim-1400 THREADS="$own_threads"
+  step reset-1400 build-1400 limit $short_sim_limit $make --no-print-directory reset-1400 THREADS="$own_threads"
+}
+
+# The grade's own scripts that read both of its sign-off runs' outputs
+after_signoff_1400() {
+  step flat-timing-1400 build-1400 $make --no-print-directory flat-timing-1400 MEASURE_THREADS="$own_threads"
+  step measure-1400-top build-1400 $make --no-print-directory measure-1400-top
+  step check-handoff-sta-1400 build-1400 $make --no-print-directory check-handoff-sta-1400
+}
+
 if [ $dry -eq 0 ]; then
   rm -rf "$steps" "$summary"
   mkdir -p "$steps"
@@ -123,27 +166,61 @@ fi
 step build "" $make --no-print-directory final-rcm_slice views-rcm_slice final-rcm_top THREADS="$flow_threads"
 step eco-start build $make --no-print-directory check-eco-start check-eco-start-case
 step eco build $make --no-print-directory final-rcm_top_eco views-rcm_top_eco eco-timing THREADS="$flow_threads"
+# The 1.4 GHz grade's levels, from release 1.1's RTL at 714 ps in the 1.2 GHz grade's footprint
+if grade 1400; then
+  step build-1400 eco $make --no-print-directory final-rcm_slice_1400 views-rcm_slice_1400 final-rcm_top_1400 \
+    views-rcm_top_1400 THREADS="$flow_threads"
+fi
 
 # The own scripts beside both sign-off runs, one at a time; the slice's whole run first, which the
 # top's levels check reads from build/signoff/rcm_slice, then the ECO top's (at most 15 threads)
-slice_signoff=(verdict_pass signoff run signoff/rcm_slice.toml --release -j "$signoff_threads")
-top_signoff=(verdict_pass signoff run signoff/rcm_top_reset_isolation.toml --release -j "$top_signoff_threads")
-if [ $dry -eq 1 ]; then
-  step signoff-rcm_slice build "${slice_signoff[@]}"
-  step signoff-rcm_top_eco eco "${top_signoff[@]}"
-  echo "-- beside both sign-off runs, one at a time:"
-  own_scripts
-  echo "-- once signoff-rcm_top_eco has ended:"
-else
-  own_scripts > "$steps/own_scripts.out" 2>&1 &
-  own_pid=$!
-  step signoff-rcm_slice build "${slice_signoff[@]}"
-  step signoff-rcm_top_eco eco "${top_signoff[@]}"
+own_pids=()
+if grade 1200; then
+  slice_signoff=(verdict_pass signoff run signoff/rcm_slice.toml --release -j "$signoff_threads")
+  top_signoff=(verdict_pass signoff run signoff/rcm_top_reset_isolation.toml --release -j "$top_signoff_threads")
+  if [ $dry -eq 1 ]; then
+    step signoff-rcm_slice build "${slice_signoff[@]}"
+    step signoff-rcm_top_eco eco "${top_signoff[@]}"
+    echo "-- beside both sign-off runs, one at a time:"
+    own_scripts
+    echo "-- once signoff-rcm_top_eco has ended:"
+  else
+    own_scripts > "$steps/own_scripts.out" 2>&1 &
+    own_pid=$!
+    step signoff-rcm_slice build "${slice_signoff[@]}"
+    step signoff-rcm_top_eco eco "${top_signoff[@]}"
+  fi
+  after_signoff
+  if [ $dry -eq 0 ]; then
+    wait "$own_pid"
+    cat "$steps/own_scripts.out"
+  fi
 fi
-after_signoff
+
+# The 1.4 GHz grade: sign-off's release runs of its slice and top, and every own script on its
+# netlists
+if grade 1400; then
+  slice_signoff_1400=(verdict_pass signoff run signoff/rcm_slice_1400.toml --release -j "$signoff_threads")
+  top_signoff_1400=(verdict_pass signoff run signoff/rcm_top_1400.toml --release -j "$top_signoff_threads")
+  if [ $dry -eq 1 ]; then
+    step signoff-rcm_slice_1400 build-1400 "${slice_signoff_1400[@]}"
+    step signoff-rcm_top_1400 build-1400 "${top_signoff_1400[@]}"
+    echo "-- beside both sign-off runs of the grade, one at a time:"
+    own_scripts_1400
+    echo "-- once signoff-rcm_top_1400 has ended:"
+  else
+    own_scripts_1400 > "$steps/own_scripts_1400.out" 2>&1 &
+    own_pid_1400=$!
+    step signoff-rcm_slice_1400 build-1400 "${slice_signoff_1400[@]}"
+    step signoff-rcm_top_1400 build-1400 "${top_signoff_1400[@]}"
+  fi
+  after_signoff_1400
+  if [ $dry -eq 0 ]; then
+    wait "$own_pid_1400"
+    cat "$steps/own_scripts_1400.out"
+  fi
+fi
 [ $dry -eq 1 ] && exit 0
-wait "$own_pid"
-cat "$steps/own_scripts.out"
 
 # One line per step, in the order that make -n signoff lists
 bash "$0" --dry-run | awk '!/^--/ {print $1}' | while read -r name; do
