@@ -11,6 +11,7 @@ SHELL := /bin/bash
 -include flow/handoff.mk
 -include flow/eco.mk
 -include flow/grade_checks.mk
+-include flow/handoff_grade.mk
 
 .PHONY: all model bench sims test-model ci signoff signoff-1200 signoff-1400 signoff-slice signoff-top signoff-eco \
 	signoff-slice-1400 signoff-top-1400 grade-1400

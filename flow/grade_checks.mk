@@ -62,8 +62,8 @@ measure-1400-top:
 		--top-def $(GRADE_TOP_DEF) --block rcm_slice
 
 # Hand-off constraints and their timing, by the rules of flow/handoff_sdc.mk, with the grade's
-# constraints by mode (shift has none of its own), layouts and slice views, under build/handoff_1400
-HANDOFF_1400_OUT := build/handoff_1400
+# constraints by mode (shift has none of its own), layouts and slice views, under build/grade_checks/handoff
+HANDOFF_1400_OUT := $(GRADE_CHECKS_OUT)/handoff
 HANDOFF_TOP_rcm_slice_1400 := rcm_slice
 HANDOFF_TOP_rcm_top_1400 := rcm_top
 HANDOFF_SDC_MODES_rcm_slice_1400 := $(HANDOFF_SDC_MODES_rcm_slice)
@@ -197,3 +197,33 @@ check-1400:
 	@cat $(GRADE_CHECKS_SUMMARY)
 	@failures=$$(grep -vc ' PASS ' $(GRADE_CHECKS_SUMMARY)); \
 	echo "check-1400: $$(grep -c ' PASS ' $(GRADE_CHECKS_SUMMARY)) passed, $$failures failed"; test $$failures -eq 0
+
+# rst_n through the clamps and the slices' scan outputs to scan_out (G2, G4): on the placed top with
+# estimated wires and on the final top with extracted ones, at SS (setup) and FF (hold), in the
+# functional mode, and at SS in the other modes where scan_mode is 0
+GRADE_TOP_RESULTS_DIR := build/rcm_top_1400/flow/results/asap7/rcm_top_1400/base
+RESET_TIMING_1400 := $(foreach stage,place final,$(foreach corner,slow fast,build/rcm_top_1400/reports/reset_func_$(stage)_$(corner).txt)) \
+	build/rcm_top_1400/reports/reset_func_off_final_slow.txt build/rcm_top_1400/reports/reset_mbist_final_slow.txt
+reset_layout_place := $(GRADE_TOP_RESULTS_DIR)/3_place.odb
+reset_layout_final := $(GRADE_TOP_RESULTS_DIR)/6_final.odb
+reset_spef_place :=
+reset_spef_final := $(GRADE_TOP_RESULTS_DIR)/6_final.spef
+reset_tree_place := 0
+reset_tree_final := 1
+
+.PHONY: reset-timing-1400
+reset-timing-1400: $(RESET_TIMING_1400)
+	grep -h -E "^(mode|rst_n to the|rst_n through|slices')" $^
+
+define reset_timing_rule
+build/rcm_top_1400/reports/reset_$(1)_$(2)_$(3).txt: $$(reset_layout_$(2)) flow/scripts/1400/reset_timing.tcl
+	mkdir -p build/rcm_top_1400/reports
+	LIBERTY="$$(LIBERTY_$(3)) $$(MACRO_LIBERTY_$(3)_rcm_top_1400)" MODE_NAME=$(1) CORNER_NAME=$(3) \
+	MODE_SDC=$$(GRADE_SDC)/rcm_top_$(1).sdc LAYOUT_SPEF=$$(reset_spef_$(2)) TREE=$$(reset_tree_$(2)) \
+	$$(call router_script,flow/scripts/1400/reset_timing.tcl,$$<,$$@) > $$@.log 2>&1 || { tail -20 $$@.log; false; }
+	grep -v -E "^(read |\[WARNING STA-11|\[INFO)" $$@.log > $$@
+	rm $$@.log
+endef
+$(foreach stage,place final,$(foreach corner,slow fast,$(eval $(call reset_timing_rule,func,$(stage),$(corner)))))
+$(eval $(call reset_timing_rule,func_off,final,slow))
+$(eval $(call reset_timing_rule,mbist,final,slow))
