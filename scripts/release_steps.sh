@@ -147,6 +147,7 @@ own_scripts_1400() {
     THREADS="$own_threads"
   step offsim-1400 build-1400 limit $offsim_limit $make --no-print-directory offsim-1400 THREADS="$own_threads"
   step reset-1400 build-1400 limit $short_sim_limit $make --no-print-directory reset-1400 THREADS="$own_threads"
+  step reset-timing-1400 build-1400 $make --no-print-directory reset-timing-1400 THREADS="$own_threads"
 }
 
 # The grade's own scripts that read both of its sign-off runs' outputs
