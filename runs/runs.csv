@@ -47,3 +47,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 046,2026-12-22,c020ab7,both,ci,27.0,,7.8,,0,,,"make ci in a clean clone with 2+1 threads beside run 044: 27 passed in 54 min, no listed miss; not timed alone (commit not kept in the history; its files stand in c61b91d to a3b5e91)"
 047,2026-12-22,b0feef1,both,release,27.0,0,7.8,,0,7428,49760,make signoff on a clean clone: 23 steps passed in 60 min; SIGNOFF PASS rcm_slice 29 passed and rcm_top_reset_isolation 31 passed as release runs with the record compared; make handoff wrote 31 views from the ECO database in 46 s
 048,2026-12-22,56aedde,both,ci,,,,,,,,make ci alone in a clean clone (flow 6 threads; checks 4): 27 passed in 15 min; no listed miss
+049,2026-12-22,1c2e5d4,rcm_top_1400,route,2.1,0,5.8,,,7478,49715,"the 1.4 GHz grade: slice closed at its first build (sign-off +10.1/+9.4 ps); top levers A to I: router repair settings in the database, scan_in timed at speed, 25/15 ps margins, AXI output hold margin, threshold-swap ECO on the final database, an M4 pair along each spine edge (IR VSS 2.68% to 1.92%); sign-off slack and ir pass"
+050,2026-12-22,12dbf83,rcm_slice_1400,signoff,10.1,0,9.4,,0,6621,34442,whole sign-off of the grade slice with --record in 31 min: SIGNOFF PASS 29 passed; frozen 4/4; 47.41 mW
+051,2026-12-22,ff70bd1,rcm_top_1400,signoff,2.1,0,5.8,,0,7478,30419,whole sign-off of the grade top with --record on 11 threads in 37 min: SIGNOFF PASS 30 passed; frozen 4/4; 388.29 mW; ir 1.60/1.95/1.92%; 212403 unjudged drc markers
+052,2026-12-22,29fb8cb,rcm_top_eco,sims,,,,,,,,slices-off netlist run on one simulator thread: 534 s and 557 s with equal dumps (four threads: 3 min to more than 2 h on the same build); simulation steps under time limits; ECO equivalence in its build folder

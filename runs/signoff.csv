@@ -17,6 +17,24 @@ rcm_slice,setup_slack_ns,0.029604
 rcm_slice,synth_cells,32891
 rcm_slice,timed_endpoints,63684
 rcm_slice,wire_length_um,295881
+rcm_slice_1400,bench_cycles,3000
+rcm_slice_1400,bench_hit_events_per_kcycle,1000
+rcm_slice_1400,bench_miss_fetch_cycles,10
+rcm_slice_1400,bench_swaps_per_kcycle,547
+rcm_slice_1400,bench_workload_end_ns,6657
+rcm_slice_1400,bench_workload_start_ns,4515
+rcm_slice_1400,cell_area_um2,6620.87
+rcm_slice_1400,core_area_um2,17218.7
+rcm_slice_1400,die_area_um2,17790.2
+rcm_slice_1400,excepted_endpoints,0
+rcm_slice_1400,exceptions,5
+rcm_slice_1400,hold_slack_ns,0.009414
+rcm_slice_1400,period_ns,0.714
+rcm_slice_1400,power_mw,47.4115
+rcm_slice_1400,setup_slack_ns,0.010109
+rcm_slice_1400,synth_cells,34442
+rcm_slice_1400,timed_endpoints,63684
+rcm_slice_1400,wire_length_um,301684
 rcm_top,bench_cycles,3000
 rcm_top,bench_hit_events_per_kcycle,1000
 rcm_top,bench_miss_fetch_cycles,10
@@ -36,6 +54,25 @@ rcm_top,setup_slack_ns,0.028117
 rcm_top,synth_cells,30636
 rcm_top,timed_endpoints,92438
 rcm_top,wire_length_um,794714
+rcm_top_1400,bench_cycles,3000
+rcm_top_1400,bench_hit_events_per_kcycle,1000
+rcm_top_1400,bench_miss_fetch_cycles,10
+rcm_top_1400,bench_swaps_per_kcycle,547
+rcm_top_1400,bench_workload_end_ns,6657
+rcm_top_1400,bench_workload_start_ns,4515
+rcm_top_1400,cell_area_um2,7478.11
+rcm_top_1400,core_area_um2,32332.5
+rcm_top_1400,die_area_um2,202341
+rcm_top_1400,excepted_endpoints,15442
+rcm_top_1400,exceptions,16
+rcm_top_1400,hold_slack_ns,0.005804
+rcm_top_1400,max_delays_ns,12.142
+rcm_top_1400,period_ns,0.714
+rcm_top_1400,power_mw,388.285
+rcm_top_1400,setup_slack_ns,0.002106
+rcm_top_1400,synth_cells,30419
+rcm_top_1400,timed_endpoints,92437
+rcm_top_1400,wire_length_um,805517
 rcm_top_reset_isolation,bench_cycles,3000
 rcm_top_reset_isolation,bench_hit_events_per_kcycle,1000
 rcm_top_reset_isolation,bench_miss_fetch_cycles,10
