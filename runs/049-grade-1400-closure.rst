@@ -10,8 +10,8 @@ lever was judged on the routed layout and, where the flow's figure was near zero
 Slice
 -----
 
-The first build closed. Synthesis at 714 ps gave 32,894 cells (1.2 GHz: 32,891) with more LVT and
-SLVT; after placement and repair setup was +34.5 ps (worst path u_prefetch.stale to
+The first build closed. Synthesis at 714 ps gave 34,445 cells (1.2 GHz: 32,894), 4.7% more, with
+more LVT and SLVT; after placement and repair setup was +34.5 ps (worst path u_prefetch.stale to
 u_event_queue.u_return.head_data), 63% utilization, 7.8% SLVT. Routed: +7.6 ps setup and +9.7 ps
 hold in the flow's report, 65% utilization, 39,808 cells (LVT 4,986, SLVT 3,713, RVT 31,109, 9.3%
 SLVT). Sign-off's slack check: setup +10.1 ps (an input port path, ev_data[31] to the event queue),

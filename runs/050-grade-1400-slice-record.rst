@@ -18,7 +18,7 @@ beside other runs), 31 minutes:
    PASS  mutants      2 of 2 items passed, 1598 s
    SIGNOFF PASS rcm_slice_1400: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Figures written to ``runs/signoff.csv``: 34,442 cells after synthesis with scan, setup +10.1 ps,
+Figures written to ``runs/signoff.csv``: 34,442 cells after synthesis (sign-off's count), setup +10.1 ps,
 hold +9.4 ps, 47.41 mW at TT (1.2 GHz: 40.58 mW), bench 1000 hits and 547 swaps per kcycle and a
 miss-to-fetch of 10 cycles, 63,684 timed endpoints. The frozen check holds the
 outline, pins and pin order of the 1.2 GHz grade's routed slice. One mutant of the control draw
