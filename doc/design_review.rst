@@ -289,7 +289,7 @@ release 1.2 speed grade at 1.4 GHz.
        and the plan, Interface and the integration notes give each grade's outside times in ps.
      - flat timing of the grade at 714 ps and 1.428 ns in ``make signoff-1400``, the grade's
        hand-off SDC in build/handoff_1400 and the hand-off timing check on it, with the integration
-       notes' tables checked against its port delays, run RUN-TO-COME
+       notes' tables checked against its port delays, runs 051 and 053
    * - G2
      - scan_out keeps its 50% output delay in every mode, so it has 357 ps inside the block at
        714 ps. rst_n reaches scan_out[26] in 372 ps in release 1.1, and a slice's last scan flop
@@ -300,7 +300,9 @@ release 1.2 speed grade at 1.4 GHz.
        buffering first. Only if they still miss do they get a setup bound of their own where
        scan_mode is 0, with its written reason, keeping hold, never a full false path.
      - the grade's placed and routed timing reports of the rst_n and scan_out paths at SS and FF,
-       and the top's sign-off in func and mbist in ``make signoff-1400``, run RUN-TO-COME
+       and the top's sign-off in func and mbist in ``make signoff-1400`` (``make reset-timing-1400``),
+       runs 049 and 053: +1.5 ps at SS and +72.2 ps of hold at FF on the final top, no bound of
+       their own
    * - G3
      - The plan let the slice's utilization rise above 63% in the fixed outline and only report it.
        The slice was 62.9% placed and 64.6% routed in release 1.1, and at 714 ps the faster adder,
@@ -311,7 +313,7 @@ release 1.2 speed grade at 1.4 GHz.
        are held to the 241 um\ :sup:`2` left on the routed slice. A miss is listed as pending with
        its figure.
      - the grade's measured utilization of the placed and the routed slice in
-       ``make signoff-1400``, run RUN-TO-COME
+       ``make signoff-1400``, run 053: 63.4% placed and 65.1% routed
    * - G4
      - Rebuilding rst_n's buffering cannot find the 97 ps that the rst_n-to-stop paths lack at
        714 ps (784 ps of 806 in release 1.1, against 687). The far pass gates are 346 um from the
@@ -322,4 +324,5 @@ release 1.2 speed grade at 1.4 GHz.
        them through the clamps and merges to the stop registers, and the clamp-to-stop logic is
        the first place for faster cells.
      - the grade's timing report of rst_n to the pass nets and to the stop registers at SS, and the
-       top's sign-off in ``make signoff-1400``, run RUN-TO-COME
+       top's sign-off in ``make signoff-1400``, runs 049 and 053: 194.7 ps to the farthest pass
+       net, +74.2 ps to the registers

@@ -1102,4 +1102,21 @@ a new RTL release with a review of its own.
 Results
 ~~~~~~~
 
-- RESULTS-TO-COME
+- 714 ps closed at both levels; nothing of the grade is pending. The slice closed at its first
+  build by threshold swaps alone (34,445 cells synthesized, 9.3% SLVT, 63.4% placed and 65.1%
+  routed), so the adder structure, select buffering and useful skew were not needed (run 049). Its
+  whole sign-off passed with setup +10.1 ps and hold +9.4 ps (run 050).
+- The top took nine attempts, each judged on its routed layout and by sign-off's slack check where
+  the flow's figure was near zero: the router's repair settings for area against period, the
+  scan_in ports timed at speed, larger repair margins, more hold on the AXI outputs, a threshold-swap
+  ECO stage on the final database, and one more M4 pair along each edge of the spine (run 049). Its
+  whole sign-off passed with setup +2.1 ps and hold +5.8 ps, 388.29 mW at TT and 20.3% SLVT (run
+  051).
+- rst_n reaches the farthest pass net in 194.7 ps and the registers behind the clamps with +74.2 ps
+  of the one-period bound; scan_out is reached from rst_n with +39.5 ps and from the slices' scan
+  flops with +1.5 ps, so those paths needed no bound of their own (run 049, make
+  reset-timing-1400).
+- The top's static drop at 1.17 times the power: 1.60% VDD, 1.95% VDD_RING and 1.92% VSS, from
+  2.23%, 1.95% and 2.68% before the grid's new M4 pairs; summed with the slice's 0.32% and scaled
+  by 1.25: 2.00%, 2.84% and 2.79% (runs 049 and 053).
+- ``make signoff`` on a clean clone signed off both grades (run 053).
