@@ -51,3 +51,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 050,2026-12-22,12dbf83,rcm_slice_1400,signoff,10.1,0,9.4,,0,6621,34442,whole sign-off of the grade slice with --record in 31 min: SIGNOFF PASS 29 passed; frozen 4/4; 47.41 mW
 051,2026-12-22,ff70bd1,rcm_top_1400,signoff,2.1,0,5.8,,0,7478,30419,whole sign-off of the grade top with --record on 11 threads in 37 min: SIGNOFF PASS 30 passed; frozen 4/4; 388.29 mW; ir 1.60/1.95/1.92%; 212403 unjudged drc markers
 052,2026-12-22,29fb8cb,rcm_top_eco,sims,,,,,,,,slices-off netlist run on one simulator thread: 534 s and 557 s with equal dumps (four threads: 3 min to more than 2 h on the same build); simulation steps under time limits; ECO equivalence in its build folder
+053,2026-12-23,eb3766f,both,release,2.1,0,5.8,,0,7478,49715,"make signoff of both grades and make handoff on a clean clone: 43 steps passed in 139 min; SIGNOFF PASS rcm_slice 29, rcm_top_reset_isolation 31, rcm_slice_1400 30, rcm_top_1400 31 as release runs with the records compared; 31 views in build/handoff and 31 in build/handoff_1400"
+054,2026-12-22,b698f97,both,ci,,,,,,,,make ci in a clean clone with 2+1 threads beside runs 051 and 053: 33 passed in 43.5 min; no listed miss; not timed alone

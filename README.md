@@ -1,6 +1,7 @@
 # Muntinlupa-RCM
 
-Muntinlupa-RCM is the ring context manager of a USB4 host router, in ASAP7 at 1.2 GHz. It keeps
+Muntinlupa-RCM is the ring context manager of a USB4 host router, in ASAP7, in two speed grades of
+one footprint: 1.2 GHz (release 1.1) and 1.4 GHz (release 1.2), each at SS. It keeps
 the 256-bit contexts of 512 transmit and 512 receive rings, turns doorbells, completions and
 descriptor returns into descriptor fetches and work for two DMA engines, and holds the registers,
 memory BIST control and power sequencer. Eight identical slices (`rcm_slice`, 64 rings of each
@@ -14,11 +15,54 @@ The picture is the routed top of release 1.0 (run 041), drawn by OpenROAD from i
 ECO adds 12 cells and 16 rerouted nets in its spine, shown in the picture under Release 1.1. The plan's
 slice floorplan section shows the routed slice.
 
-**Status.** Release 1.1 is release 1.0's slice with the reset isolation ECO on its routed top
-(commit b0feef1). `make signoff` on a clean clone of that commit passed all 23 steps (run 047):
-the slice and the ECO top end in SIGNOFF PASS as sign-off's release runs, with their figures
-compared with `runs/signoff.csv`, and every own script passes on the ECO's netlist. `make handoff`
-then wrote 31 views. `signoff/pending` is empty.
+**Status.** Release 1.2 (commit eb3766f) adds the 1.4 GHz speed grade beside release 1.1's
+1.2 GHz grade, which builds and signs off exactly as before. `make signoff` on a clean clone of
+that commit signs off both grades: all 43 steps passed (run 053), with the slice and the ECO top of
+the 1.2 GHz grade and the slice and top of the 1.4 GHz grade each in SIGNOFF PASS as sign-off's
+release runs, their figures compared with `runs/signoff.csv`, and every own script passing on both
+grades' netlists. `make handoff` then wrote 31 views for each grade. `signoff/pending` is empty;
+nothing of the grade stays pending.
+
+## Release 1.2
+
+- **What it adds, and why:** a faster speed grade of the same design for routers that want more
+  headroom per link: the core clock at 714 ps (1.4 GHz) at SS in func, func_off and mbist,
+  axi_clk and the forwarded n_axi_clk at 1.428 ns (700 MHz, since the locked RTL divides clk by
+  two), shift at 10 ns. The grade keeps the 1.2 GHz grade's outlines (slice 133.38 x 133.38 um, die
+  583.52 x 346.76 um), pins and pin order, bumps, SRAM and slice placement, so the chip's floorplan
+  and package do not change; its interfaces do: the host fabric and DMA engines run at 1.4 GHz, the
+  AXI master at 700 MHz, and the outside time falls to 357 ps west, 286 ps east and 643 ps north,
+  and the regulator holds VDD_RING one period (714 ps) after n_pwr_req falls (Plan, section
+  Release 1.2; Interface; Integration notes).
+- **How:** release 1.1's RTL (`rtl/` with `eco/reset_isolation/rtl.patch` applied to a copy) is
+  synthesized at 714 ps, so the clamp enable (iso_n AND rst_n) OR scan_mode is synthesized rather
+  than an ECO; `rtl/` and `tb/` stay locked. The grade's levels `rcm_slice_1400` and `rcm_top_1400`
+  (`flow/grade.mk`) build into folders of their own from the 1.2 GHz grade's scripts, with the
+  grade's constraints in `constraints/1400`. The slice closed at its first build. The top needed
+  the router's repair to trade area for period, the scan_in ports timed at speed to their chains'
+  first flops, 25 ps and 15 ps repair margins, 10 ps more hold on the AXI outputs in the flow, a
+  scripted ECO stage on the final database that swaps thresholds alone
+  (`flow/scripts/1400/top_final_eco.tcl`), and one more M4 pair along each edge of the spine inside
+  the same bumps (`flow/scripts/1400/top_grid.tcl`), which took the top's static drop on VSS from
+  2.68% to 1.92% (run 049). Sign-off holds the footprint: each grade configuration has a
+  `[frozen]` table whose start is the 1.2 GHz grade's routed DEF, keeping ports, pins, pin order
+  and outline; `make check-floorplan-grade` holds the SRAM and slice locations to the 1.2 GHz
+  grade's.
+- **Before the grade, two defects of release 1.1's `make signoff` were fixed:** the slices-off
+  netlist run now simulates on one thread in a fixed order, since on four threads its speed on the
+  same build varied from minutes to hours with the same values (534 and 557 s now, run 052), and every simulation step runs under an outer time limit that fails it; the ECO top's
+  equivalence runs in its build folder instead of /equiv.
+- **Release 1.2:** commit eb3766f; later commits change records and documents only. Verdicts (run
+  053, `--release`): `SIGNOFF PASS rcm_slice_1400: 30 passed` and `SIGNOFF PASS rcm_top_1400: 31
+  passed`, beside release 1.1's `SIGNOFF PASS rcm_slice: 29 passed` and `SIGNOFF PASS
+  rcm_top_reset_isolation: 31 passed`; 43 of 43 steps in 139 minutes together with `make handoff`.
+  The grade's whole runs were recorded in runs 050 and 051.
+
+![The 1.4 GHz grade's routed top: the same slices, pins and bumps, with its own spine](runs/img/top_1400_routed.png)
+
+The grade's routed top, drawn by `make images-1400` from its DEF as release 1.0's (run 049); the
+slices appear as their abstracts, and the supply grid is left out. The grade's routed slice is in
+run 050.
 
 ## Release 1.1
 
@@ -37,7 +81,8 @@ then wrote 31 views. `signoff/pending` is empty.
   and nothing moved (run 043). Its own sign-off configuration is
   `signoff/rcm_top_reset_isolation.toml`, with the top's locked limits, a `[frozen]` table and its
   own goals.
-- **Release 1.1:** commit b0feef1; later commits change records and documents only. Verdicts (run
+- **Release 1.1:** commit b0feef1; the commits after it up to 56aedde change records and documents
+  only, and release 1.2 keeps release 1.1's steps (run 053 repeats them). Verdicts (run
   047, `--release`): `SIGNOFF PASS rcm_slice: 29 passed` and `SIGNOFF PASS
   rcm_top_reset_isolation: 31 passed`; 23 of 23 steps in 60 minutes on at most 15 threads. Runs
   043 to 046 were made on commits that are not in this history; their files stand in commits
@@ -55,6 +100,42 @@ spine by `make eco-image` from the ECO's DEF (run 043).
   passed. Its slice is release 1.1's, and its top is the ECO's start.
 
 ## Targets
+
+### 1.4 GHz grade (release 1.2)
+
+Figures are those of release 1.2's release run (run 053, commit eb3766f), which compared sign-off's
+figures with the grade's recorded whole runs (runs 050 and 051); the rst_n and scan_out figures are
+`make reset-timing-1400` on the final top at SS, in the same run.
+
+| target | specification | measured | commit | run |
+|---|---|---|---|---|
+| slice cells after synthesis | 32,000 planned, 64,000 ceiling | 34,442 | eb3766f | runs 050, 053 |
+| top's own cells after synthesis | 30,000 planned, 60,000 ceiling | 30,419 | eb3766f | runs 051, 053 |
+| cells of all levels | 286,000 | 305,955 as synthesized (8 x 34,442 + 30,419); 368,179 routed | eb3766f | run 053 |
+| core clock at SS, slice | 714 ps, every mode and corner | sign-off slack passes, 54 of 54 items (setup +10.1 ps, hold +9.4 ps) | eb3766f | runs 050, 053 |
+| core clock at SS, top | 714 ps (axi 1.428 ns), every mode and corner | sign-off slack passes, 69 of 69 items (setup +2.1 ps, hold +5.8 ps) | eb3766f | runs 051, 053 |
+| rst_n paths through the clamps | one period; about 180 ps to the far pass nets | 194.7 ps to the farthest pass net; +74.2 ps to the registers, +39.5 ps to scan_out | eb3766f | runs 049, 053 |
+| slices' scan outputs through the clamps to scan_out | 357 ps inside the block | +1.5 ps at SS, +72.2 ps hold at FF; no bound of their own needed | eb3766f | runs 049, 053 |
+| flat timing, top with eight slices | 714 ps, every mode and corner | met: setup +5.3 ps at SS, hold +5.8 ps at FF, port setup +1.7 ps | eb3766f | run 053 |
+| hand-off constraints | read alone, slack as sign-off's | 21 sessions of both grade levels within 2 ps of sign-off | eb3766f | run 053 |
+| events to resident rings | 1000 per kcycle | 1000 | eb3766f | run 053 (bench, hits) |
+| swaps | 500 per kcycle | 547 | eb3766f | run 053 (bench, swaps) |
+| missing doorbell to fetch | 13 cycles | 10 | eb3766f | run 053 (bench, latency) |
+| slice utilization | 63%, within 3 points, placed and routed | 63.4% placed, 65.1% routed | eb3766f | run 053 |
+| top channels | at most 12 um | at most 10.08 um | eb3766f | run 053 |
+| SLVT share | at most 32% of cells | 9.3% slice, 20.3% top, 10.8% together | eb3766f | run 053 |
+| clock insertion | 650 ps, 760 through the divider | 451.6 ps to clk registers, 423.1 ps to axi_clk registers (flat, SS) | eb3766f | run 053 |
+| static IR drop at 1.25 x workload | 3% summed; top 2.0%, slice 0.4% | top 1.60% VDD, 1.95% VDD_RING, 1.92% VSS (before the grid change 2.23%, -, 2.68%); slice 0.32%; summed and scaled 2.00%, 2.84%, 2.79% | eb3766f | runs 049, 053 |
+| power at TT on the workload | - | 388.29 mW top with slices; 47.41 mW a slice | eb3766f | runs 050, 051 |
+| mutants caught | 85% | as release 1.1: survivors 6, 26, 100, 107 at the top, 107 of the slice's control draw | eb3766f | runs 050, 051 |
+| own simulations on the final netlists | pass | slices-off 25 of 25 (10,679 always-on flops known); scan shift 4 and 39 checks; BIST clean and stuck 3 of 3; four-state 12; reset 22 of 22 with its 3 bad cases failing | eb3766f | run 053 |
+| UPF on the final top netlist | every name resolves, every slice output through its clamp | check-upf-1400 passes with the patched UPF | eb3766f | run 053 |
+| equivalence | equal to release 1.1's RTL | slice and top proved; release 1.0's top found unequal | eb3766f | run 053 |
+| footprint | the 1.2 GHz grade's | frozen 4 of 4 at both levels; SRAMs and slices at the same places and orientations | eb3766f | runs 050, 051, 053 |
+| whole sign-off | SIGNOFF PASS at both levels | slice: 29 passed; top: 30 passed (release runs, record compared) | eb3766f | run 053 |
+| CI (`make ci`) | passes, about 30 minutes | 33 steps passed, no listed miss, in 43.5 minutes on 2 + 1 threads beside other runs; not timed alone | b698f97 | run 054 |
+
+### 1.2 GHz grade (release 1.1)
 
 Figures of release 1.1 are those of its release run (run 047, commit b0feef1), which compared
 sign-off's figures with the ECO's recorded whole run (run 044) and found them equal; the rst_n
@@ -93,6 +174,26 @@ are release 1.0's, whose layout release 1.1 keeps.
 ## Known limits
 
 What the sign-off runs and the project's own checks leave open, as measured:
+
+- The 1.4 GHz grade's top meets 714 ps with little to spare: +2.1 ps of setup (slice 7's
+  configuration response through its clamp to u_ctx_access) and +5.8 ps of hold at sign-off, and
+  +1.5 ps on the slices' scan outputs to scan_out in the flow's own timing. Its static drop on
+  VDD_RING, 1.95%, lies 0.05 points under the top's 2.0%, and the summed VDD_RING figure 2.84%
+  under the 3%. A change to the grade's top has to be judged by sign-off's slack and ir checks, not
+  by the flow's figures: these read up to 12 ps (rst_n to scan_out) and 11 ps (AXI output hold
+  against the forwarded clock) from sign-off's during closure (run 049).
+- The grade's top ends with an ECO stage of threshold swaps on its final database, timed in a
+  session of its own on the flow's extraction, not on sign-off's. Its margin of 25 ps covers the
+  difference seen in run 049; a miss it can't see would show at sign-off's slack check.
+- The slices-off netlist run simulates on one thread. Its stall on four threads was not traced to
+  a cause inside the simulator: the values were the same at every step and only the speed varied,
+  so the run is taken to have depended on the simulator's scheduling across threads (run 052). The
+  120 s note of the reported stall was not seen again here. CI runs no simulation of its own and
+  has no time limit of its own; sign-off's checks inside it are not wrapped.
+- The grade keeps release 1.1's deviations below: the bench's port-level check of iso_n, the
+  crossing from rst_n taken on its reason, the same four mutant survivors at the top, the sampled
+  drc windows (212,403 unjudged markers at the grade's top), no device LVS and typical-only SRAM
+  views.
 
 - Sign-off's drc draws a sample of windows: 40 of the slice's 196 and 413 of the top's 2,065 (a
   second draw of as many passed at both levels in run 037). It does not judge markers in rules that
@@ -154,11 +255,12 @@ with pytest. The test command, which CI runs, is
 
     make ci
 
-The whole sign-off of a clean checkout is
+The whole sign-off of a clean checkout, both speed grades, is
 
     make signoff
 
-It builds both levels of release 1.0 to GDS, checks them against the checksums of 1.0's release
+`make signoff-1200` and `make signoff-1400` run one grade alone (the 1.4 GHz grade builds release
+1.1's layouts first, since it keeps their footprint). For the 1.2 GHz grade it builds both levels of release 1.0 to GDS, checks them against the checksums of 1.0's release
 run, builds the reset isolation ECO on the top with its views and rst_n timing report, and runs
 sign-off's release run of the slice and then of the ECO top
 (`signoff/rcm_top_reset_isolation.toml`) on that build. Beside them, on the ECO's netlist and the
@@ -171,15 +273,27 @@ not measure (`make measure-slice measure-top-eco`) and the hand-off timing again
 figures. Threads are pinned in the Makefile (flow 6; sign-off 10 for the slice and 11 for the top,
 with the own scripts on 4 beside them). Each step prints one line with PASS or FAIL and its
 seconds, kept in `build/signoff.summary`, and the command fails if any step fails or can't run;
-`make -n signoff` lists the steps. On this machine it took 60 minutes (run 047). `make
+`make -n signoff` lists the steps. On this machine both grades took 139 minutes with `make handoff`
+(run 053), and the 1.2 GHz grade alone 60 minutes (run 047). `make
 signoff-slice signoff-eco RECORD=1` writes a whole run's figures to `runs/signoff.csv`, since a
 release run only compares with them.
 
+For the 1.4 GHz grade it then builds both grade levels from release 1.1's RTL at 714 ps
+(`make grade-1400`), runs sign-off's release runs of `signoff/rcm_slice_1400.toml` and
+`signoff/rcm_top_1400.toml`, and beside them every own script on the grade's netlists
+(`flow/grade_checks.mk`: floorplan and footprint checks, check-upf with the patched UPF, the
+equivalence of both levels with release 1.1's RTL and its bad case, scan shift, BIST, four-state,
+slices-off and reset runs, measured targets, the rst_n and scan_out timing report), and after them
+flat timing at 714 ps, the summed drop and the hand-off timing check. `make signoff-slice-1400
+signoff-top-1400 RECORD=1` records the grade's whole runs.
+
 `make handoff`, after `make signoff`, collects the hand-off views in `build/handoff` with
-`MANIFEST.txt`: the slice's, and the top's from the ECO database with the patched UPF and SDC (see
+`MANIFEST.txt`: the slice's, and the top's from the ECO database with the patched UPF and SDC, and
+the 1.4 GHz grade's in `build/handoff_1400`, with its own SDC and the patched UPF (see
 `doc/handoff.rst`).
 
-Other targets: `make final-rcm_slice views-slice final-rcm_top` builds both levels of release 1.0
+Other targets: `make grade-1400` builds the 1.4 GHz grade's levels with their views, `make
+images-1400` draws them, `make final-rcm_slice views-slice final-rcm_top` builds both levels of release 1.0
 to GDS, `make final-rcm_top_eco` the ECO on the top (`make eco-copy` alone applies the patches),
 `make sims` the project's own simulations on the RTL, `make model` the protocol models, `make
 bench` the testbench and `make images` the pictures. `build/` is the build folder.
