@@ -52,11 +52,8 @@ existed, which gave an empty path, so the proof ran in /equiv. The folder is now
 empty or missing path fails the target (``tools/equiv.mk``, commit 29fb8cb). From a build without
 build/eco_checks:
 
-.. code-block:: text
-
-   equivalence of rcm_top_eco: build/rcm_top_eco/out/rcm_top.v against its RTL in /var/cache/rcm/build/eco_checks/equiv_rcm_top_eco/equiv
-   Verdict: EQUIVALENT (exit 0) ... eqcheck exit 0 in 12 s, expected 0
-   Verdict: NOT-EQUIVALENT (exit 1) ... eqcheck exit 1 in 14 s, expected 1   (equiv-bad-rcm_top_eco, .../equiv_bad)
-
-(build/ is a link to /var/cache/rcm/build on this machine.) Run 053 runs release 1.1's steps with
+the target printed ``equivalence of rcm_top_eco: build/rcm_top_eco/out/rcm_top.v against its RTL in
+/var/cache/rcm/build/eco_checks/equiv_rcm_top_eco/equiv``, and the proof ended equal (exit 0, 12 s,
+as expected); the bad case, in the folder's ``equiv_bad`` beside it, ended unequal (exit 1, 14 s, as
+expected); the tool's own log lines are in the folders. (build/ is a link to /var/cache/rcm/build on this machine.) Run 053 runs release 1.1's steps with
 both changes on a clean clone.
