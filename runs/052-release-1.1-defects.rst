@@ -50,10 +50,8 @@ ECO top's equivalence folder
 ``make equiv-rcm_top_eco`` took its work folder's real path with ``readlink -f`` before the folder
 existed, which gave an empty path, so the proof ran in /equiv. The folder is now made first, and an
 empty or missing path fails the target (``tools/equiv.mk``, commit 29fb8cb). From a build without
-build/eco_checks:
-
-the target printed ``equivalence of rcm_top_eco: build/rcm_top_eco/out/rcm_top.v against its RTL in
+build/eco_checks the target printed ``equivalence of rcm_top_eco: build/rcm_top_eco/out/rcm_top.v against its RTL in
 /var/cache/rcm/build/eco_checks/equiv_rcm_top_eco/equiv``, and the proof ended equal (exit 0, 12 s,
 as expected); the bad case, in the folder's ``equiv_bad`` beside it, ended unequal (exit 1, 14 s, as
-expected); the tool's own log lines are in the folders. (build/ is a link to /var/cache/rcm/build on this machine.) Run 053 runs release 1.1's steps with
-both changes on a clean clone.
+expected). build/ is a link to /var/cache/rcm/build on this machine. Run 053 runs release 1.1's
+steps with both changes on a clean clone.
