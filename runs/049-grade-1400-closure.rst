@@ -23,26 +23,18 @@ whole sign-off is run 050.
 Top
 ---
 
-========  ==========================================================  ==============  ==========  =====  ===============================================
-attempt   change                                                      flow setup/hold  cells       SLVT   sign-off
-========  ==========================================================  ==============  ==========  =====  ===============================================
-A         the 1.2 GHz grade's settings                                -33.0 / +7.8    48,026      14.6%  -
-B         the router's repair settings on the flow's command line     -33.0 / +7.8    48,026      14.6%  - (not read: failed lever)
-C         repair trades area for period, closes the ends in reach,    -3.6 / +9.3     48,494      18.1%  slack: setup -117.5 ps, scan_in[37] to a chain's
-          high effort (floorplan hook, stored in the database)                                           first flop (5 ends); hold +9.1 ps
-D         + scan_in ports timed at speed to the chains' first flops   -27.3 / +4.3    48,797      16.8%  -
-E         + repair aims 15 ps past the period                         -1.1 / -2.3     47,856      26.0%  slack: -13.3 ps rst_n to scan_out[28] (5 ends),
-                                                                                                         -1.6 ps, hold -4.5 ps at an input (FF)
-F         + 25 ps setup and 15 ps hold margins                        -1.2 / +7.5     50,348      25.7%  slack: -0.7 ps slice4 fetch_valid to a fetch
-                                                                                                         merge clock gate; output hold -4.0 ps
-                                                                                                         n_axi_bresp[1] against n_axi_clk
-G         + 10 ps more hold on the AXI outputs, threshold-swap ECO    +1.7 / +7.9     49,995      24.7%  slack: -2.2 ps, the same clock gate, whose path
-          after detailed routing                                                                         is all SLVT already; hold passes
-H         ECO moved to its own session on the final database,         +2.4 / +7.9     49,995      24.7%  slack PASS 69 of 69 (+7.4 / +7.7 ps);
-          clock gates swapped too (3 clock gates, 4 cells)                                               ir FAIL: VDD 2.23%, VSS 2.68%
-I         + one M4 pair along each edge of the spine                  +1.6 / +5.0     49,715      20.3%  slack PASS 69 of 69 (+2.1 / +5.8 ps);
-                                                                                                         ir PASS (VDD 1.60%, VDD_RING 1.95%, VSS 1.92%)
-========  ==========================================================  ==============  ==========  =====  ===============================================
+.. csv-table::
+   :header: attempt, change, flow setup / hold (ps), cells, SLVT, sign-off
+
+   A, the 1.2 GHz grade's settings, -33.0 / +7.8, "48,026", 14.6%, -
+   B, the router's repair settings on the flow's command line, -33.0 / +7.8, "48,026", 14.6%, "- (not read: a failed lever)"
+   C, "repair trades area for period, closes the ends in reach, high effort (floorplan hook, stored in the database)", -3.6 / +9.3, "48,494", 18.1%, "slack: setup -117.5 ps, scan_in[37] to a chain's first flop (5 ends); hold +9.1 ps"
+   D, + scan_in ports timed at speed to the chains' first flops, -27.3 / +4.3, "48,797", 16.8%, -
+   E, + repair aims 15 ps past the period, -1.1 / -2.3, "47,856", 26.0%, "slack: -13.3 ps rst_n to scan_out[28] (5 ends), -1.6 ps, hold -4.5 ps at an input (FF)"
+   F, + 25 ps setup and 15 ps hold margins, -1.2 / +7.5, "50,348", 25.7%, "slack: -0.7 ps slice 4's fetch_valid to a fetch merge clock gate; output hold -4.0 ps, n_axi_bresp[1] against n_axi_clk"
+   G, "+ 10 ps more hold on the AXI outputs, threshold-swap ECO after detailed routing", +1.7 / +7.9, "49,995", 24.7%, "slack: -2.2 ps, the same clock gate, whose path is all SLVT already; hold passes"
+   H, "ECO moved to its own session on the final database, clock gates swapped too (3 clock gates, 4 cells)", +2.4 / +7.9, "49,995", 24.7%, "slack PASS 69 of 69 (+7.4 / +7.7 ps); ir FAIL: VDD 2.23%, VSS 2.68%"
+   I, + one M4 pair along each edge of the spine, +1.6 / +5.0, "49,715", 20.3%, "slack PASS 69 of 69 (+2.1 / +5.8 ps); ir PASS (VDD 1.60%, VDD_RING 1.95%, VSS 1.92%)"
 
 What each step found:
 

@@ -27,18 +27,17 @@ Every other check passed too: lock, design, bench (14 of 14), coverage, gatesim 
 equiv, rtl, structure, placement, macros, grid, routing, corners, parasitics, electrical, clocks,
 sdc, constrained and exceptions.
 
-=======================  ============================  ============================
-figure                   release 1.1 (runs 044, 047)    1.4 GHz grade (this run)
-=======================  ============================  ============================
-period                   833 ps                        714 ps
-top's cells, synthesized 30,663                        30,419
-setup slack              +27.0 ps                      +2.1 ps
-hold slack               +7.8 ps                       +5.8 ps
-power at TT              331.95 mW                     388.29 mW
-static drop, top         1.32 / 1.67 / 1.64%           1.60 / 1.95 / 1.92% (VDD, VDD_RING, VSS)
-unjudged drc markers     208,382                       212,403
-mutants survive          6, 26, 100, 107               6, 26, 100, 107
-=======================  ============================  ============================
+.. csv-table::
+   :header: figure, release 1.1 (runs 044 and 047), 1.4 GHz grade (this run)
+
+   period, 833 ps, 714 ps
+   "top's cells, synthesized", "30,663", "30,419"
+   setup slack, +27.0 ps, +2.1 ps
+   hold slack, +7.8 ps, +5.8 ps
+   power at TT, 331.95 mW, 388.29 mW
+   "static drop of the top (VDD, VDD_RING, VSS)", "1.32%, 1.67%, 1.64%", "1.60%, 1.95%, 1.92%"
+   unjudged drc markers, "208,382", "212,403"
+   mutant survivors, "6, 26, 100, 107", "6, 26, 100, 107"
 
 The slack is thin: the worst setup path, from slice 7's configuration response through its clamp
 to the context access register u_ctx_access.cfg_req_data[12] (func and mbist at SS), ends 2.1 ps

@@ -1,5 +1,5 @@
 Release 1.2: make signoff of both speed grades and make handoff on a clean clone of eb3766f
-==========================================================================================
+===========================================================================================
 
 ``make signoff`` ran on a clean clone of commit eb3766f with an empty build folder (flow 6 threads,
 sign-off 10 for a slice and 11 for a top, own scripts 4 beside them), then ``make handoff``. All 43
