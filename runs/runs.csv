@@ -53,3 +53,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 052,2026-12-22,29fb8cb,rcm_top_eco,sims,,,,,,,,slices-off netlist run on one simulator thread: 534 s and 557 s with equal dumps (four threads: 3 min to more than 2 h on the same build); simulation steps under time limits; ECO equivalence in its build folder
 053,2026-12-23,eb3766f,both,release,2.1,0,5.8,,0,7478,49715,"make signoff of both grades and make handoff on a clean clone: 43 steps passed in 139 min; SIGNOFF PASS rcm_slice 29, rcm_top_reset_isolation 31, rcm_slice_1400 30, rcm_top_1400 31 as release runs with the records compared; 31 views in build/handoff and 31 in build/handoff_1400"
 054,2026-12-22,b698f97,both,ci,,,,,,,,make ci in a clean clone with 2+1 threads beside runs 051 and 053: 33 passed in 43.5 min; no listed miss; not timed alone
+055,2026-12-23,1131bd4,both,ci,,,,,,,,make ci alone in a clean clone (flow 6 threads; checks 4): 33 passed in 22.0 min; no listed miss; its first 6 min beside the end of run 053 (1 to 2 threads)

@@ -133,7 +133,7 @@ figures with the grade's recorded whole runs (runs 050 and 051); the rst_n and s
 | equivalence | equal to release 1.1's RTL | slice and top proved; release 1.0's top found unequal | eb3766f | run 053 |
 | footprint | the 1.2 GHz grade's | frozen 4 of 4 at both levels; SRAMs and slices at the same places and orientations | eb3766f | runs 050, 051, 053 |
 | whole sign-off | SIGNOFF PASS at both levels | slice: 29 passed; top: 30 passed (release runs, record compared) | eb3766f | run 053 |
-| CI (`make ci`) | passes, about 30 minutes | 33 steps passed, no listed miss, in 43.5 minutes on 2 + 1 threads beside other runs; not timed alone | b698f97 | run 054 |
+| CI (`make ci`) | passes, about 30 minutes | 33 steps passed, no listed miss, in 22.0 minutes (flow 6 threads, checks 4; its first 6 minutes beside the end of run 053) | 1131bd4 | run 055 (run 054: 43.5 minutes beside other runs) |
 
 ### 1.2 GHz grade (release 1.1)
 
