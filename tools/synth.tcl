@@ -21,6 +21,10 @@ set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L 
 if {$::env(SYNTH_KEEP_MODULES) ne ""} {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
 }
+# and modules kept whole: their ports as written, and no constant passes their borders
+if {$::env(SYNTH_KEEP_WHOLE) ne ""} {
+  set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_WHOLE)
+}
 
 set boxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
