@@ -13,7 +13,7 @@ eco-copy: build/eco/$(ECO)/applied
 # Copies of the frozen sources with every patch applied, redone when a source or patch changes
 build/eco/$(ECO).hash: FORCE
 	@mkdir -p build/eco
-	@$(STAMP) $@ $(shell find $(ECO_SOURCES) -path constraints/1400 -prune -o -type f -print | sort) $(ECO_PATCHES)
+	@$(STAMP) $@ $(shell find $(ECO_SOURCES) -path constraints/1400 -prune -o -path constraints/revision_a -prune -o -type f -print | sort) $(ECO_PATCHES)
 build/eco/$(ECO)/applied: build/eco/$(ECO).hash
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)

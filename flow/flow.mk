@@ -69,8 +69,9 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: FORCE
 FORCE:
 
-# The speed grades' levels, built from the same scripts
+# The speed grades' levels, built from the same scripts, and release 1.3's revision levels
 include flow/grade.mk
+include flow/revision_a.mk
 
 # Synthesis
 define synth_rules
@@ -78,15 +79,15 @@ define synth_rules
 synth-$(1): build/$(1)/synth/$(DESIGN_$(1)).v
 
 build/$(1)/stamps/synth.hash: FORCE $$(SYNTH_NEEDS_$(1))
-	@$$(STAMP) $$@ $$(RTL_$(1)) $$(SDC_FILES_$(1)) $$(SYNTH_TOOL_FILES) --text "$$(BLACKBOXES_$(1))"
+	@$$(STAMP) $$@ $$(RTL_$(1)) $$(SDC_FILES_$(1)) $$(SYNTH_TOOL_FILES) --text "$$(BLACKBOXES_$(1))$$(if $$(SYNTH_KEEP_WHOLE_$(1)), $$(SYNTH_KEEP_WHOLE_$(1)))"
 
 build/$(1)/synth/$(DESIGN_$(1)).v: build/$(1)/stamps/synth.hash
 	mkdir -p build/$(1)/synth
 	@echo "synthesis of $(1)"
-	@$$(call synthesize,$(DESIGN_$(1)),$$(RTL_$(1)),$$(SYNTH_SDC_$(1)),$$(BLACKBOXES_$(1)),$$@,build/$(1)/synth)
+	@$$(call synthesize,$(DESIGN_$(1)),$$(RTL_$(1)),$$(SYNTH_SDC_$(1)),$$(BLACKBOXES_$(1)),$$@,build/$(1)/synth,$$(SYNTH_KEEP_WHOLE_$(1)))
 	grep -E "cells|area|slack" build/$(1)/synth/results.txt || true
 endef
-$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(REVISION_LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Flow stages. The flow starts from the synthesized netlist: its own synthesis is marked
 # old (-o), and its first database is removed whenever the netlist's content changes.
@@ -123,7 +124,7 @@ build/$(1)/stamps/floorplan.hash: FORCE $$(BLOCK_VIEWS_$(1))
 		flow/scripts/scan.tcl $$(ROUTER_HOOK_FILES) $$(ROUTER_HOOK_FILES_$(1)) $$(BLOCK_VIEWS_$(1)) --text "$$(strip $$(FLOW_DONT_USE) $$(ROUTER_FLOW_ARGS_$(1)))"
 build/$(1)/stamps/place.hash: FORCE
 	@$$(STAMP) $$@ $$(call stage_settings_$(1),place) $$(call stage_hooks_$(1),place) \
-		flow/scripts/scan.tcl
+		flow/scripts/scan.tcl $$(PLACE_FILES_$(1))
 build/$(1)/stamps/cts.hash: FORCE
 	@$$(STAMP) $$@ $$(call stage_settings_$(1),cts) $$(call stage_hooks_$(1),cts)
 build/$(1)/stamps/route.hash: FORCE
@@ -176,7 +177,7 @@ build/$(1)/out/$(DESIGN_$(1)).spef: $$(RESULTS_$(1))/6_final.odb
 	mkdir -p build/$(1)/out
 	cp $$(RESULTS_$(1))/6_final.spef $$@
 endef
-$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call flow_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(REVISION_LEVELS),$(eval $(call flow_rules,$(level))))
 
 # Views of each level: an abstract and one timing view a corner, each corner in a session of its
 # own, from the routed level with its tree and extracted parasitics, which they build first. The
@@ -201,7 +202,7 @@ build/$(1)/out/$(DESIGN_$(1))_%.lib: $$(VIEW_SOURCE_$(1)) $$(VIEW_SDC_$(1)) flow
 
 build/$(1)/out/$(DESIGN_$(1)).lef: build/$(1)/out/$(DESIGN_$(1))_slow.lib
 endef
-$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call views_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(REVISION_LEVELS),$(eval $(call views_rules,$(level))))
 
 .PHONY: views-slice views-top
 views-slice: views-rcm_slice

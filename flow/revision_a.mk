@@ -1,0 +1,127 @@
+# Release 1.3: revision A of the 1.2 GHz grade. A0 is the base on all layers: release 1.1's RTL with
+# the revision field (eco/revision_id/), built at 833 ps in release 1.1's footprint, with spare cell
+# groups at both levels. A1 is a metal-only ECO on A0's routed top (eco/async_reset/).
+REVISION_LEVELS := rcm_slice_a0 rcm_top_a0
+
+# Copies of the frozen sources with release 1.1's patches and then each revision's, redone when a
+# source or patch changes: $(call revision_copy_rules,NAME,PATCH FOLDERS IN ORDER)
+revision_patches = $(foreach dir,$(1),$(sort $(wildcard eco/$(dir)/*.patch)))
+define revision_copy_rules
+.PHONY: eco-copy-$(1)
+eco-copy-$(1): build/eco/$(1)/applied
+
+build/eco/$(1).hash: FORCE
+	@mkdir -p build/eco
+	@$$(STAMP) $$@ $$(shell find rtl tb upf constraints -path constraints/1400 -prune -o -path constraints/revision_a -prune -o -type f -print | sort) \
+		$$(call revision_patches,$(2))
+build/eco/$(1)/applied: build/eco/$(1).hash
+	rm -rf build/eco/$(1)
+	mkdir -p build/eco/$(1)
+	cp -r rtl tb upf constraints build/eco/$(1)/
+	rm -rf build/eco/$(1)/constraints/1400 build/eco/$(1)/constraints/revision_a
+	for patch in $$(call revision_patches,$(2)); do patch -s -p1 -d build/eco/$(1) < $$$$patch || exit 1; done
+	touch $$@
+endef
+$(eval $(call revision_copy_rules,revision_id,reset_isolation revision_id))
+$(eval $(call revision_copy_rules,async_reset,reset_isolation revision_id async_reset))
+
+A0_COPY := build/eco/revision_id
+A1_COPY := build/eco/async_reset
+
+DESIGN_rcm_slice_a0 := rcm_slice
+DESIGN_rcm_top_a0 := rcm_top
+FLOW_DIRS_rcm_slice_a0 := flow/rcm_slice flow/rcm_slice_a0
+FLOW_DIRS_rcm_top_a0 := flow/rcm_top flow/rcm_top_a0
+HOOK_DIRS_rcm_slice_a0 := flow/scripts flow/scripts/a0
+HOOK_DIRS_rcm_top_a0 := flow/scripts flow/scripts/a0
+PLACE_FILES_rcm_slice_a0 := flow/scripts/spares.tcl
+PLACE_FILES_rcm_top_a0 := flow/scripts/spares.tcl
+
+# RTL: the slice's is release 1.0's (the copy leaves it unchanged); the top's has the revision field
+RTL_rcm_slice_a0 = $(patsubst %,$(A0_COPY)/%,$(RTL_SLICE))
+RTL_rcm_top_a0 = $(patsubst %,$(A0_COPY)/%,$(RTL_TOP)) $(A0_COPY)/rtl/top/rcm_revision_bit.sv
+SYNTH_NEEDS_rcm_slice_a0 := $(A0_COPY)/applied
+SYNTH_NEEDS_rcm_top_a0 := $(A0_COPY)/applied $(GRADE_RTL_COPY)/applied
+BLACKBOXES_rcm_slice_a0 :=
+BLACKBOXES_rcm_top_a0 := rcm_slice
+# Each revision bit's module is kept whole, so that its tie cell drives a net of its own
+SYNTH_KEEP_WHOLE_rcm_top_a0 := rcm_revision_bit*
+
+# Constraints: the slice's are release 1.0's; the top's are release 1.1's, and its flow's add the
+# margins that A1 needs (constraints/revision_a)
+SYNTH_SDC_rcm_slice_a0 := constraints/rcm_slice_flow.sdc
+SYNTH_SDC_rcm_top_a0 := $(GRADE_RTL_COPY)/constraints/rcm_top_func.sdc
+FLOW_SDC_rcm_slice_a0 := constraints/rcm_slice_flow.sdc
+FLOW_SDC_rcm_top_a0 := constraints/revision_a/rcm_top_a0_flow.sdc
+SDC_FILES_rcm_slice_a0 := $(SDC_FILES_rcm_slice)
+SDC_FILES_rcm_top_a0 = constraints/revision_a/rcm_top_a0_flow.sdc \
+	$(addprefix $(GRADE_RTL_COPY)/constraints/rcm_top_,flow.sdc func.sdc clocks.tcl variation.tcl ports.tcl)
+
+# A0's top places A0's slice
+A0_SLICE_OUT := build/rcm_slice_a0/out
+MACRO_LIBERTY_slow_rcm_top_a0 := $(A0_SLICE_OUT)/rcm_slice_slow.lib
+MACRO_LIBERTY_typical_rcm_top_a0 := $(A0_SLICE_OUT)/rcm_slice_typical.lib
+MACRO_LIBERTY_fast_rcm_top_a0 := $(A0_SLICE_OUT)/rcm_slice_fast.lib
+BLOCK_VIEWS_rcm_slice_a0 :=
+BLOCK_VIEWS_rcm_top_a0 := $(addprefix $(A0_SLICE_OUT)/rcm_slice,.lef _slow.lib _typical.lib _fast.lib .gds)
+
+VIEW_SDC_rcm_slice_a0 := constraints/rcm_slice_views.sdc
+VIEW_SDC_rcm_top_a0 := $(GRADE_RTL_COPY)/constraints/rcm_top_func.sdc
+
+.PHONY: revision-a0
+revision-a0: final-rcm_slice_a0 views-rcm_slice_a0 final-rcm_top_a0 views-rcm_top_a0
+
+# ---- Revision A1: the metal-only ECO on A0's routed top
+
+# Synthesis of A1's RTL, which sign-off's equivalence compares with the ECO's netlist
+RTL_rcm_top_a1 = $(patsubst %,$(A1_COPY)/%,$(RTL_TOP)) $(A1_COPY)/rtl/top/rcm_revision_bit.sv $(A1_COPY)/rtl/top/rcm_reset_core.sv
+build/rcm_top_a1/stamps/synth.hash: FORCE $(A1_COPY)/applied
+	@mkdir -p build/rcm_top_a1/stamps
+	@$(STAMP) $@ $(RTL_rcm_top_a1) $(A1_COPY)/constraints/rcm_top_func.sdc $(A1_COPY)/constraints/rcm_top_ports.tcl \
+		$(SYNTH_TOOL_FILES) --text "rcm_slice $(SYNTH_KEEP_WHOLE_rcm_top_a0)"
+build/rcm_top_a1/synth/rcm_top.v: build/rcm_top_a1/stamps/synth.hash
+	mkdir -p build/rcm_top_a1/synth
+	@echo "synthesis of rcm_top_a1"
+	@$(call synthesize,rcm_top,$(RTL_rcm_top_a1),$(A1_COPY)/constraints/rcm_top_func.sdc,rcm_slice,$@,build/rcm_top_a1/synth,$(SYNTH_KEEP_WHOLE_rcm_top_a0))
+	grep -E "cells|area|slack" build/rcm_top_a1/synth/results.txt || true
+
+A0_TOP_RESULTS := $(CURDIR)/build/rcm_top_a0/flow/results/asap7/rcm_top_a0/base
+A1_WORK := $(CURDIR)/build/rcm_top_a1/flow
+A1_RESULTS := $(A1_WORK)/results/asap7/rcm_top_a1/base
+FLOW_A1 = $(MAKE) --no-print-directory -f $(FLOW_MAKE) \
+	DESIGN_CONFIG=$(CURDIR)/flow/rcm_top_a1/config.mk WORK_HOME=$(A1_WORK) \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+A1_ECO_SCRIPT := flow/scripts/a1/top_eco.tcl
+
+# The ECO is redone when A0's routed top, the script or A1's flow constraints change
+build/rcm_top_a1/stamps/eco.hash: FORCE $(A0_TOP_RESULTS)/6_final.odb $(A1_COPY)/applied
+	@mkdir -p build/rcm_top_a1/stamps
+	@$(STAMP) $@ $(A0_TOP_RESULTS)/6_final.odb $(A1_ECO_SCRIPT) $(A1_COPY)/constraints/rcm_top_flow.sdc \
+		$(A1_COPY)/constraints/rcm_top_ports.tcl
+
+$(A1_RESULTS)/5_route.odb: build/rcm_top_a1/stamps/eco.hash
+	rm -rf $(A1_WORK)
+	mkdir -p $(A1_RESULTS) build/rcm_top_a1/reports
+	ECO_REPORT=build/rcm_top_a1/reports/eco.txt \
+	$(call router_script,$(A1_ECO_SCRIPT),$(A0_TOP_RESULTS)/6_final.odb,$@) > build/rcm_top_a1/reports/eco.log 2>&1 \
+		|| { tail -20 build/rcm_top_a1/reports/eco.log; false; }
+	cp $(A1_COPY)/constraints/rcm_top_flow.sdc $(A1_RESULTS)/5_route.sdc
+	grep -E "^(spares used|nets routed again)" build/rcm_top_a1/reports/eco.txt
+
+$(A1_RESULTS)/6_final.odb: $(A1_RESULTS)/5_route.odb
+	$(FLOW_A1) do-finish
+	$(FLOW_A1) do-gds
+
+.PHONY: eco-rcm_top_a1 final-rcm_top_a1
+eco-rcm_top_a1: $(A1_RESULTS)/5_route.odb
+final-rcm_top_a1: build/rcm_top_a1/out/rcm_top.def build/rcm_top_a1/out/rcm_top.spef build/rcm_top_a1/synth/rcm_top.v
+
+build/rcm_top_a1/out/rcm_top.def: $(A1_RESULTS)/6_final.odb
+	mkdir -p build/rcm_top_a1/out
+	$(call router_script,flow/scripts/write_def.tcl,$<,$@)
+	cp $(A1_RESULTS)/6_final.gds build/rcm_top_a1/out/rcm_top.gds
+	cp $(A1_RESULTS)/6_final.v build/rcm_top_a1/out/rcm_top.v
+build/rcm_top_a1/out/rcm_top.gds build/rcm_top_a1/out/rcm_top.v: build/rcm_top_a1/out/rcm_top.def ;
+build/rcm_top_a1/out/rcm_top.spef: $(A1_RESULTS)/6_final.odb
+	mkdir -p build/rcm_top_a1/out
+	cp $(A1_RESULTS)/6_final.spef $@

@@ -1,0 +1,25 @@
+# Top placement hook of revision A0: the top's chains as in release 1.1, then the opposite tie
+# beside each revision bit, and the spare groups: one beside each reset synchronizer with three
+# SLVT flops with asynchronous set and reset, one beside the clock divider, the sequencer, each
+# clamp and the west and east port registers, and the rest on a 33 um grid along the spine, each
+# standard cell within 22 um of a group after global placement. Spares join no chain.
+source [file join [file dirname [info script]] .. top_place.tcl]
+source [file join [file dirname [info script]] .. spares.tcl]
+
+set tie_lines [spare::revision_ties 8]
+set seeds {
+  {core_reset u_core_reset.* 1}
+  {axi_reset u_axi_reset.* 1}
+  {clock_divider u_clock_div.* 0}
+  {sequencer u_power_seq.* 0}
+  {west_ports ports:w_db_ready,w_ret_ready,w_fetch_valid 0}
+  {east_ports ports:e_cpl0_ready,e_cpl1_ready,e_work0_valid,e_work1_valid 0}
+}
+for {set n 0} {$n < 8} {incr n} {
+  lappend seeds [list clamp$n u_clamp$n/* 0]
+}
+set lines [spare::insert $seeds 33.0 22.0 clk $::env(REPORTS_DIR)/spares.txt]
+set out [open $::env(REPORTS_DIR)/spares.txt a]
+puts $out [join $tie_lines \n]
+close $out
+puts [join [concat $tie_lines $lines] \n]

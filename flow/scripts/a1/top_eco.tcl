@@ -1,0 +1,437 @@
+# Revision A1: the reset fix as a metal-only ECO on revision A0's routed top (plan, "Release 1.3:
+# revision A of the 1.2 GHz grade", A1). Only spare cells of A0's groups and the opposite tie of
+# revision bit 0 are connected; no cell is added, removed, moved or resized, and only the nets
+# that gain or lose a pin are routed again.
+#
+# - Core reset: the synchronizer group's three flops with asynchronous set and clear become the
+#   first stage (cleared, D tied high), the second (set, D = QN of the first) and the reset register
+#   (cleared, D = QN of the second). QN of the reset register is the functional reset; an inverter
+#   makes release_n (NOT reset). An AO22 selects A0's reset register in scan_mode and release_n
+#   otherwise, with the polarity of A0's register output, and takes every load of that output but
+#   the scan chain's; an AO21 with a NOR2 does the same for reset_next (QN of A0's last
+#   synchronizer stage), whose loads include A0's reset register.
+# - Every load of rst_n but the first stage of A0's synchronizer (the clamp enables and n_pwr_req's
+#   gate) moves to release_n.
+# - The seven stream handshakes and the enables of the clock divider's gate and of n_axi_clk's
+#   forwarding gate are gated with release_n by a spare AND function beside them (AND2, or AO21,
+#   OA21, AO22 with their other inputs left on their tie).
+# - release_n runs along the spine through spare buffers about every 70 um.
+# - Revision bit 0 moves from its own tie-low to the tie-high beside it: ID reads 0x52434DA1.
+
+read_db $::env(LAYOUT_IN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(ECO_REPORT) w]
+
+proc say {line} {
+  global report
+  puts $report $line
+  puts $line
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc fail {message} {
+  error "A1 ECO: $message"
+}
+
+proc net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || $net eq ""} {
+    fail "no net $name"
+  }
+  return $net
+}
+
+proc inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    fail "no cell $name"
+  }
+  return $inst
+}
+
+proc iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    fail "[$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance {a b} {
+  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+}
+
+# Nets whose wires are drawn again
+set touched [dict create]
+proc touch {net} {
+  global touched
+  dict set touched [$net getName] $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL" || $net eq ""} {
+    fail "net $name exists"
+  }
+  touch $net
+  return $net
+}
+
+# Moves a pin to a net; the nets it leaves and joins are routed again
+proc connect {inst pin net} {
+  # spares and revision ties are held from the flow's repairs; the ECO may connect them
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  set it [iterm $inst $pin]
+  set old [$it getNet]
+  if {$old ne "NULL" && $old ne ""} {
+    $old setDoNotTouch 0
+    touch $old
+    $it disconnect
+  }
+  $it connect $net
+  touch $net
+}
+
+# Spare groups of A0: group -> role -> instance, and the groups' centres
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group role]} {
+    dict set groups $group $role $inst
+  }
+}
+if {[dict size $groups] == 0} {
+  fail "no spare groups"
+}
+set centres [dict create]
+dict for {group members} $groups {
+  set sx 0.0
+  set sy 0.0
+  dict for {role inst} $members {
+    lassign [centre $inst] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  dict set centres $group [list [expr {$sx / [dict size $members]}] [expr {$sy / [dict size $members]}]]
+}
+set used [dict create]
+
+# The spare of one of the roles in the group nearest the point that still has one
+proc take {roles point purpose} {
+  global groups centres used
+  set best ""
+  set best_d 1e30
+  dict for {group members} $groups {
+    set d [distance [dict get $centres $group] $point]
+    if {$d >= $best_d} {
+      continue
+    }
+    foreach role $roles {
+      if {[dict exists $members $role] && ![dict exists $used "$group $role"]} {
+        set best [list $group $role]
+        set best_d $d
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no spare left of $roles for $purpose"
+  }
+  dict set used $best 1
+  lassign $best group role
+  set inst [dict get $groups $group $role]
+  say [format "spare %s (%s, group %s at %.1f %.1f, %.1f um away): %s" [$inst getName] \
+    [[$inst getMaster] getName] $group {*}[dict get $centres $group] $best_d $purpose]
+  return $inst
+}
+
+proc group_of {inst} {
+  regexp {^spare_([0-9]+)_} [$inst getName] -> group
+  return $group
+}
+
+proc tie_high {inst} {
+  return [net spare_[group_of $inst]_hi]
+}
+
+# The cell and pin that drive a net
+proc driver_of {net} {
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} {
+      return $it
+    }
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# Load pins of a net and of the buffers behind it, buffers aside
+proc leaf_loads {net} {
+  set leaves {}
+  foreach it [$net getITerms] {
+    if {![$it isInputSignal]} {
+      continue
+    }
+    set inst [$it getInst]
+    if {[is_buffer $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ne ""} {
+          set leaves [concat $leaves [leaf_loads [$out getNet]]]
+        }
+      }
+    } elseif {[regexp {^INV} [[$inst getMaster] getName]]} {
+      fail "[[$inst getMaster] getName] [$inst getName] inverts [$net getName]; the ECO moves only non-inverted loads"
+    } else {
+      lappend leaves $it
+    }
+  }
+  return $leaves
+}
+
+# The net of a port's buffer tree whose driver lies nearest a point
+proc nearest_copy {port point} {
+  set best [net $port]
+  set best_d 1e30
+  set queue [list [net $port]]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set drv [driver_of $current]
+    if {$drv ne ""} {
+      set d [distance [centre [$drv getInst]] $point]
+      if {$d < $best_d} {
+        set best $current
+        set best_d $d
+      }
+    }
+    foreach it [$current getITerms] {
+      if {[$it isInputSignal] && [is_buffer [$it getInst]]} {
+        foreach out [[$it getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ne ""} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# ---- the core reset
+set a0_reset [inst {u_core_reset.reset$_DFF_P_}]
+set a0_stage0 [inst {u_core_reset.u_sync.stage[0]$_DFF_P_}]
+set a0_stage1 [inst {u_core_reset.u_sync.stage[1]$_DFF_P_}]
+set here [centre $a0_reset]
+
+# only a synchronizer group holds asr2; its asr0 and asr1 are then the nearest
+set third [take {asr2} $here "reset register (cleared by rst_n)"]
+set first [take {asr0} [centre $third] "reset synchronizer, first stage (cleared by rst_n, D tied high)"]
+set second [take {asr1} [centre $third] "reset synchronizer, second stage (set by rst_n)"]
+if {[group_of $first] ne [group_of $second] || [group_of $first] ne [group_of $third]} {
+  fail "the three asynchronous flops are not in one group"
+}
+set rst_n_here [[iterm $a0_stage0 D] getNet]
+set scan_mode_here [nearest_copy scan_mode $here]
+say "rst_n at the flops: [$rst_n_here getName]; scan_mode: [$scan_mode_here getName]"
+
+connect $first D [tie_high $first]
+connect $first RESETN $rst_n_here
+connect $second SETN $rst_n_here
+connect $third RESETN $rst_n_here
+set stage0_n [new_net eco_a1_stage0_n]
+set stage1_n [new_net eco_a1_stage1_n]
+set reset_func [new_net eco_a1_reset]
+connect $first QN $stage0_n
+connect $second D $stage0_n
+connect $second QN $stage1_n
+connect $third D $stage1_n
+connect $third QN $reset_func
+
+set release_inv [take {inv0 inv1} [centre $third] "release_n = NOT reset"]
+set release_n [new_net eco_a1_release_n]
+connect $release_inv A $reset_func
+connect $release_inv Y $release_n
+
+set scan_inv [take {inv0 inv1} [centre $third] "NOT scan_mode"]
+set scan_mode_n [new_net eco_a1_scan_mode_n]
+connect $scan_inv A $scan_mode_here
+connect $scan_inv Y $scan_mode_n
+
+# A0's reset register output (NOT reset in A0): every load but the scan chain's moves behind the mux
+set a0_reset_n [[iterm $a0_reset QN] getNet]
+set reset_mux [take {ao22} [centre $third] "reset mux: scan_mode ? A0's reset : A1's reset (inverted polarity)"]
+set reset_tree [new_net eco_a1_reset_tree_n]
+foreach it [$a0_reset_n getITerms] {
+  if {[$it isInputSignal] && [[$it getMTerm] getName] ne "SI"} {
+    connect [$it getInst] [[$it getMTerm] getName] $reset_tree
+  }
+}
+connect $reset_mux A1 $scan_mode_here
+connect $reset_mux A2 $a0_reset_n
+connect $reset_mux B1 $scan_mode_n
+connect $reset_mux B2 $release_n
+connect $reset_mux Y $reset_tree
+
+# A0's last stage output (reset_next in A0): every load but the scan chain's moves behind the mux
+set a0_next [[iterm $a0_stage1 QN] getNet]
+set next_nor [take {nor0 nor1} [centre $third] "NOT scan_mode AND A1's second stage"]
+set next_mux [take {ao21} [centre $third] "reset_next mux: scan_mode ? A0's reset_next : A1's"]
+set next_low [new_net eco_a1_reset_next_a1]
+set next_tree [new_net eco_a1_reset_next_tree]
+foreach it [$a0_next getITerms] {
+  if {[$it isInputSignal] && [[$it getMTerm] getName] ne "SI"} {
+    connect [$it getInst] [[$it getMTerm] getName] $next_tree
+  }
+}
+connect $next_nor A $scan_mode_here
+connect $next_nor B $stage1_n
+connect $next_nor Y $next_low
+connect $next_mux A1 $scan_mode_here
+connect $next_mux A2 $a0_next
+connect $next_mux B $next_low
+connect $next_mux Y $next_tree
+
+# ---- loads of release_n
+set release_loads {}
+lappend release_loads [iterm $reset_mux B2]
+
+# the raw rst_n's loads: clamp enables and n_pwr_req's gate
+set stage0_d [iterm $a0_stage0 D]
+foreach it [leaf_loads [net rst_n]] {
+  set inst [$it getInst]
+  if {$inst eq $a0_stage0 || $inst eq $first || $inst eq $second || $inst eq $third} {
+    continue
+  }
+  say "rst_n load [$inst getName]/[[$it getMTerm] getName] ([[$inst getMaster] getName]) moves to release_n"
+  lappend release_loads $it
+}
+
+# gates of the handshakes and of the two clock gates' enables
+set and_roles {and ao21 oa21 ao22}
+proc and_gate {inst} {
+  switch -glob [[$inst getMaster] getName] {
+    AND2* { return {A B} }
+    AO21* { return {A1 A2} }
+    OA21* { return {A1 B} }
+    AO22* { return {A1 A2} }
+  }
+  fail "[$inst getName] is no AND function"
+}
+
+foreach port {w_db_ready w_ret_ready w_fetch_valid e_cpl0_ready e_cpl1_ready e_work0_valid e_work1_valid} {
+  set port_net [net $port]
+  set drv [driver_of $port_net]
+  if {$drv eq ""} {
+    fail "$port has no driver"
+  }
+  set gate [take $and_roles [centre [$drv getInst]] "$port = offered AND release_n"]
+  lassign [and_gate $gate] data_pin release_pin
+  set offered [new_net eco_a1_${port}_offered]
+  foreach it [$port_net getITerms] {
+    connect [$it getInst] [[$it getMTerm] getName] $offered
+  }
+  connect $gate $data_pin $offered
+  connect $gate Y $port_net
+  lappend release_loads [iterm $gate $release_pin]
+}
+
+foreach {name icg} {divider u_clock_div.u_divider.u_icg forward u_clock_div.u_forward.u_icg} {
+  set gate_cell [inst $icg]
+  set enable [[iterm $gate_cell ENA] getNet]
+  set gate [take $and_roles [centre $gate_cell] "enable of $icg AND release_n"]
+  lassign [and_gate $gate] data_pin release_pin
+  set gated [new_net eco_a1_${name}_enable]
+  connect $gate $data_pin $enable
+  connect $gate Y $gated
+  connect $gate_cell ENA $gated
+  lappend release_loads [iterm $gate $release_pin]
+}
+
+# ---- release_n along the spine: a spare buffer about every 70 um on each side of its inverter
+lassign [centre $release_inv] x0 y0
+set stops_west {}
+set stops_east {}
+set west_far $x0
+set east_far $x0
+foreach it $release_loads {
+  set x [lindex [centre [$it getInst]] 0]
+  set west_far [expr {min($west_far, $x)}]
+  set east_far [expr {max($east_far, $x)}]
+}
+set step 70.0
+set drivers [list [list $x0 $release_n]]
+foreach side {-1 1} {
+  set previous $release_n
+  set far [expr {$side < 0 ? $west_far : $east_far}]
+  set k 1
+  while {abs($far - $x0) > ($k - 0.5) * $step} {
+    set x [expr {$x0 + $side * $k * $step}]
+    set buffer [take {buf0 buf1} [list $x $y0] [format "release_n repeater at x %.0f" $x]]
+    set out [new_net eco_a1_release_n_[expr {$side < 0 ? "w" : "e"}]$k]
+    connect $buffer A $previous
+    connect $buffer Y $out
+    lappend drivers [list [lindex [centre $buffer] 0] $out]
+    set previous $out
+    incr k
+  }
+}
+foreach it $release_loads {
+  set x [lindex [centre [$it getInst]] 0]
+  set best ""
+  set best_d 1e30
+  foreach driver $drivers {
+    set d [expr {abs([lindex $driver 0] - $x)}]
+    if {$d < $best_d} {
+      set best_d $d
+      set best [lindex $driver 1]
+    }
+  }
+  connect [$it getInst] [[$it getMTerm] getName] $best
+}
+
+# ---- revision bit 0: from its own tie-low to the tie-high beside it
+set own [inst u_revision0/_1_]
+set other [inst u_revision0_other]
+if {![string match TIELO* [[$own getMaster] getName]] || ![string match TIEHI* [[$other getMaster] getName]]} {
+  fail "revision bit 0 is not a tie-low with a tie-high beside it"
+}
+set bit_net [[iterm $own L] getNet]
+foreach item [list $own $other $bit_net] {
+  $item setDoNotTouch 0
+}
+[iterm $own L] disconnect
+[iterm $other H] connect $bit_net
+touch $bit_net
+say "revision bit 0: [$bit_net getName] now from u_revision0_other (tie-high); ID reads 0x52434DA1"
+
+# ---- only the touched nets are routed again
+say "spares used: [dict size $used]"
+foreach name [lsort [dict keys $touched]] {
+  set net [dict get $touched $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+  say "rerouted $name"
+}
+say "nets routed again: [dict size $touched]"
+close $report
+
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+  -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt
+write_db $::env(LAYOUT_OUT)
