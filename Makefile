@@ -12,11 +12,15 @@ SHELL := /bin/bash
 -include flow/eco.mk
 -include flow/grade_checks.mk
 -include flow/handoff_grade.mk
+-include flow/revision_checks.mk
 
 .PHONY: all model bench sims test-model ci signoff signoff-1200 signoff-1400 signoff-slice signoff-top signoff-eco \
-	signoff-slice-1400 signoff-top-1400 grade-1400
+	signoff-slice-1400 signoff-top-1400 grade-1400 revision-a signoff-slice-a0 signoff-top-a0 signoff-top-a1
 
-all: final-rcm_top final-rcm_top_eco grade-1400
+all: final-rcm_top final-rcm_top_eco grade-1400 revision-a
+
+# Release 1.3: revision A0 of both levels with their views, and A1's top
+revision-a: revision-a0 final-rcm_top_a1
 
 # The 1.4 GHz grade's levels with their views
 grade-1400: final-rcm_slice_1400 views-rcm_slice_1400 final-rcm_top_1400 views-rcm_top_1400
@@ -85,3 +89,14 @@ signoff-slice-1400: final-rcm_slice_1400 views-rcm_slice_1400
 
 signoff-top-1400: signoff-slice-1400 final-rcm_top_1400
 	signoff run signoff/rcm_top_1400.toml -j $(TOP_SIGNOFF_THREADS) $(signoff_record)
+
+# Whole runs of release 1.3's levels, outside a release: A0's slice, then A0's top and A1's top,
+# whose levels checks read the slice's own run
+signoff-slice-a0: final-rcm_slice_a0 views-rcm_slice_a0
+	signoff run signoff/rcm_slice_a0.toml -j $(SIGNOFF_THREADS) $(signoff_record)
+
+signoff-top-a0: signoff-slice-a0 final-rcm_top_a0
+	signoff run signoff/rcm_top_a0.toml -j $(TOP_SIGNOFF_THREADS) $(signoff_record)
+
+signoff-top-a1: signoff-slice-a0 final-rcm_top_a1
+	signoff run signoff/rcm_top_a1.toml -j $(TOP_SIGNOFF_THREADS) $(signoff_record)

@@ -125,3 +125,72 @@ build/rcm_top_a1/out/rcm_top.gds build/rcm_top_a1/out/rcm_top.v: build/rcm_top_a
 build/rcm_top_a1/out/rcm_top.spef: $(A1_RESULTS)/6_final.odb
 	mkdir -p build/rcm_top_a1/out
 	cp $(A1_RESULTS)/6_final.spef $@
+
+# A1's reset paths in each mode where scan_mode is 0, at SS and FF, each in a session of its own;
+# a group with no path fails the report
+A1_TIMING_MODES := func func_off mbist
+A1_TIMING := $(foreach mode,$(A1_TIMING_MODES),$(foreach corner,slow fast,build/rcm_top_a1/reports/reset_timing_$(mode)_$(corner).txt))
+.PHONY: reset-timing-a1
+reset-timing-a1: $(A1_TIMING)
+	grep -h -E "^(mode|group|reset timing)" $(A1_TIMING)
+
+build/rcm_top_a1/reports/reset_timing_%.txt: build/rcm_top_a1/out/rcm_top.spef flow/scripts/a1/reset_timing.tcl
+	mkdir -p build/rcm_top_a1/reports
+	mode=$$(echo $* | sed 's/_[a-z]*$$//'); corner=$$(echo $* | sed 's/.*_//'); \
+	LIBERTY="$(LIBERTY_$(subst .,,$(suffix $(subst _,.,$*)))) $(MACRO_LIBERTY_$(subst .,,$(suffix $(subst _,.,$*)))_rcm_top_a0)" \
+	MODE_NAME=$$mode CORNER=$$corner MODE_SDC=$(A1_COPY)/constraints/rcm_top_$$mode.sdc LAYOUT_SPEF=build/rcm_top_a1/out/rcm_top.spef \
+	$(call router_script,flow/scripts/a1/reset_timing.tcl,$(A1_RESULTS)/6_final.odb,$@) > $@.log 2>&1 \
+		|| { grep -E "^(mode|group|reset timing|Error)" $@.log; tail -5 $@.log; false; }
+	grep -v -E "^(read |\[WARNING STA-11)" $@.log > $@
+	rm $@.log
+
+# Pictures of release 1.3 for the run records: A0's slice and top with the spare groups marked, and
+# A1's rerouted nets and connected spares on A0's spine (flow/scripts/a0/spares_image.tcl,
+# flow/scripts/a1/eco_image.tcl), shrunk and committed under runs/img
+.PHONY: images-a
+images-a: runs/img/slice_a0_spares.png runs/img/top_a0_spares.png runs/img/top_a1_eco.png
+
+$(IMAGE_BUILD)/slice_a0_spares_full.png: build/rcm_slice_a0/out/rcm_slice.def flow/scripts/a0/spares_image.tcl
+	mkdir -p $(IMAGE_BUILD)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(FLOORPLAN_LEF_rcm_slice)" IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.1 \
+		openroad -exit -no_init -threads 1 flow/scripts/a0/spares_image.tcl > $(IMAGE_BUILD)/slice_a0_spares.log 2>&1 \
+		|| { tail -5 $(IMAGE_BUILD)/slice_a0_spares.log; false; }
+	test -s $@
+runs/img/slice_a0_spares.png: $(IMAGE_BUILD)/slice_a0_spares_full.png scripts/shrink_image.py
+	python3 scripts/shrink_image.py --factor 2 $< $@
+
+$(IMAGE_BUILD)/top_a0_spares_full.png: build/rcm_top_a0/out/rcm_top.def flow/scripts/a0/spares_image.tcl
+	mkdir -p $(IMAGE_BUILD)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CELL_LEF) $(A0_SLICE_OUT)/rcm_slice.lef" IMAGE_DEF=$< IMAGE_OUT=$@ \
+		IMAGE_RESOLUTION=0.25 openroad -exit -no_init -threads 1 flow/scripts/a0/spares_image.tcl \
+		> $(IMAGE_BUILD)/top_a0_spares.log 2>&1 || { tail -5 $(IMAGE_BUILD)/top_a0_spares.log; false; }
+	test -s $@
+runs/img/top_a0_spares.png: $(IMAGE_BUILD)/top_a0_spares_full.png scripts/shrink_image.py
+	python3 scripts/shrink_image.py --factor 3 $< $@
+
+$(IMAGE_BUILD)/top_a1_eco_full.png: build/rcm_top_a1/out/rcm_top.def flow/scripts/a1/eco_image.tcl
+	mkdir -p $(IMAGE_BUILD)
+	sed -n 's/^rerouted //p' build/rcm_top_a1/reports/eco.txt > $(IMAGE_BUILD)/top_a1_eco_nets.txt
+	sed -n 's/^spare \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' build/rcm_top_a1/reports/eco.txt > $(IMAGE_BUILD)/top_a1_eco_cells.txt
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CELL_LEF) $(A0_SLICE_OUT)/rcm_slice.lef" IMAGE_DEF=$< IMAGE_OUT=$@ \
+		IMAGE_NETS=$(IMAGE_BUILD)/top_a1_eco_nets.txt IMAGE_CELLS=$(IMAGE_BUILD)/top_a1_eco_cells.txt \
+		IMAGE_AREA="0 130 583.52 216" IMAGE_RESOLUTION=0.15 openroad -exit -no_init -threads 1 flow/scripts/a1/eco_image.tcl \
+		> $(IMAGE_BUILD)/top_a1_eco.log 2>&1 || { tail -5 $(IMAGE_BUILD)/top_a1_eco.log; false; }
+	test -s $@
+runs/img/top_a1_eco.png: $(IMAGE_BUILD)/top_a1_eco_full.png scripts/shrink_image.py
+	python3 scripts/shrink_image.py --factor 2 $< $@
+
+# A0's room for A1 at SS on its final database, with A0's flow constraints
+.PHONY: margins-a0
+margins-a0: build/rcm_top_a0/reports/a1_margins.txt
+	grep -E "^(margin|A0 margins)" $<
+
+build/rcm_top_a0/reports/a1_margins.txt: build/rcm_top_a0/out/rcm_top.spef flow/scripts/a0/margin_report.tcl \
+		constraints/revision_a/rcm_top_a0_flow.sdc
+	mkdir -p build/rcm_top_a0/reports
+	LIBERTY="$(LIBERTY_slow) $(MACRO_LIBERTY_slow_rcm_top_a0)" MODE_SDC=constraints/revision_a/rcm_top_a0_flow.sdc \
+	LAYOUT_SPEF=build/rcm_top_a0/out/rcm_top.spef \
+	$(call router_script,flow/scripts/a0/margin_report.tcl,$(A0_TOP_RESULTS)/6_final.odb,$@) > $@.log 2>&1 \
+		|| { grep -E "^(margin|A0 margins|Error)" $@.log; tail -5 $@.log; false; }
+	grep -v -E "^(read |\[WARNING STA-11)" $@.log > $@
+	rm $@.log

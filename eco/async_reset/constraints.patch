@@ -37,7 +37,7 @@ diff -ruN a/constraints/rcm_top_mbist.sdc b/constraints/rcm_top_mbist.sdc
 diff -ruN a/constraints/rcm_top_ports.tcl b/constraints/rcm_top_ports.tcl
 --- a/constraints/rcm_top_ports.tcl
 +++ b/constraints/rcm_top_ports.tcl
-@@ -52,11 +52,28 @@
+@@ -52,17 +52,45 @@
  set_input_delay 0 -clock n_axi_clk [get_ports n_axi_aresetn]
  
  # rst_n and n_pwr_good change with no clock. n_pwr_good reaches only the first stage of a
@@ -61,15 +61,33 @@ diff -ruN a/constraints/rcm_top_ports.tcl b/constraints/rcm_top_ports.tcl
 +if {[llength $clamp_enables] != 8} {
 +  error "revision A1 constraints: the eight clamp enables (u_clamp*/pass) are not found"
 +}
-+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n] -through $clamp_enables
++# The exceptions go through the pins that drive the enables: OpenROAD's timer stops on a path
++# exception through these nets of a flat layout
++set clamp_pins [get_pins -of_objects $clamp_enables -filter "direction == output"]
++set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n] -through $clamp_pins
 +# scan_out is read only in shift, where scan_mode holds every clamp open; where scan_mode is 0 the
 +# path from rst_n through the clamps to scan_out keeps a bound of its own, one period inside the
 +# block beyond its output delay, not a false path.
 +set_max_delay [expr {$period + 0.5 * $period}] -ignore_clock_latency -from [get_ports rst_n] \
-+  -through $clamp_enables -to [get_ports {scan_out[*]}]
++  -through $clamp_pins -to [get_ports {scan_out[*]}]
++# The gated stream handshakes fall within one period of rst_n at their pins: rst_n has no clock, so
++# the neighbour's share of the period, which the output delay stands for, does not apply to it.
++# Their paths from the core reset register keep the port budgets.
++set_max_delay [expr {$period + $west_share / 100.0 * $period}] -ignore_clock_latency -from [get_ports rst_n] \
++  -to [get_ports {w_db_ready w_ret_ready w_fetch_valid}]
++set_max_delay [expr {$period + $east_share / 100.0 * $period}] -ignore_clock_latency -from [get_ports rst_n] \
++  -to [get_ports {e_cpl0_ready e_cpl1_ready e_work0_valid e_work1_valid}]
++
  # n_axi_aresetn likewise, for a synchronizer on axi_clk
  set_max_delay $axi_period -ignore_clock_latency -from [get_ports n_axi_aresetn]
  # An input with no clock has no hold check
+ set_false_path -hold -from [get_ports {rst_n n_pwr_good n_axi_aresetn}]
+ # The regulator samples its request with no clock. The bound keeps the request register near its pin.
+-# rst_n also reaches n_pwr_req through one gate, which holds the request low in reset. That path
++# rst_n also reaches n_pwr_req through the core reset and one gate, which holds the request low in reset. That path
+ # falls under both bounds of one period, so it needs no exception of its own. The regulator reacts
+ # in microseconds, so a period is ample, and only the hold checks are removed at either end.
+ set_max_delay $period -ignore_clock_latency -to [get_ports n_pwr_req]
 diff -ruN a/constraints/rcm_top_shift.sdc b/constraints/rcm_top_shift.sdc
 --- a/constraints/rcm_top_shift.sdc
 +++ b/constraints/rcm_top_shift.sdc

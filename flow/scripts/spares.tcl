@@ -144,11 +144,11 @@ namespace eval spare {
     return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
   }
 
-  # Group places: the seeds (name and point), then the points of a grid of the given pitch (um)
+  # Group places: the seeds (name and point), then the points of a grid of the given pitch (um) and rows
   # that have standard cells within reach and no seed nearby, each moved onto the nearest cell if
   # it falls where no cell stands; then the farthest cell gets a group while any lies beyond the
   # target (um). Returns a list of {point sync}.
-  proc places {seeds pitch target} {
+  proc places {seeds pitch target rows} {
     set boxes [macro_boxes 4.0]
     # cells that global placement left over a macro are legalized beside it later: not measured
     set cells {}
@@ -175,8 +175,13 @@ namespace eval spare {
     foreach seed $seeds {
       lappend groups $seed
     }
-    for {set gx [expr {$x0 + $pitch / 2}]} {$gx < $x1} {set gx [expr {$gx + $pitch}]} {
+    if {[llength $rows] == 0} {
       for {set gy [expr {$y0 + $pitch / 2}]} {$gy < $y1} {set gy [expr {$gy + $pitch}]} {
+        lappend rows $gy
+      }
+    }
+    for {set gx [expr {$x0 + $pitch / 2}]} {$gx < $x1} {set gx [expr {$gx + $pitch}]} {
+      foreach gy $rows {
         # cells that this grid point serves
         set near {}
         foreach c $cells {
@@ -357,6 +362,11 @@ namespace eval spare {
         error "spare: revision bit $bit is driven by $cell, not a tie cell"
       }
       set inst [odb::dbInst_create $block [master $other] u_revision${bit}_other]
+      # its output on a net of its own, which a metal change swaps with the bit's net
+      set open [odb::dbNet_create $block u_revision${bit}_other_out]
+      connect $inst [expr {[string match TIEHI* $other] ? "H" : "L"}] $open
+      $open setDoNotTouch 1
+      $inst setDoNotTouch 1
       set box [$own getBBox]
       place [list $own $inst] [list [um [$box xMin]] [um [$box yMin]]]
       lappend report "revision bit $bit: [$own getName] $cell, beside it u_revision${bit}_other $other"
@@ -364,8 +374,9 @@ namespace eval spare {
     return $report
   }
 
-  # Insert the groups; seeds is a list of {name pattern sync}. Writes a report and returns it.
-  proc insert {seeds pitch target clock report_file} {
+  # Insert the groups; seeds is a list of {name pattern sync}; rows (um), if given, are the grid's
+  # rows, else they follow the pitch from the core's edge. Writes a report and returns it.
+  proc insert {seeds pitch target clock report_file {rows {}}} {
     set block [ord::get_db_block]
     set clock_net [$block findNet $clock]
     if {$clock_net eq "NULL" || $clock_net eq ""} {
@@ -379,7 +390,7 @@ namespace eval spare {
       lappend seed_points [list $point $sync]
       lappend lines [format "seed %s at %.1f %.1f (%s)%s" $name {*}$point $pattern [expr {$sync ? ", synchronizer group" : ""}]]
     }
-    set groups [places $seed_points $pitch $target]
+    set groups [places $seed_points $pitch $target $rows]
     set index 0
     set count 0
     foreach group $groups {

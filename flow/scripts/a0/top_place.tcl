@@ -1,8 +1,9 @@
 # Top placement hook of revision A0: the top's chains as in release 1.1, then the opposite tie
 # beside each revision bit, and the spare groups: one beside each reset synchronizer with three
 # SLVT flops with asynchronous set and reset, one beside the clock divider, the sequencer, each
-# clamp and the west and east port registers, and the rest on a 33 um grid along the spine, each
-# standard cell within 22 um of a group after global placement. Spares join no chain.
+# clamp and the west and east port registers, and the rest on a 33 um grid of two rows along the
+# spine, 15 um inside its edges, each standard cell within 23 um of a group after global placement
+# (25 um allows for the moves of legalization and repair). Spares join no chain.
 source [file join [file dirname [info script]] .. top_place.tcl]
 source [file join [file dirname [info script]] .. spares.tcl]
 
@@ -18,7 +19,11 @@ set seeds {
 for {set n 0} {$n < 8} {incr n} {
   lappend seeds [list clamp$n u_clamp$n/* 0]
 }
-set lines [spare::insert $seeds 33.0 22.0 clk $::env(REPORTS_DIR)/spares.txt]
+set core [[ord::get_db_block] getCoreArea]
+set spine_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set spine_half [expr {$::env(TOP_SPINE) / 2.0}]
+set rows [list [expr {$spine_middle - $spine_half + 15.0}] [expr {$spine_middle + $spine_half - 15.0}]]
+set lines [spare::insert $seeds 33.0 23.0 clk $::env(REPORTS_DIR)/spares.txt $rows]
 set out [open $::env(REPORTS_DIR)/spares.txt a]
 puts $out [join $tie_lines \n]
 close $out

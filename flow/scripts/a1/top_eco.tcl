@@ -14,7 +14,8 @@
 #   gate) moves to release_n.
 # - The seven stream handshakes and the enables of the clock divider's gate and of n_axi_clk's
 #   forwarding gate are gated with release_n by a spare AND function beside them (AND2, or AO21,
-#   OA21, AO22 with their other inputs left on their tie).
+#   OA21, AO22 with their other inputs left on their tie). The handshakes of each side take it from
+#   a copy of the reset register beside them.
 # - release_n runs along the spine through spare buffers about every 70 um.
 # - Revision bit 0 moves from its own tie-low to the tie-high beside it: ID reads 0x52434DA1.
 
@@ -331,21 +332,74 @@ proc and_gate {inst} {
   fail "[$inst getName] is no AND function"
 }
 
-foreach port {w_db_ready w_ret_ready w_fetch_valid e_cpl0_ready e_cpl1_ready e_work0_valid e_work1_valid} {
-  set port_net [net $port]
-  set drv [driver_of $port_net]
-  if {$drv eq ""} {
-    fail "$port has no driver"
+# Each side's handshakes take release_n from a copy of the reset register beside them (a spare
+# flop with asynchronous clear, D from the second stage, cleared by the nearest copy of rst_n, and
+# an inverter): the one register at the spine's middle cannot reach the ports at both ends within
+# their budgets through spare buffers.
+foreach {side ports} {west {w_db_ready w_ret_ready w_fetch_valid} east {e_cpl0_ready e_cpl1_ready e_work0_valid e_work1_valid}} {
+  set sx 0.0
+  set sy 0.0
+  foreach port $ports {
+    set drv [driver_of [net $port]]
+    if {$drv eq ""} {
+      fail "$port has no driver"
+    }
+    lassign [centre [$drv getInst]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
   }
-  set gate [take $and_roles [centre [$drv getInst]] "$port = offered AND release_n"]
-  lassign [and_gate $gate] data_pin release_pin
-  set offered [new_net eco_a1_${port}_offered]
-  foreach it [$port_net getITerms] {
-    connect [$it getInst] [[$it getMTerm] getName] $offered
+  set middle [list [expr {$sx / [llength $ports]}] [expr {$sy / [llength $ports]}]]
+  set copy [take {asr0} $middle "copy of the reset register for the $side handshakes (cleared by rst_n)"]
+  set copy_inv [take {inv0 inv1} [centre $copy] "release_n for the $side handshakes"]
+  set rst_n_copy [nearest_copy rst_n [centre $copy]]
+  set rst_n_driver [driver_of $rst_n_copy]
+  if {$rst_n_driver eq "" || [distance [centre [$rst_n_driver getInst]] [centre $copy]] > 100.0} {
+    # no copy of rst_n runs near: a buffer of its own from the synchronizer's copy, so that the long
+    # wire does not slow rst_n at the synchronizer
+    # (from the net ahead of the synchronizer's own, so as not to load that one)
+    set rst_n_buffer [take {buf0 buf1} [centre $second] "rst_n to the $side copy"]
+    set rst_n_copy [new_net eco_a1_rst_n_$side]
+    set rst_n_ahead $rst_n_here
+    set here_driver [driver_of $rst_n_here]
+    if {$here_driver ne "" && [is_buffer [$here_driver getInst]]} {
+      foreach it [[$here_driver getInst] getITerms] {
+        if {[$it isInputSignal] && [$it getNet] ne "NULL" && [$it getNet] ne ""} {
+          set rst_n_ahead [$it getNet]
+        }
+      }
+    }
+    connect $rst_n_buffer A $rst_n_ahead
+    connect $rst_n_buffer Y $rst_n_copy
   }
-  connect $gate $data_pin $offered
-  connect $gate Y $port_net
-  lappend release_loads [iterm $gate $release_pin]
+  set reset_copy [new_net eco_a1_reset_$side]
+  set release_copy [new_net eco_a1_release_n_$side]
+  # the second stage reaches both copies through one buffer near the synchronizer group, so that
+  # their long wires do not slow reset_next
+  if {![info exists stage1_far]} {
+    set stage1_buffer [take {buf0 buf1} [centre $second] "second stage to the copies"]
+    set stage1_far [new_net eco_a1_stage1_n_copies]
+    connect $stage1_buffer A $stage1_n
+    connect $stage1_buffer Y $stage1_far
+  }
+  connect $copy D $stage1_far
+  connect $copy RESETN $rst_n_copy
+  connect $copy QN $reset_copy
+  connect $copy_inv A $reset_copy
+  connect $copy_inv Y $release_copy
+  say "rst_n at the $side copy: [$rst_n_copy getName]"
+  foreach port $ports {
+    set port_net [net $port]
+    set drv [driver_of $port_net]
+    set gate [take $and_roles [centre [$drv getInst]] "$port = offered AND release_n ($side copy)"]
+    lassign [and_gate $gate] data_pin release_pin
+    set offered [new_net eco_a1_${port}_offered]
+    foreach it [$port_net getITerms] {
+      connect [$it getInst] [[$it getMTerm] getName] $offered
+    }
+    connect $gate $data_pin $offered
+    connect $gate Y $port_net
+    connect $gate $release_pin $release_copy
+  }
 }
 
 foreach {name icg} {divider u_clock_div.u_divider.u_icg forward u_clock_div.u_forward.u_icg} {
@@ -360,10 +414,10 @@ foreach {name icg} {divider u_clock_div.u_divider.u_icg forward u_clock_div.u_fo
   lappend release_loads [iterm $gate $release_pin]
 }
 
-# ---- release_n along the spine: a spare buffer about every 70 um on each side of its inverter
+# ---- release_n along the spine: the inverter drives the reset mux and one head buffer for each side
+# (the west and the east of the synchronizer group), and each side runs on through a spare buffer
+# about every 70 um; each load takes the nearest driver of its side
 lassign [centre $release_inv] x0 y0
-set stops_west {}
-set stops_east {}
 set west_far $x0
 set east_far $x0
 foreach it $release_loads {
@@ -372,27 +426,37 @@ foreach it $release_loads {
   set east_far [expr {max($east_far, $x)}]
 }
 set step 70.0
-set drivers [list [list $x0 $release_n]]
+set drivers [dict create -1 {} 1 {}]
 foreach side {-1 1} {
-  set previous $release_n
+  set label [expr {$side < 0 ? "w" : "e"}]
+  set head [take {buf0 buf1} [list $x0 $y0] "release_n head buffer, [expr {$side < 0 ? "west" : "east"}]"]
+  set previous [new_net eco_a1_release_n_${label}0]
+  connect $head A $release_n
+  connect $head Y $previous
+  dict lappend drivers $side [list [lindex [centre $head] 0] $previous]
   set far [expr {$side < 0 ? $west_far : $east_far}]
   set k 1
   while {abs($far - $x0) > ($k - 0.5) * $step} {
     set x [expr {$x0 + $side * $k * $step}]
     set buffer [take {buf0 buf1} [list $x $y0] [format "release_n repeater at x %.0f" $x]]
-    set out [new_net eco_a1_release_n_[expr {$side < 0 ? "w" : "e"}]$k]
+    set out [new_net eco_a1_release_n_${label}$k]
     connect $buffer A $previous
     connect $buffer Y $out
-    lappend drivers [list [lindex [centre $buffer] 0] $out]
+    dict lappend drivers $side [list [lindex [centre $buffer] 0] $out]
     set previous $out
     incr k
   }
 }
 foreach it $release_loads {
+  if {$it eq [iterm $reset_mux B2]} {
+    connect $reset_mux B2 $release_n
+    continue
+  }
   set x [lindex [centre [$it getInst]] 0]
+  set side [expr {$x < $x0 ? -1 : 1}]
   set best ""
   set best_d 1e30
-  foreach driver $drivers {
+  foreach driver [dict get $drivers $side] {
     set d [expr {abs([lindex $driver 0] - $x)}]
     if {$d < $best_d} {
       set best_d $d
@@ -409,12 +473,16 @@ if {![string match TIELO* [[$own getMaster] getName]] || ![string match TIEHI* [
   fail "revision bit 0 is not a tie-low with a tie-high beside it"
 }
 set bit_net [[iterm $own L] getNet]
-foreach item [list $own $other $bit_net] {
+set open_net [[iterm $other H] getNet]
+foreach item [list $own $other $bit_net $open_net] {
   $item setDoNotTouch 0
 }
 [iterm $own L] disconnect
+[iterm $other H] disconnect
 [iterm $other H] connect $bit_net
+[iterm $own L] connect $open_net
 touch $bit_net
+touch $open_net
 say "revision bit 0: [$bit_net getName] now from u_revision0_other (tie-high); ID reads 0x52434DA1"
 
 # ---- only the touched nets are routed again
