@@ -159,14 +159,27 @@ module fourstate_reset_tb;
   int open_while_off = 0;
   string open_first = "";
 
-  always @(clamp_outputs or rst_n or slices_off) begin
+  // In a netlist without delays the clamps close in the time step in which rst_n falls. Where reset
+  // passes a flop's asynchronous pin, as in revision A1, a check can run in that step before they
+  // have, so A1's runs define SETTLE_AT_FALL, which leaves that step out.
+`ifdef SETTLE_AT_FALL
+  logic rst_n_late;
+  assign #(1ps) rst_n_late = rst_n;
+  `define RESET_LOW (rst_n !== 1'b1 && rst_n_late !== 1'b1)
+  `define RESET_EVENTS rst_n or rst_n_late
+`else
+  `define RESET_LOW (rst_n !== 1'b1)
+  `define RESET_EVENTS rst_n
+`endif
+
+  always @(clamp_outputs or `RESET_EVENTS or slices_off) begin
     if ($realtime > 0 && clamp_outputs !== '0) begin
-      if (rst_n !== 1'b1) begin
+      if (`RESET_LOW) begin
         open_in_reset++;
       end else if (closed_check && slices_off) begin
         open_while_off++;
       end
-      if ((rst_n !== 1'b1 || (closed_check && slices_off)) && open_first == "") begin
+      if ((`RESET_LOW || (closed_check && slices_off)) && open_first == "") begin
         open_first = $sformatf("%t %s (%0d open)", $realtime, first_open_clamp(), open_clamps());
       end
     end
@@ -401,10 +414,10 @@ module fourstate_reset_tb;
   bit access_loop = 0;
   int accesses = 0;
 
-  initial begin
+  initial begin : context_reads
     logic [1:0] response;
 
-    forever begin
+    forever begin : access_step
       wait (access_loop);
       reg_write(CTX_CMD, {15'b0, 1'b0, 6'b0, rings[accesses % RINGS]}, response);
       if (response !== 2'b00) begin
@@ -488,7 +501,7 @@ module fourstate_reset_tb;
   int open_samples = 0;
 
   function automatic void sample_clamps();
-    if (rst_n !== 1'b1 && clamp_outputs !== '0) begin
+    if (`RESET_LOW && clamp_outputs !== '0) begin
       open_samples++;
       if (open_first == "") begin
         open_first = $sformatf("%t %s (%0d open)", $realtime, first_open_clamp(), open_clamps());
@@ -684,11 +697,369 @@ module fourstate_reset_tb;
     end
   endtask
 
+  // Revision A1: the core reset asserts with rst_n and no clock. From the first clk edge after
+  // rst_n falls, or from the release where clk stands still throughout, to the 3rd edge after
+  // rst_n rises, where the top leaves reset, no neighbour may see a stream handshake, every clamp
+  // output is 0 and n_pwr_req is low. n_axi_clk stays still for eight of its own cycles after the
+  // release. The copies 1 ps late give, at a clk edge, the values just before it.
+  localparam int LEAVE_EDGES = 3;
+  localparam int AXI_HOLD_EDGES = 16;
+  localparam string HANDSHAKE_NAMES [7] = '{"w_db_ready", "w_ret_ready", "e_cpl0_ready", "e_cpl1_ready",
+                                            "w_fetch_valid", "e_work0_valid", "e_work1_valid"};
+
+  logic [6:0] handshakes;
+  logic [6:0] handshakes_seen;
+  logic [`CLAMP_COUNT-1:0] clamps_seen;
+  logic request_seen;
+  logic axi_clock_seen;
+
+  assign handshakes = {w_db_ready, w_ret_ready, e_cpl0_ready, e_cpl1_ready, w_fetch_valid,
+                       e_work0_valid, e_work1_valid};
+  assign #(1ps) handshakes_seen = handshakes;
+  assign #(1ps) clamps_seen = clamp_outputs;
+  assign #(1ps) request_seen = n_pwr_req;
+  assign #(1ps) axi_clock_seen = n_axi_clk;
+
+  bit reset_window = 0;
+  bit axi_window = 0;
+  int handshake_changes = 0;
+  int clamp_changes = 0;
+  int request_changes = 0;
+  int axi_pulses = 0;
+  string window_first = "";
+
+  function automatic string handshake_text(input logic [6:0] value);
+    string text = "";
+
+    for (int i = 6; i >= 0; i--) begin
+      if (value[i] !== 1'b0) begin
+        text = {text, $sformatf(" %s %b", HANDSHAKE_NAMES[6 - i], value[i])};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic void window_fault(input string text);
+    if (window_first == "") begin
+      window_first = $sformatf("%t%s", $realtime, text);
+    end
+  endfunction
+
+  always @(handshakes_seen or reset_window) begin
+    if (reset_window && handshakes_seen !== '0) begin
+      handshake_changes++;
+      window_fault(handshake_text(handshakes_seen));
+    end
+  end
+
+  always @(clamps_seen or reset_window) begin
+    if (reset_window && clamps_seen !== '0) begin
+      clamp_changes++;
+      window_fault($sformatf(" %s (%0d open)", first_open_clamp(), open_clamps()));
+    end
+  end
+
+  always @(request_seen or reset_window) begin
+    if (reset_window && request_seen !== 1'b0) begin
+      request_changes++;
+      window_fault($sformatf(" n_pwr_req %b", request_seen));
+    end
+  end
+
+  always @(axi_clock_seen or axi_window) begin
+    if (axi_window && axi_clock_seen !== 1'b0) begin
+      axi_pulses++;
+      window_fault($sformatf(" n_axi_clk %b", axi_clock_seen));
+    end
+  end
+
+  // Edges after the release at which each output first goes high, for the log
+  bit release_tracking = 0;
+  int release_mark = 0;
+  int first_request_edge = -1;
+  int first_axi_edge = -1;
+  int first_handshake_edge = -1;
+
+  always @(request_seen) begin
+    if (release_tracking && request_seen === 1'b1 && first_request_edge < 0) begin
+      first_request_edge = edges - release_mark;
+    end
+  end
+
+  always @(axi_clock_seen) begin
+    if (release_tracking && axi_clock_seen === 1'b1 && first_axi_edge < 0) begin
+      first_axi_edge = edges - release_mark;
+    end
+  end
+
+  always @(handshakes_seen) begin
+    if (release_tracking && handshakes_seen !== '0 && first_handshake_edge < 0) begin
+      first_handshake_edge = edges - release_mark;
+    end
+  end
+
+  // The AXI master is reset with the block: the access under way is dropped
+  task automatic abort_accesses();
+    access_loop = 0;
+    disable fourstate_reset_tb.context_reads.access_step;
+    axi_busy = 0;
+    axi_waiters = 0;
+    n_axi_awvalid = 0;
+    n_axi_wvalid = 0;
+    n_axi_bready = 0;
+    n_axi_arvalid = 0;
+    n_axi_rready = 0;
+  endtask
+
+  // Counts of the checks that the A1 cases share, taken when a case starts
+  int open_at_start;
+  int off_at_start;
+  int unknown_at_start;
+  int traffic_at_start;
+
+  task automatic start_case();
+    handshake_changes = 0;
+    clamp_changes = 0;
+    request_changes = 0;
+    axi_pulses = 0;
+    window_first = "";
+    open_first = "";
+    release_tracking = 0;
+    first_request_edge = -1;
+    first_axi_edge = -1;
+    first_handshake_edge = -1;
+    open_at_start = open_in_reset;
+    off_at_start = open_while_off;
+    unknown_at_start = unknown_samples;
+  endtask
+
+  function automatic bit streams_busy();
+    return fetches_total + works_total > traffic_at_start;
+  endfunction
+
+  task automatic open_windows();
+    reset_window = 1;
+    axi_window = 1;
+    known_check = 1;
+  endtask
+
+  task automatic mark_release();
+    release_mark = edges;
+    release_tracking = 1;
+  endtask
+
+  // Closes the windows at their edges after the release and checks the reset's flops once the top
+  // has left reset, then prints the case's result
+  task automatic close_windows(input string name, input string setup, input bit setup_ok, output bit ok);
+    int flops_left;
+    int unknown_in_window;
+    string flop_names;
+
+    while (edges - release_mark < LEAVE_EDGES) begin
+      @(posedge clk);
+    end
+    reset_window = 0;
+    #(0.05ns);
+    flops_left = 0;
+    flop_names = "";
+    for (int i = 0; i < `FLOP_COUNT; i++) begin
+      if (reset_defined[i] && $isunknown(top_flops[i])) begin
+        flops_left++;
+        if (flops_left <= 8) begin
+          flop_names = {flop_names, " ", FLOP_NAMES[`FLOP_COUNT - 1 - i]};
+        end
+      end
+    end
+    while (edges - release_mark < AXI_HOLD_EDGES) begin
+      @(posedge clk);
+    end
+    axi_window = 0;
+    unknown_in_window = unknown_samples - unknown_at_start;
+
+    ok = setup_ok && handshake_changes == 0 && clamp_changes == 0 && request_changes == 0
+         && axi_pulses == 0 && flops_left == 0 && unknown_in_window == 0 && open_in_reset == open_at_start;
+    result(name, ok,
+           $sformatf("%s; to edge %0d after the release %0d changes with a stream handshake, %0d with a clamp output not 0, %0d with n_pwr_req not 0; n_axi_clk left 0 %0d times to edge %0d; %0d of the reset's flops unknown after edge %0d%s; %0d samples of an unknown output; %0d changes with a clamp open while rst_n is low; first %s",
+                     setup, LEAVE_EDGES, handshake_changes, clamp_changes, request_changes, axi_pulses,
+                     AXI_HOLD_EDGES, flops_left, LEAVE_EDGES, flop_names, unknown_in_window,
+                     open_in_reset - open_at_start, window_first == "" ? "none" : window_first));
+    if (unknown_in_window != 0) begin
+      $display("first unknown output at %s", unknown_first);
+    end
+    unknown_at_start = unknown_samples;
+  endtask
+
+  // Power-up and traffic after the case, with no unknown output and no clamp open while the slices
+  // are off. After a failed case the design may not come out of reset, and a power-up with unknowns
+  // in traffic runs for many minutes, so it is not run and counts as failed.
+  task automatic after_release(input string name, input bit case_ok);
+    if (!case_ok) begin
+      known_check = 0;
+      release_tracking = 0;
+      result({name, "_after_release"}, 0, "not run: power-up and traffic are skipped after the failed check above");
+      return;
+    end
+    power_up_and_traffic(name, 3);
+    known_check = 0;
+    release_tracking = 0;
+    result({name, "_after_release"}, unknown_samples == unknown_at_start && open_while_off == off_at_start,
+           $sformatf("from edge %0d after the release through power-up and traffic: %0d samples of an unknown output, %0d changes with a clamp open while the slices are off; first %s",
+                     AXI_HOLD_EDGES, unknown_samples - unknown_at_start, open_while_off - off_at_start,
+                     open_first == "" ? "none" : open_first));
+    $display("RESET %s: after the release n_pwr_req first high after edge %0d, n_axi_clk after edge %0d, a stream handshake after edge %0d",
+             name, first_request_edge, first_axi_edge, first_handshake_edge);
+    if (unknown_samples != unknown_at_start) begin
+      $display("first unknown output at %s", unknown_first);
+    end
+  endtask
+
+  // Check 4: rst_n falls in traffic with clk stopped low at once, stays low for 50 ns while the
+  // ring goes off, and rises with clk still stopped; clk starts 20 ns after the release
+  task automatic a1_stopped_clock_release();
+    bit busy;
+    bit ok;
+
+    repeat (100) @(posedge clk);
+    stop_accesses();
+    traffic_at_start = fetches_total + works_total;
+    repeat (20) @(posedge clk);
+    busy = streams_busy();
+    start_case();
+
+    #(PERIOD * 0.6);
+    rst_n = 0;
+    clock_running = 0;
+    traffic_on = 0;
+    #(1ps);
+    flush_ports();
+    #(50ns);
+    rst_n = 1;
+    mark_release();
+    open_windows();
+    #(20ns);
+    clock_running = 1;
+    close_windows("a1_stopped_clock_release",
+                  $sformatf("streams %s; 50 ns low and 20 ns released with clk still; from the release",
+                            busy ? "busy" : "idle"),
+                  busy, ok);
+    after_release("a1_stopped_clock_release", ok);
+  endtask
+
+  // Check 5: a rst_n pulse of width_ps in traffic, with a context access under way, between two
+  // rising clk edges
+  task automatic a1_min_pulse(input int width_ps);
+    bit busy;
+    bit ok;
+    bit axi_under_way;
+    bit shorter;
+
+    repeat (100) @(posedge clk);
+    traffic_at_start = fetches_total + works_total;
+    repeat (20) @(posedge clk);
+    busy = streams_busy();
+    start_case();
+    shorter = width_ps >= 2 && width_ps * 1ps < PERIOD;
+
+    @(posedge clk);
+    #(PERIOD * 0.1);
+    axi_under_way = axi_busy;
+    rst_n = 0;
+    traffic_on = 0;
+    abort_accesses();
+    fork
+      begin
+        @(posedge clk);
+        open_windows();
+      end
+      begin
+        #(1ps);
+        flush_ports();
+        #(width_ps * 1ps - 1ps);
+        rst_n = 1;
+        mark_release();
+      end
+    join
+    close_windows("a1_min_pulse",
+                  $sformatf("streams %s, AXI %s; rst_n low for %0d ps; from the first edge after the fall",
+                            busy ? "busy" : "idle", axi_under_way ? "busy" : "idle", width_ps),
+                  busy && axi_under_way && shorter, ok);
+    after_release("a1_min_pulse", ok);
+  endtask
+
+  // Check 6: rst_n falls in traffic and rises a quarter period after the one rising edge in between
+  task automatic a1_release_one_edge();
+    bit busy;
+    bit ok;
+
+    repeat (100) @(posedge clk);
+    stop_accesses();
+    traffic_at_start = fetches_total + works_total;
+    repeat (20) @(posedge clk);
+    busy = streams_busy();
+    start_case();
+
+    @(posedge clk);
+    #(PERIOD * 0.75);
+    rst_n = 0;
+    traffic_on = 0;
+    #(1ps);
+    flush_ports();
+    @(posedge clk);
+    open_windows();
+    #(PERIOD / 4);
+    rst_n = 1;
+    mark_release();
+    close_windows("a1_release_one_edge",
+                  $sformatf("streams %s; one edge with rst_n low; from that edge", busy ? "busy" : "idle"),
+                  busy, ok);
+    after_release("a1_release_one_edge", ok);
+  endtask
+
+  // Check 7: release 1.1's short reset in traffic, rst_n released for two edges after two edges
+  // and low again for 16 edges. The top stays in reset from the first edge after the first fall, so
+  // n_pwr_req is still low an edge after the short release, where release 1.1 raises it again.
+  task automatic a1_short_reset();
+    bit busy;
+    bit ok;
+
+    repeat (100) @(posedge clk);
+    stop_accesses();
+    traffic_at_start = fetches_total + works_total;
+    repeat (20) @(posedge clk);
+    busy = streams_busy();
+    start_case();
+
+    @(posedge clk);
+    #(PERIOD * 0.3);
+    rst_n = 0;
+    traffic_on = 0;
+    #(1ps);
+    flush_ports();
+    @(posedge clk);
+    open_windows();
+    @(posedge clk);
+    #(PERIOD / 4);
+    rst_n = 1;
+    repeat (2) @(posedge clk);
+    #(PERIOD / 4);
+    rst_n = 0;
+    repeat (16) @(posedge clk);
+    #(PERIOD * 0.4);
+    rst_n = 1;
+    mark_release();
+    close_windows("a1_short_reset",
+                  $sformatf("streams %s; two edges low, two released, 16 low; from the first edge after the fall",
+                            busy ? "busy" : "idle"),
+                  busy, ok);
+    after_release("a1_short_reset", ok);
+  endtask
+
   initial begin
     int release_edges;
     int poison_edges;
     int first;
     int last;
+    int pulse_ps;
     real fractions [5] = '{0.02, 0.25, 0.5, 0.75, 0.98};
 
     if (!$value$plusargs("release_edges=%d", release_edges)) begin
@@ -704,6 +1075,10 @@ module fourstate_reset_tb;
     if (!$value$plusargs("last=%d", last)) begin
       last = 3;
     end
+    // rst_n's minimum low time at the pin
+    if (!$value$plusargs("a1_pulse_ps=%d", pulse_ps)) begin
+      pulse_ps = 200;
+    end
 
     power_on_check(first == 1);
     if (last > 1) begin
@@ -712,10 +1087,24 @@ module fourstate_reset_tb;
     if (first <= 2 && last >= 2) begin
       stopped_clock_check(release_edges);
     end
-    if (last >= 3) begin
+    if (first <= 3 && last >= 3) begin
       for (int phase = 0; phase < 5; phase++) begin
         phase_check(phase, fractions[phase], poison_edges);
       end
+    end
+
+    // Revision A1's cases, each run alone (+first and +last from 4 to 7)
+    if (first <= 4 && last >= 4) begin
+      a1_stopped_clock_release();
+    end
+    if (first <= 5 && last >= 5) begin
+      a1_min_pulse(pulse_ps);
+    end
+    if (first <= 6 && last >= 6) begin
+      a1_release_one_edge();
+    end
+    if (first <= 7 && last >= 7) begin
+      a1_short_reset();
     end
 
     $display("%0d passed, %0d failed", passed, failed);

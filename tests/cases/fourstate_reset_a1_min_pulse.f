@@ -1,0 +1,2 @@
++first=5
++last=5

@@ -1,0 +1,2 @@
++first=6
++last=6

@@ -1,0 +1,2 @@
++first=7
++last=7

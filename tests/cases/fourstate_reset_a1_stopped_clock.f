@@ -1,0 +1,2 @@
++first=4
++last=4

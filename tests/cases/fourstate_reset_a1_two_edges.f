@@ -1,0 +1,3 @@
++release_edges=2
++first=2
++last=2
