@@ -246,6 +246,63 @@ run_reset() {
   [ $checks -eq 0 ] && [ $wrong -eq 0 ]
 }
 
+# Revision A1's reset checks. On NETLIST_TOP (A1): release 1.1's checks, A1's three cases, and
+# release 1.1's release after two edges and short reset, which A1 passes. On NETLIST_TOP_BEFORE (A0)
+# each of A1's cases must fail at its own check. Each case runs alone from power-on.
+run_reset_a1() {
+  local folder=$BUILD/reset_a1
+  local failures=0
+  local wrong=0
+  mkdir -p "$folder"
+
+  good_run() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    reset_bench "$folder/$name" "$NETLIST_TOP" "$@"
+    summary "$folder/$name/sim.log" $? > "$folder/$name/summary.log"
+    local status=$?
+    grep -E '^(PASS|FAIL) ' "$folder/$name/sim.log"
+    echo "run $name: $(grep -E '^[0-9]+ passed, [0-9]+ failed' "$folder/$name/sim.log" | tail -1) in $((SECONDS - start)) s"
+    if [ $status -ne 0 ]; then
+      grep -v '^FAIL ' "$folder/$name/summary.log"
+      failures=$((failures + 1))
+    fi
+  }
+
+  a1_bad_case() {
+    local name=$1
+    local check=$2
+    shift 2
+    local start=$SECONDS
+    reset_bench "$folder/$name" "$NETLIST_TOP_BEFORE" "$@"
+    local status=$?
+    if [ $status -ne 0 ] && grep -q "^FAIL $check " "$folder/$name/sim.log"; then
+      echo "case $name: failed as expected in $((SECONDS - start)) s ($(grep -m1 "^FAIL $check " "$folder/$name/sim.log" | cut -c1-200))"
+    else
+      echo "case $name: expected to fail at $check, did not (see $folder/$name/sim.log)"
+      wrong=$((wrong + 1))
+    fi
+  }
+
+  # The clamp checks leave out the time step of rst_n's fall, in which A1's reset passes the
+  # synchronizer's asynchronous pins (the bench's SETTLE_AT_FALL)
+  local settle=+define+SETTLE_AT_FALL
+  good_run checks $settle
+  good_run stopped_clock $settle -f tests/cases/fourstate_reset_a1_stopped_clock.f
+  good_run min_pulse $settle -f tests/cases/fourstate_reset_a1_min_pulse.f
+  good_run one_edge $settle -f tests/cases/fourstate_reset_a1_one_edge.f
+  good_run two_edges $settle -f tests/cases/fourstate_reset_a1_two_edges.f
+  good_run short_reset $settle -f tests/cases/fourstate_reset_a1_short_reset.f
+
+  a1_bad_case stopped_clock_on_a0 a1_stopped_clock_release $settle -f tests/cases/fourstate_reset_a1_stopped_clock.f
+  a1_bad_case min_pulse_on_a0 a1_min_pulse $settle -f tests/cases/fourstate_reset_a1_min_pulse.f
+  a1_bad_case one_edge_on_a0 a1_release_one_edge $settle -f tests/cases/fourstate_reset_a1_one_edge.f
+
+  echo "reset_a1: $((6 - failures)) of 6 runs on $NETLIST_TOP passed; $wrong of 3 cases on $NETLIST_TOP_BEFORE wrong"
+  [ $failures -eq 0 ] && [ $wrong -eq 0 ]
+}
+
 # Bad inputs must fail and their good twins pass
 run_cases() {
   local folder=$BUILD/cases
@@ -319,6 +376,9 @@ case "${1:-}" in
   reset)
     run_reset
     ;;
+  reset_a1)
+    run_reset_a1
+    ;;
   cases)
     run_cases
     ;;
@@ -332,7 +392,7 @@ case "${1:-}" in
     [ $failures -eq 0 ]
     ;;
   *)
-    echo "usage: $0 offsim|fourstate|bistsim [rtl|netlist] | scansim rcm_slice|rcm_top | reset | cases | all"
+    echo "usage: $0 offsim|fourstate|bistsim [rtl|netlist] | scansim rcm_slice|rcm_top | reset | reset_a1 | cases | all"
     exit 2
     ;;
 esac
