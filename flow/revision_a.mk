@@ -132,7 +132,7 @@ A1_TIMING_MODES := func func_off mbist
 A1_TIMING := $(foreach mode,$(A1_TIMING_MODES),$(foreach corner,slow fast,build/rcm_top_a1/reports/reset_timing_$(mode)_$(corner).txt))
 .PHONY: reset-timing-a1
 reset-timing-a1: $(A1_TIMING)
-	grep -h -E "^(mode|group|reset timing)" $(A1_TIMING)
+	grep -h -E "^(mode|group|reset timing|async pin)" $(A1_TIMING)
 
 build/rcm_top_a1/reports/reset_timing_%.txt: build/rcm_top_a1/out/rcm_top.spef flow/scripts/a1/reset_timing.tcl
 	mkdir -p build/rcm_top_a1/reports
@@ -194,3 +194,17 @@ build/rcm_top_a0/reports/a1_margins.txt: build/rcm_top_a0/out/rcm_top.spef flow/
 		|| { grep -E "^(margin|A0 margins|Error)" $@.log; tail -5 $@.log; false; }
 	grep -v -E "^(read |\[WARNING STA-11)" $@.log > $@
 	rm $@.log
+
+# GDS of A0's and A1's tops compared: the front-end layers and M1 must be identical, the via and
+# metal layers that differ are listed (scripts/gds_xor.py); its cases must fail where a cell moved
+# or was swapped, and pass where only M2 and V1 changed
+.PHONY: xor-a1 xor-cases
+xor-a1: build/rcm_top_a1/reports/gds_xor.txt
+	cat $<
+build/rcm_top_a1/reports/gds_xor.txt: build/rcm_top_a0/out/rcm_top.gds build/rcm_top_a1/out/rcm_top.gds scripts/gds_xor.py
+	mkdir -p build/rcm_top_a1/reports
+	$(PYTHON_EXE) scripts/gds_xor.py --before build/rcm_top_a0/out/rcm_top.gds --after build/rcm_top_a1/out/rcm_top.gds \
+		--threads 4 --report $@.part > $@.log 2>&1 || { tail -20 $@.log; false; }
+	mv $@.part $@
+xor-cases:
+	python3 -m pytest -q tests/test_gds_xor.py

@@ -41,6 +41,8 @@ set next_tree [get_nets eco_a1_reset_next_tree]
 set reset_register [get_cells -of_objects [get_pins -of_objects [get_nets {eco_a1_reset eco_a1_reset_west eco_a1_reset_east}] \
   -filter "direction == output"]]
 set stage_register [get_cells -of_objects [get_pins -of_objects [get_nets eco_a1_stage1_n] -filter "direction == output"]]
+set async_flops [get_cells -of_objects [get_pins -of_objects [get_nets {eco_a1_stage0_n eco_a1_stage1_n eco_a1_reset eco_a1_reset_west eco_a1_reset_east}] \
+  -filter "direction == output"]]
 if {[llength $reset_register] != 3 || [llength $stage_register] != 1} {
   puts "reset timing: [llength $reset_register] reset registers, not 3"
   exit 1
@@ -68,6 +70,20 @@ foreach delay $clocked {
   worst "second stage through reset_next" $delay -from $stage_register -through $next_tree -to [all_registers -data_pins]
   worst "reset register to the stream handshakes" $delay -from $reset_register -to $handshakes
   worst "reset register to the clock gates' enables" $delay -from $reset_register -to $gate_enables
+}
+
+# rst_n's arrival at each asynchronous pin that it drives, for the minimum low time at the pin: the
+# spread across the synchronizer's three flops, and the far copies' lag
+foreach cell $async_flops {
+  foreach pin {RESETN SETN} {
+    set p [get_pins -quiet [get_full_name $cell]/$pin]
+    set paths [find_timing_paths -path_delay max -from $rst_n -to $p -unconstrained -group_path_count 1]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      puts [format "async pin %-28s arrival %7.1f ps  slew %5.1f ps" [get_full_name $p] \
+        [get_property $path arrival] [get_property [get_property $path endpoint] slew_max]]
+    }
+  }
 }
 
 report_checks -path_delay max -from $rst_n -through $pass -to [all_registers -data_pins] -fields {cap slew} -digits 1

@@ -231,6 +231,26 @@ proc nearest_copy {port point} {
   return $best
 }
 
+# A chain of spare buffers from a net near one point to another point, one about every 70 um, the
+# first beside the start; returns the last buffer's net
+proc repeat_to {source start end label} {
+  set step 70.0
+  set length [distance $start $end]
+  set stages [expr {max(1, int(ceil($length / $step)))}]
+  set previous $source
+  for {set k 0} {$k < $stages} {incr k} {
+    set f [expr {$stages == 1 ? 0.0 : double($k) / ($stages - 1) * ($length - 20.0) / $length}]
+    set x [expr {[lindex $start 0] + $f * ([lindex $end 0] - [lindex $start 0])}]
+    set y [expr {[lindex $start 1] + $f * ([lindex $end 1] - [lindex $start 1])}]
+    set buffer [take {buf0 buf1} [list $x $y] [format "%s repeater %d at %.0f %.0f" $label $k $x $y]]
+    set out [new_net eco_a1_${label}_$k]
+    connect $buffer A $previous
+    connect $buffer Y $out
+    set previous $out
+  }
+  return $previous
+}
+
 # ---- the core reset
 set a0_reset [inst {u_core_reset.reset$_DFF_P_}]
 set a0_stage0 [inst {u_core_reset.u_sync.stage[0]$_DFF_P_}]
@@ -354,11 +374,8 @@ foreach {side ports} {west {w_db_ready w_ret_ready w_fetch_valid} east {e_cpl0_r
   set rst_n_copy [nearest_copy rst_n [centre $copy]]
   set rst_n_driver [driver_of $rst_n_copy]
   if {$rst_n_driver eq "" || [distance [centre [$rst_n_driver getInst]] [centre $copy]] > 100.0} {
-    # no copy of rst_n runs near: a buffer of its own from the synchronizer's copy, so that the long
-    # wire does not slow rst_n at the synchronizer
-    # (from the net ahead of the synchronizer's own, so as not to load that one)
-    set rst_n_buffer [take {buf0 buf1} [centre $second] "rst_n to the $side copy"]
-    set rst_n_copy [new_net eco_a1_rst_n_$side]
+    # no copy of rst_n runs near: a repeater chain of its own from the net ahead of the
+    # synchronizer's, so as not to load that one
     set rst_n_ahead $rst_n_here
     set here_driver [driver_of $rst_n_here]
     if {$here_driver ne "" && [is_buffer [$here_driver getInst]]} {
@@ -368,20 +385,19 @@ foreach {side ports} {west {w_db_ready w_ret_ready w_fetch_valid} east {e_cpl0_r
         }
       }
     }
-    connect $rst_n_buffer A $rst_n_ahead
-    connect $rst_n_buffer Y $rst_n_copy
+    set rst_n_copy [repeat_to $rst_n_ahead [centre $second] [centre $copy] rst_n_$side]
   }
   set reset_copy [new_net eco_a1_reset_$side]
   set release_copy [new_net eco_a1_release_n_$side]
-  # the second stage reaches both copies through one buffer near the synchronizer group, so that
-  # their long wires do not slow reset_next
-  if {![info exists stage1_far]} {
-    set stage1_buffer [take {buf0 buf1} [centre $second] "second stage to the copies"]
-    set stage1_far [new_net eco_a1_stage1_n_copies]
-    connect $stage1_buffer A $stage1_n
-    connect $stage1_buffer Y $stage1_far
+  # the second stage reaches the copy through a repeater chain of its own, both chains behind one
+  # buffer beside the second stage, which so drives three pins
+  if {![info exists stage1_head]} {
+    set head_buffer [take {buf0 buf1} [centre $second] "second stage to the copies' chains"]
+    set stage1_head [new_net eco_a1_stage1_n_copies]
+    connect $head_buffer A $stage1_n
+    connect $head_buffer Y $stage1_head
   }
-  connect $copy D $stage1_far
+  connect $copy D [repeat_to $stage1_head [centre $second] [centre $copy] stage1_n_$side]
   connect $copy RESETN $rst_n_copy
   connect $copy QN $reset_copy
   connect $copy_inv A $reset_copy
