@@ -58,17 +58,20 @@ OWN_THREADS := 4
 RECORD ?= 0
 signoff_record = $(if $(filter 1,$(RECORD)),--record)
 
-# Whole sign-off of a clean checkout: both levels and the ECO on the top built, sign-off's release
-# runs of the slice and then the ECO top, and every own script on the same build; then the same for
-# the 1.4 GHz grade's slice and top. The summary is in build/signoff.summary.
-# make signoff-1200 and make signoff-1400 run one speed grade alone (release 1.1's 1.2 GHz grade, and
-# release 1.2's 1.4 GHz grade, which builds the 1.2 GHz layouts first since it keeps their footprint).
-GRADES := 1200 1400
-signoff-1200: GRADES := 1200
-signoff-1400: GRADES := 1400
-signoff signoff-1200 signoff-1400:
+# Whole sign-off of a clean checkout: the current release of each speed grade, release 1.3 of the
+# 1.2 GHz grade (revision A: A0's slice and top, and A1's top, the metal-only reset fix on A0) and
+# release 1.2 (the 1.4 GHz grade), each built from the committed files, sign-off's release runs of
+# its levels and every own script on the same build. Release 1.1's layouts are built first, since
+# both keep its footprint. The summary is in build/signoff.summary. make signoff-1.1, signoff-1.2 and
+# signoff-1.3 run one release alone (signoff-1200 and signoff-1400 are signoff-1.1 and signoff-1.2).
+RELEASES := 1.3 1.2
+signoff-1.1 signoff-1200: RELEASES := 1.1
+signoff-1.2 signoff-1400: RELEASES := 1.2
+signoff-1.3: RELEASES := 1.3
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
+signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1200 signoff-1400:
 	@test "$(RECORD)" != 1 || { echo "signoff: a release run can't record; use make signoff-slice signoff-eco RECORD=1"; false; }
-	+GRADES="$(GRADES)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) TOP_SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) \
+	+RELEASES="$(RELEASES)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) TOP_SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) \
 		OWN_THREADS=$(OWN_THREADS) MAKE="$(MAKE)" bash scripts/release_steps.sh
 
 # A whole run of one level, outside a release

@@ -1,6 +1,6 @@
 # Revision A0's room for A1 on its final database, at SS with the flow's constraints of A0 (which
 # hold the margins): the worst slack of the paths from the core reset register through reset's
-# tree (200 ps kept), from the synchronizer's last stage (120 ps), to the seven stream handshakes
+# tree (200 ps kept), from the synchronizer's last stage (180 ps), to the seven stream handshakes
 # and to the two clock gates' enables (65 ps each). A slack of 0 or more means the margin is there in
 # full; the slack against the period is the margin plus the slack. A group with no path fails.
 foreach liberty $::env(LIBERTY) {
@@ -28,7 +28,7 @@ proc worst {label margin args} {
 }
 
 worst "core reset register through its tree" 200 -from [get_cells {u_core_reset.reset$_DFF_P_}]
-worst "synchronizer's last stage (reset_next)" 120 -from [get_cells {u_core_reset.u_sync.stage[1]$_DFF_P_}]
+worst "synchronizer's last stage (reset_next)" 180 -from [get_cells {u_core_reset.u_sync.stage[1]$_DFF_P_}]
 worst "stream handshakes" 65 -to [get_ports {w_db_ready w_ret_ready w_fetch_valid e_cpl0_ready e_cpl1_ready e_work0_valid e_work1_valid}]
 worst "clock gates' enables" 65 -to [get_pins {u_clock_div.u_divider.u_icg/ENA u_clock_div.u_forward.u_icg/ENA}]
 if {$missing} {
