@@ -41,3 +41,8 @@ set slice_scan_inputs [get_ports -quiet {scan_in[0] scan_in[1] scan_in[2] scan_i
   scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]
   scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]}]
 set_input_delay {*}$core -max [expr {0.5 * $period + 15}] $slice_scan_inputs
+
+# A1's asynchronous flops take rst_n where A0's synchronizer's first stage takes it, and rst_n's
+# paths through them and reset's tree keep one period: the flow brings rst_n to that stage within
+# 150 ps, where release 1.1's bound of one period left it to wander along the clamps (297 ps).
+set_max_delay 150 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset.u_sync.stage[0]$_DFF_P_/D}]

@@ -7,6 +7,17 @@
 source [file join [file dirname [info script]] .. top_place.tcl]
 source [file join [file dirname [info script]] .. spares.tcl]
 
+# A1's reset mux (AO22x1) and reset_next mux (AO21x1) take over the outputs of A0's reset register
+# and of its synchronizer's last stage: both flops keep their single-strength scan flops, so that the
+# flow buffers the trees behind them for that drive rather than upsizing the flops
+foreach name {{u_core_reset.reset$_DFF_P_} {u_core_reset.u_sync.stage[1]$_DFF_P_}} {
+  set flop [[ord::get_db_block] findInst $name]
+  if {$flop eq "NULL" || $flop eq ""} {
+    error "revision A0: no $name"
+  }
+  $flop setDoNotTouch 1
+}
+
 set tie_lines [spare::revision_ties 8]
 set seeds {
   {core_reset u_core_reset.* 1}

@@ -77,11 +77,17 @@ foreach delay $clocked {
 foreach cell $async_flops {
   foreach pin {RESETN SETN} {
     set p [get_pins -quiet [get_full_name $cell]/$pin]
-    set paths [find_timing_paths -path_delay max -from $rst_n -to $p -unconstrained -group_path_count 1]
-    if {[llength $paths]} {
-      set path [lindex $paths 0]
-      puts [format "async pin %-28s arrival %7.1f ps  slew %5.1f ps" [get_full_name $p] \
-        [get_property $path arrival] [get_property [get_property $path endpoint] slew_max]]
+    set line ""
+    foreach edge {fall rise} {
+      set paths [find_timing_paths -path_delay max -${edge}_from $rst_n -to $p -unconstrained -group_path_count 1]
+      if {[llength $paths]} {
+        set path [lindex $paths 0]
+        append line [format "  %s %7.1f ps slew %5.1f ps" $edge [get_property $path arrival] \
+          [get_property [get_property $path endpoint] slew_max]]
+      }
+    }
+    if {$line ne ""} {
+      puts [format "async pin %-28s%s" [get_full_name $p] $line]
     }
   }
 }
