@@ -37,7 +37,8 @@ Top-level ports
      - 1
      - clk
      - reset of the whole block, low active, synchronized inside; in release 1.1 it also
-       closes the slices' isolation clamps directly, with no clock
+       closes the slices' isolation clamps directly, with no clock; in release 1.3 (revision
+       A1) it asserts the core reset with no clock and is released on clk edges
    * - w_db_valid, w_db_ready, w_db_data
      - in, out, in
      - 1, 1, 32
@@ -379,8 +380,12 @@ an access on any write. An address not listed reads 0 and ignores writes, with O
    * - 0x0000
      - ID
      - RO
-     - 0x52434D01
-     - identification
+     - 0x52434D01 (releases 1.0 to 1.2), 0x52434DA0 (revision A0), 0x52434DA1 (revision A1,
+       release 1.3)
+     - bits 31:8 the block, 0x52434D; bits 7:0 the layout revision: 0x01 in releases 1.0 to 1.2
+       and in both speed grades, 0xA0 in revision A0 and 0xA1 in revision A1 of the 1.2 GHz
+       grade. Each revision bit is a tie net of its own, with a tie of the other value beside it,
+       so that a metal-only revision sets it
    * - 0x0004
      - CONTROL
      - RW
@@ -569,6 +574,42 @@ stops once the reset has cleared the clock divider at the 4th edge. The AXI doma
 divided clock, so its outputs are reset only by its first edge after rst_n rises. The AXI side
 sees no n_axi_clk edge from the 5th edge in reset until well after that, and must not use these
 outputs before its first n_axi_clk edge.
+
+Reset in release 1.3 (revision A1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A1 of the 1.2 GHz grade removes the clock rule above. The core reset asserts with rst_n
+and no clock: its synchronizer is three flops with asynchronous set and clear, so reset and
+reset_next rise as soon as rst_n falls, and fall on the same clk edges after rst_n rises as before
+(the top leaves reset on the 3rd edge after rst_n rises). Each isolation clamp's enable is
+(iso_n AND NOT reset) OR scan_mode, n_pwr_req is (request AND NOT reset) OR scan_mode, and the
+seven stream handshakes (w_db_ready, w_ret_ready, e_cpl0_ready, e_cpl1_ready, w_fetch_valid,
+e_work0_valid, e_work1_valid) and the enables of the clock divider's gate and of n_axi_clk's
+forwarding gate are gated with NOT reset beside their registers. clk may stop for the whole time
+rst_n is low, and rst_n may rise with no clk edge: the clamps stay closed, n_pwr_req low, the
+handshakes inactive and n_axi_clk still from the moment rst_n falls until the sequencer and the AXI
+hold release them as in revision A0, and the design leaves reset with no unknown.
+
+Two rules stay for the chip around the block:
+
+- **Minimum low time of rst_n at the pin: 200 ps.** A shorter pulse could set the reset register
+  without clearing the first stage, so that reset lasts one edge and far registers miss it. The
+  figure covers the asynchronous pins' pulse-width limit at SS (at most 55 ps at the slews that
+  rst_n has at those pins), the spread of rst_n across the three flops, which stand side by side in
+  one spare group, and the narrowing of the pulse through rst_n's buffers to the flops and to the
+  copies of the reset register beside the west and east ports; the layout's figures are in the
+  plan's section Release 1.3 and its run records.
+- **Neighbours are reset with the block.** A transfer offered at the first clk edge after rst_n
+  falls may be taken by the neighbour and dropped inside, the one race of an asynchronous
+  assertion, since the block's logic is already in reset when the neighbour acts on it. The host
+  fabric, the DMA engines and the AXI master must therefore be reset with rst_n.
+
+rst_n reaches only the core reset's flops and the first stage of revision A0's synchronizer, which
+scan_mode selects for test. The regulator still keeps VDD_RING up one clk period after n_pwr_req
+falls. In A1 the table above reads, with or without clk: n_pwr_req, scan_out[31:0] with scan_mode
+0, the readies and valids of the west and east ports, and n_axi_clk are at their reset values at
+once when rst_n falls (within one clk period at the pin, the race above aside), and stay there until
+the design's own release; the AXI outputs are as above.
 
 Memory BIST
 -----------

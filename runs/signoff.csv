@@ -35,6 +35,24 @@ rcm_slice_1400,setup_slack_ns,0.010109
 rcm_slice_1400,synth_cells,34442
 rcm_slice_1400,timed_endpoints,63684
 rcm_slice_1400,wire_length_um,301684
+rcm_slice_a0,bench_cycles,3000
+rcm_slice_a0,bench_hit_events_per_kcycle,1000
+rcm_slice_a0,bench_miss_fetch_cycles,10
+rcm_slice_a0,bench_swaps_per_kcycle,547
+rcm_slice_a0,bench_workload_end_ns,7769
+rcm_slice_a0,bench_workload_start_ns,5267
+rcm_slice_a0,cell_area_um2,6556.42
+rcm_slice_a0,core_area_um2,17218.7
+rcm_slice_a0,die_area_um2,17790.2
+rcm_slice_a0,excepted_endpoints,0
+rcm_slice_a0,exceptions,5
+rcm_slice_a0,hold_slack_ns,0.007193
+rcm_slice_a0,period_ns,0.833
+rcm_slice_a0,power_mw,40.1371
+rcm_slice_a0,setup_slack_ns,0.026079
+rcm_slice_a0,synth_cells,32891
+rcm_slice_a0,timed_endpoints,63684
+rcm_slice_a0,wire_length_um,297587
 rcm_top,bench_cycles,3000
 rcm_top,bench_hit_events_per_kcycle,1000
 rcm_top,bench_miss_fetch_cycles,10
