@@ -14,7 +14,7 @@ import time
 from collections import Counter, defaultdict
 
 SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)")
-SPARE_LIKE = re.compile(r"(^|[./])spare_")
+SPARE_LIKE = re.compile(r"^spare_|[./]spare_\d+_")
 FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 MASTER = re.compile(r"(\w+)_ASAP7_75t_(L|SL|R)")
 
