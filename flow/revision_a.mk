@@ -144,56 +144,26 @@ build/rcm_top_a1/reports/reset_timing_%.txt: build/rcm_top_a1/out/rcm_top.spef f
 	grep -v -E "^(read |\[WARNING STA-11)" $@.log > $@
 	rm $@.log
 
-# Pictures of release 1.3 for the run records: A0's slice and top with the spare groups marked, and
-# A1's rerouted nets and connected spares on A0's spine (flow/scripts/a0/spares_image.tcl,
-# flow/scripts/a1/eco_image.tcl), shrunk and committed under runs/img
+# Pictures of release 1.3 for the run records, drawn from the DEFs by scripts/spares_picture.py:
+# A0's slice and top with the spare groups marked (the slice with each group's 25 um reach), and A1's
+# top with the spares that its ECO connected and the nets that it routed again; committed under
+# runs/img
+A_IMAGE_BUILD := build/img
+SPARES_PICTURE = python3 scripts/spares_picture.py $(addprefix --lef ,$(CELL_LEF))
 .PHONY: images-a
 images-a: runs/img/slice_a0_spares.png runs/img/top_a0_spares.png runs/img/top_a1_eco.png
 
-$(IMAGE_BUILD)/slice_a0_spares_full.png: build/rcm_slice_a0/out/rcm_slice.def flow/scripts/a0/spares_image.tcl
-	mkdir -p $(IMAGE_BUILD)
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(FLOORPLAN_LEF_rcm_slice)" IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.1 \
-		openroad -exit -no_init -threads 1 flow/scripts/a0/spares_image.tcl > $(IMAGE_BUILD)/slice_a0_spares.log 2>&1 \
-		|| { tail -5 $(IMAGE_BUILD)/slice_a0_spares.log; false; }
-	test -s $@
-runs/img/slice_a0_spares.png: $(IMAGE_BUILD)/slice_a0_spares_full.png scripts/shrink_image.py
-	python3 scripts/shrink_image.py --factor 2 $< $@
-
-$(IMAGE_BUILD)/top_a0_spares_full.png: build/rcm_top_a0/out/rcm_top.def flow/scripts/a0/spares_image.tcl
-	mkdir -p $(IMAGE_BUILD)
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CELL_LEF) $(A0_SLICE_OUT)/rcm_slice.lef" IMAGE_DEF=$< IMAGE_OUT=$@ \
-		IMAGE_RESOLUTION=0.25 openroad -exit -no_init -threads 1 flow/scripts/a0/spares_image.tcl \
-		> $(IMAGE_BUILD)/top_a0_spares.log 2>&1 || { tail -5 $(IMAGE_BUILD)/top_a0_spares.log; false; }
-	test -s $@
-runs/img/top_a0_spares.png: $(IMAGE_BUILD)/top_a0_spares_full.png scripts/shrink_image.py
-	python3 scripts/shrink_image.py --factor 3 $< $@
-
-$(IMAGE_BUILD)/top_a1_eco_full.png: build/rcm_top_a1/out/rcm_top.def flow/scripts/a1/eco_image.tcl
-	mkdir -p $(IMAGE_BUILD)
-	sed -n 's/^rerouted //p' build/rcm_top_a1/reports/eco.txt > $(IMAGE_BUILD)/top_a1_eco_nets.txt
-	sed -n 's/^spare \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' build/rcm_top_a1/reports/eco.txt > $(IMAGE_BUILD)/top_a1_eco_cells.txt
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CELL_LEF) $(A0_SLICE_OUT)/rcm_slice.lef" IMAGE_DEF=$< IMAGE_OUT=$@ \
-		IMAGE_NETS=$(IMAGE_BUILD)/top_a1_eco_nets.txt IMAGE_CELLS=$(IMAGE_BUILD)/top_a1_eco_cells.txt \
-		IMAGE_AREA="0 130 583.52 216" IMAGE_RESOLUTION=0.15 openroad -exit -no_init -threads 1 flow/scripts/a1/eco_image.tcl \
-		> $(IMAGE_BUILD)/top_a1_eco.log 2>&1 || { tail -5 $(IMAGE_BUILD)/top_a1_eco.log; false; }
-	test -s $@
-runs/img/top_a1_eco.png: $(IMAGE_BUILD)/top_a1_eco_full.png scripts/shrink_image.py
-	python3 scripts/shrink_image.py --factor 2 $< $@
-
-# A0's room for A1 at SS on its final database, with A0's flow constraints
-.PHONY: margins-a0
-margins-a0: build/rcm_top_a0/reports/a1_margins.txt
-	grep -E "^(margin|A0 margins)" $<
-
-build/rcm_top_a0/reports/a1_margins.txt: build/rcm_top_a0/out/rcm_top.spef flow/scripts/a0/margin_report.tcl \
-		constraints/revision_a/rcm_top_a0_flow.sdc
-	mkdir -p build/rcm_top_a0/reports
-	LIBERTY="$(LIBERTY_slow) $(MACRO_LIBERTY_slow_rcm_top_a0)" MODE_SDC=constraints/revision_a/rcm_top_a0_flow.sdc \
-	LAYOUT_SPEF=build/rcm_top_a0/out/rcm_top.spef \
-	$(call router_script,flow/scripts/a0/margin_report.tcl,$(A0_TOP_RESULTS)/6_final.odb,$@) > $@.log 2>&1 \
-		|| { grep -E "^(margin|A0 margins|Error)" $@.log; tail -5 $@.log; false; }
-	grep -v -E "^(read |\[WARNING STA-11)" $@.log > $@
-	rm $@.log
+runs/img/slice_a0_spares.png: build/rcm_slice_a0/out/rcm_slice.def scripts/spares_picture.py
+	$(SPARES_PICTURE) --lef $(ASAP7_LEF)/fakeram7_64x256.lef --lef $(ASAP7_LEF)/fakeram_256x128.lef --def $< \
+		--resolution 0.2 --rings --out $@
+runs/img/top_a0_spares.png: build/rcm_top_a0/out/rcm_top.def scripts/spares_picture.py
+	$(SPARES_PICTURE) --lef $(A0_SLICE_OUT)/rcm_slice.lef --def $< --resolution 0.5 --out $@
+runs/img/top_a1_eco.png: build/rcm_top_a1/out/rcm_top.def scripts/spares_picture.py
+	mkdir -p $(A_IMAGE_BUILD)
+	sed -n 's/^rerouted //p' build/rcm_top_a1/reports/eco.txt > $(A_IMAGE_BUILD)/top_a1_eco_nets.txt
+	sed -n 's/^spare \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' build/rcm_top_a1/reports/eco.txt > $(A_IMAGE_BUILD)/top_a1_eco_cells.txt
+	$(SPARES_PICTURE) --lef $(A0_SLICE_OUT)/rcm_slice.lef --def $< --resolution 0.5 \
+		--cells $(A_IMAGE_BUILD)/top_a1_eco_cells.txt --nets $(A_IMAGE_BUILD)/top_a1_eco_nets.txt --out $@
 
 # GDS of A0's and A1's tops compared: the front-end layers and M1 must be identical, the via and
 # metal layers that differ are listed (scripts/gds_xor.py); its cases must fail where a cell moved

@@ -228,7 +228,7 @@ fi
 # Revision A0 of both levels in release 1.1's footprint, with A0's room for A1; then A1's ECO on
 # A0's routed top, its reset paths at SS and FF and its XOR with A0
 if release 1.3; then
-  step build-a0 eco $make --no-print-directory final-rcm_slice_a0 views-rcm_slice_a0 final-rcm_top_a0 \
+  step build-a0 eco $make --no-print-directory place-rcm_slice_a0 final-rcm_slice_a0 views-rcm_slice_a0 place-rcm_top_a0 final-rcm_top_a0 \
     views-rcm_top_a0 margins-a0 THREADS="$flow_threads"
   step build-a1 build-a0 $make --no-print-directory final-rcm_top_a1 reset-timing-a1 xor-a1 THREADS="$flow_threads"
 fi
