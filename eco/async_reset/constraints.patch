@@ -37,7 +37,7 @@ diff -ruN a/constraints/rcm_top_mbist.sdc b/constraints/rcm_top_mbist.sdc
 diff -ruN a/constraints/rcm_top_ports.tcl b/constraints/rcm_top_ports.tcl
 --- a/constraints/rcm_top_ports.tcl
 +++ b/constraints/rcm_top_ports.tcl
-@@ -52,17 +52,56 @@
+@@ -52,17 +52,57 @@
  set_input_delay 0 -clock n_axi_clk [get_ports n_axi_aresetn]
  
  # rst_n and n_pwr_good change with no clock. n_pwr_good reaches only the first stage of a
@@ -67,9 +67,10 @@ diff -ruN a/constraints/rcm_top_ports.tcl b/constraints/rcm_top_ports.tcl
 +set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n] -through $clamp_pins
 +# The core reset register's clocked change, release_n rising on the 3rd clk edge after rst_n rises,
 +# cannot move a clamp enable: the sequencer is reset until that edge, so iso_n is 0 then and in the
-+# cycle after it (an assertion of the bench checks each release). Its paths through the clamps get
-+# the same two periods; hold stays at the launch edge. The register is the one whose output the
-+# layout names eco_a1_reset; the RTL's netlist has no such net, and there the exception is left out.
++# cycle after it. A1's reset cases on its final netlist check every clamp output at 0 through that
++# edge (tools/run_sims.sh reset_a1). Its paths through the clamps get the same two periods; hold
++# stays at the launch edge. The register is the one whose output the layout names eco_a1_reset;
++# the RTL's netlist has no such net, and there the exception is left out.
 +set reset_register [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet eco_a1_reset] \
 +  -filter "direction == output"]]
 +if {[llength $reset_register]} {
