@@ -214,9 +214,9 @@ $(A1_TOP_OUT)/rcm_top.lef: $(A1_TOP_OUT)/rcm_top_slow.lib
 # Views of each revision in a folder of its own, by the rules of flow/handoff.mk run again with the
 # revision's sources, as make handoff-1400 does for the 1.4 GHz grade: build/handoff_a0 holds A0's
 # slice and top, and build/handoff_a1 release 1.3's, A0's slice with A1's top. The slices-off
-# simulation is read from the folders named here.
-OFFSIM_A0 ?= build/sims_a0/offsim/offsim_netlist
-OFFSIM_A1 ?= build/sims_a1/offsim/offsim_netlist
+# simulations are those of flow/revision_sims.mk.
+OFFSIM_A0 ?= build/sims_a/a0/offsim/offsim_netlist
+OFFSIM_A1 ?= build/sims_a/a1/offsim/offsim_netlist
 HANDOFF_REVISION_ARGS := HANDOFF_OUT_rcm_slice=$(A0_SLICE_OUT) HANDOFF_RUN_rcm_slice=$(A0_SIGNOFF_SLICE) \
 	HANDOFF_VIEWS_rcm_slice="make views-rcm_slice_a0" HANDOFF_NETLIST_NOTE_rcm_slice="revision A0's final netlist" \
 	HANDOFF_GDS_NOTE_rcm_slice="revision A0's final GDS" \
