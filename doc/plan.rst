@@ -1120,3 +1120,112 @@ Results
   2.23%, 1.95% and 2.68% before the grid's new M4 pairs; summed with the slice's 0.32% and scaled
   by 1.25: 2.00%, 2.84% and 2.79% (runs 049 and 053).
 - ``make signoff`` on a clean clone signed off both grades (run 053).
+
+Release 1.3: revision A of the 1.2 GHz grade
+--------------------------------------------
+
+Release 1.3 gives the 1.2 GHz grade spare cells at both levels, a layout revision in the ID
+register, and a reset that asserts with no clock, in two steps as a chip is built: a base, A0, made
+on all layers, and A1, which changes metal only. Release 1.3 is A0's slice with A1's top. Releases
+1.1 and 1.2 build and sign off as before (``make signoff-1.1``, ``make signoff-1.2``); the 1.4 GHz
+grade keeps release 1.2's function and ID 0x52434D01.
+
+=================================  =================================  ==============================
+item                               A0 (base)                          A1 (metal-only, on A0)
+=================================  =================================  ==============================
+function                           release 1.1's, and the revision    A0's, with the reset fix
+                                   field
+ID register                        0x52434DA0                         0x52434DA1
+sign-off configurations            rcm_slice_a0, rcm_top_a0           rcm_top_a1 (A0's slice)
+specification's limits             rcm_slice.limits.toml,             rcm_top.limits.toml
+                                   rcm_top.limits.toml (unchanged)
+build folders                      build/rcm_slice_a0,                build/rcm_top_a1
+                                   build/rcm_top_a0
+patches on release 1.1's copies    eco/revision_id/                   eco/revision_id/, then
+                                                                      eco/async_reset/
+[frozen] start                     release 1.1's routed slice and     A0's routed top
+                                   ECO top
+[frozen] keep                      ports, pins, pin_order, outline    base_layers, ports, pins,
+                                                                      pin_order, outline, and no
+                                                                      cell added, removed, resized
+                                                                      or moved
+=================================  =================================  ==============================
+
+A0
+~~
+
+A0 is release 1.1's RTL (``rtl/`` with the reset isolation patch) with the revision field
+(``eco/revision_id/``), synthesized at 833 ps and built in release 1.1's footprint by the levels
+``rcm_slice_a0`` and ``rcm_top_a0`` (``flow/revision_a.mk``), whose settings include release 1.1's.
+
+- **Revision field.** ID[7:0] comes from eight instances ``u_revision0`` to ``u_revision7`` of a
+  one-bit module that synthesis keeps whole, so each bit is a net of its own driven by its own tie
+  cell. The flow keeps those ties and their nets from its tie repair (the footprint hook), and the
+  placement hook puts a tie of the other value, ``u_revisionN_other``, beside each, on a net of its
+  own; a metal change swaps the two nets.
+- **Spare groups** (``flow/scripts/spares.tcl``), inserted after global placement and scan
+  stitching, before the clock tree, as netlist cells held from resizing: two INVx2, two BUFx2, two
+  NAND2x1, two NOR2x1, AND2x2, OR2x2, AO21x1, OA21x2, AO22x1, XOR2x1, DFFHQNx1, DFFASRHQNx1 and a
+  tie-high and tie-low, LVT; the group beside each reset synchronizer holds three SLVT
+  DFFASRHQNx1 side by side. Inputs are tied to the group's own ties (D and the flops' data low,
+  SETN and RESETN high), outputs are open, and the flops' CLK is the level's ungated clk, so the
+  tree takes them as sinks. Groups stand at the places the plan names (the top's two reset
+  synchronizers, the clock divider, the sequencer, the west and east port registers and each clamp),
+  then on a 33 um grid (the slice's over its core, the top's in two rows 15 um inside the spine's
+  edges), moved off macro outlines, and wherever a standard cell would lie more than 22 um (slice)
+  or 23 um (top) from a group after global placement. The spares join no chain.
+- **Room for A1**, as flow constraints (``constraints/revision_a/rcm_top_a0_flow.sdc``): 200 ps of
+  setup margin from the core reset register through reset's tree; 180 ps from the synchronizer's
+  last stage (reset_next), since A1 puts a set arc, a NOR2 and an AO21 there; 65 ps more output
+  delay on the seven stream handshakes and on the two clock gates' enables (the slowest AND function
+  of a group at SS, AO22x1 in LVT at 20 ps slew and 5.76 fF, takes 55 ps by the kit's Liberty, and
+  10 ps more is for its wire); rst_n to the synchronizer's first stage within 150 ps, where A1's
+  flops take it; and 15 ps more input delay on the slices' scan_in ports, which sign-off read 4.6 ps
+  short of the flow. ``make margins-a0`` reports each at SS on A0's final database.
+
+A1
+~~
+
+A1 is A0's routed top changed by ``flow/scripts/a1/top_eco.tcl``, which connects spare cells and the
+revision tie by wires only and routes again the nets that gained or lost a pin; the flow then
+extracts it, writes its netlist and merges its GDS. The patch ``eco/async_reset/`` describes the
+same logic in RTL (``rcm_reset_core``), with the bench's ID, the UPF's clamp text and A1's
+constraints.
+
+- The synchronizer group's three SLVT flops become the first stage (cleared by rst_n, D tied
+  high), the second (set by rst_n, D = QN of the first) and the reset register (cleared, D = QN of
+  the second); an inverter gives release_n (NOT reset). An AO22 selects A0's reset register in
+  scan_mode and release_n otherwise, with the polarity of that register's output, whose loads but
+  the scan chain move behind it; a NOR2 and an AO21 do the same for reset_next, whose loads include
+  A0's reset register. In scan_mode the logic sees A0's synchronizer, whose flops stay in their
+  chains.
+- Every load of rst_n but A0's first stage (the eight clamp gates and n_pwr_req's gate) moves to
+  release_n, which runs along the spine from two head buffers and a spare buffer about every
+  70 um. The enables of the clock divider's gate and of the forwarding gate are gated with it by
+  spare AND functions beside the gates.
+- The seven stream handshakes are gated by spare AND functions beside their port registers with the
+  release of a copy of the reset register beside each side's ports (a spare flop with asynchronous
+  clear, D from the second stage and rst_n through repeater chains of spare buffers). One register
+  at the middle of a 570 um spine could not reach both ends within the ports' budgets through spare
+  buffers (-315 ps at the west end on the first attempt), so each side's copy stands there; synthesis
+  of the RTL has one register, and equivalence takes the copies as clones.
+- Revision bit 0 moves from its tie-low to the tie-high beside it.
+
+Timing of A1: its constraints set ``sta_preset_clear_arcs_enabled``, keep one period from rst_n
+ignoring clock latency (with no hold check) to every register that reset reaches directly,
+n_pwr_req and the clock gates' enables, and give two periods from rst_n through the clamp enables'
+driving pins to the registers behind them, one and a half periods to scan_out there (scan_out is
+read only in shift, where scan_mode holds the clamps open), and one period at the pin from rst_n to
+the seven handshakes (rst_n has no clock, so the neighbour's share of the period, which their
+output delay stands for, does not apply to it; their paths from the reset register keep the port
+budgets). The core reset register's own clocked release cannot move a clamp enable, since iso_n is
+0 at that edge: its paths through the clamps get two periods too. The exceptions go through the
+pins that drive the clamp enables, since OpenROAD's timer stopped on an exception through those
+nets of a flat layout. ``make reset-timing-a1`` reports every group at SS and FF in func, func_off
+and mbist, and fails a group that finds no path (the groups through the clamps are left out in
+func_off, where iso_n is constant).
+
+Checks: every own script of release 1.1 runs on A0 and on A1 (``flow/revision_checks.mk``,
+``tools/revision_checks.mk``, ``flow/revision_sims.mk``); A1 adds its reset cases
+(``tools/run_sims.sh reset_a1``), the XOR of A0's and A1's GDS (``make xor-a1``), and the scan
+check's list of untested flops.
