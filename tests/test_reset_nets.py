@@ -89,3 +89,67 @@ def test_missing_top_fails(tmp_path):
     assert result.returncode != 0
     assert "no module rcm_top with instances" in result.stderr
     assert not output.exists()
+
+
+CLAMP_MODULE = """module rcm_iso_clamp(pass, ev_ready, fetch_data, ev_ready_clamped, fetch_data_clamped);
+ input pass;
+ input ev_ready;
+ input [1:0] fetch_data;
+ output ev_ready_clamped;
+ output [1:0] fetch_data_clamped;
+ wire ready_buf;
+ BUFx2_ASAP7_75t_R _1_ (.A(ev_ready), .Y(ready_buf));
+ AND2x2_ASAP7_75t_R _2_ (.A(ready_buf), .B(pass), .Y(ev_ready_clamped));
+ AND2x2_ASAP7_75t_R _3_ (.A(fetch_data[1]), .B(pass), .Y(fetch_data_clamped[1]));
+ {last}
+ DFFHQNx1_ASAP7_75t_R \\held  (.CLK(pass), .D(ev_ready_clamped), .QN(held_n));
+endmodule
+"""
+LAST_GATE = "AND2x2_ASAP7_75t_R _4_ (.A(fetch_data[0]), .B(pass), .Y(fetch_data_clamped[0]));"
+LAST_BYPASS = "INVx1_ASAP7_75t_R _4_ (.A(fetch_data[0]), .Y(fetch_data_clamped[0]));"
+
+
+def kept_clamp_netlist(bypass=False, short=False):
+    """A synthesized top that keeps the clamp module whole: each slice's outputs reach an instance
+    of it, whose cells clamp them. Slice 0's data is a vector connected whole. With bypass, bit 0
+    of fetch_data passes an inverter instead of its gate; with short, clamp 0's fetch_data_clamped
+    gets one net for its two bits."""
+    clamp = CLAMP_MODULE.replace("{last}", LAST_BYPASS if bypass else LAST_GATE)
+    lines = [clamp, "module rcm_top (clk, pass, y);", " input clk;", " input pass;", " output y;",
+             " wire [1:0] s0_data;", ""]
+    for index in range(8):
+        data = "s0_data" if index == 0 else f"{{s{index}_data1, s{index}_data0}}"
+        clamped = "{c0_data0}" if short and index == 0 else f"{{c{index}_data1, c{index}_data0}}"
+        lines.append(f" rcm_slice u_slice{index} (.clk(clk), .ev_ready(s{index}_ready), .fetch_data({data}));")
+        lines.append(f" rcm_iso_clamp u_clamp{index} (.pass(pass), .ev_ready(s{index}_ready), .fetch_data({data}), "
+                     f".ev_ready_clamped(c{index}_ready), .fetch_data_clamped({clamped}));")
+    lines.append(" SDFHx1_ASAP7_75t_R \\u_stop0/valid  (.CLK(clk), .D(c0_ready), .SE(pass), .SI(pass), .QN(y));")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def test_kept_module_read_as_flat(tmp_path):
+    result, output = run(tmp_path, kept_clamp_netlist())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert ("24 clamp outputs (3 3 3 3 3 3 3 3 by slice), 9 flops of the top, 0 with an open output left out, "
+            "8 instances of kept modules read as flat") in result.stdout
+    text = output.read_text()
+    assert "`define CLAMP_OUTPUTS { \\\n  dut.c0_ready, \\\n  dut.c0_data1, \\\n  dut.c0_data0, \\\n" in text
+    assert '"u_clamp0: fetch_data[1] (c0_data1)"' in text
+    assert "dut.u_clamp3.\\held .QN" in text
+    assert '"u_clamp3/held"' in text
+
+
+def test_kept_module_bypass_fails(tmp_path):
+    result, output = run(tmp_path, kept_clamp_netlist(bypass=True))
+    assert result.returncode != 0
+    assert "u_slice0.fetch_data[0] reaches u_clamp0/_4_.A (INVx1_ASAP7_75t_R)" in result.stdout
+    assert "16 clamp outputs of 24 found" in result.stderr
+    assert not output.exists()
+
+
+def test_kept_module_connection_width_fails(tmp_path):
+    result, output = run(tmp_path, kept_clamp_netlist(short=True))
+    assert result.returncode != 0
+    assert "u_clamp0.fetch_data_clamped of rcm_iso_clamp has 1 nets for 2 bits" in result.stderr
+    assert not output.exists()

@@ -23,10 +23,20 @@ def tokens(text):
         yield match.group(0)
 
 
-def read_module(path, name):
-    """Returns the ports (name to direction and width) and instances of one module."""
+def read_file(path):
     with open(path, encoding="utf-8") as handle:
-        stream = list(tokens(handle.read()))
+        return list(tokens(handle.read()))
+
+
+def module_names(stream):
+    return {stream[index + 1] for index, token in enumerate(stream[:-1]) if token == "module"}
+
+
+def read_module(path, name, stream=None, ranges=None):
+    """Returns the ports (name to direction and width) and instances of one module. ranges, where
+    given, receives the most and least significant bit of each vector port and wire."""
+    if stream is None:
+        stream = read_file(path)
     ports = {}
     instances = {}
     index = 0
@@ -46,13 +56,17 @@ def read_module(path, name):
             continue
         if token in ("input", "output", "inout", "wire"):
             width = 1
+            bits = None
             index += 1
             if stream[index] == "[":
-                width = abs(int(stream[index + 1]) - int(stream[index + 3])) + 1
+                bits = (int(stream[index + 1]), int(stream[index + 3]))
+                width = abs(bits[0] - bits[1]) + 1
                 index += 5
             while stream[index] != ";":
                 if stream[index] != "," and token != "wire":
                     ports[stream[index]] = (token, width)
+                if stream[index] != "," and bits and ranges is not None:
+                    ranges[stream[index]] = bits
                 index += 1
             index += 1
             continue
@@ -92,9 +106,63 @@ def read_module(path, name):
     return ports, instances
 
 
+def bit_names(name, ranges):
+    """Bits of a net or port, most significant first, as a netlist names them."""
+    if name not in ranges:
+        return [name]
+    first, last = ranges[name]
+    step = -1 if first > last else 1
+    return [f"{name}[{bit}]" for bit in range(first, last + step, step)]
+
+
+def flatten(path, stream, instances, parent_ranges, keep, scope="", modules=None):
+    """Replaces each instance of a module that synthesis kept whole, which the netlist defines
+    beside the top, with that module's cells, so that a synthesized netlist reads as a flat one.
+    Cells are named as in a flat netlist (u_clamp0/_0007_), and nets inside a kept module by their
+    hierarchical name (u_clamp0.pass). Returns the instances and the bench's reference of each cell
+    that came from a kept module."""
+    if modules is None:
+        modules = {}
+    flat = {}
+    references = {}
+    for name, (cell, pins) in instances.items():
+        if cell not in keep:
+            flat[name] = (cell, pins)
+            continue
+        if cell not in modules:
+            ranges = {}
+            ports, inner = read_module(path, cell, stream, ranges)
+            modules[cell] = (ports, inner, ranges)
+        ports, inner, ranges = modules[cell]
+
+        # The kept module's port bits take the nets that the instance connects to them
+        outer = {}
+        for port, (_, width) in ports.items():
+            nets = [bit for net in pins.get(port, []) for bit in bit_names(net, parent_ranges)]
+            if not nets:
+                continue
+            if len(nets) != width:
+                raise SystemExit(f"{path}: {name}.{port} of {cell} has {len(nets)} nets for {width} bits")
+            outer.update(zip(bit_names(port, ranges), nets))
+
+        inner_scope = f"{scope}{name}."
+        renamed = {}
+        for inner_name, (inner_cell, inner_pins) in inner.items():
+            connections = {}
+            for pin, nets in inner_pins.items():
+                connections[pin] = [outer.get(bit, bit if re.match(r"\d+'", bit) else inner_scope + bit)
+                                    for net in nets for bit in bit_names(net, ranges)]
+            renamed[inner_name] = (inner_cell, connections)
+        inner_flat, inner_references = flatten(path, stream, renamed, ranges, keep, inner_scope, modules)
+        for inner_name, instance in inner_flat.items():
+            flat[f"{name}/{inner_name}"] = instance
+            references[f"{name}/{inner_name}"] = inner_references.get(inner_name, f"dut.{inner_scope}\\{inner_name} ")
+    return flat, references
+
+
 def reference(net):
     """Hierarchical name of a top net from the bench."""
-    if net.startswith("\\"):
+    if "\\" in net:
         return f"dut.{net} "
     return f"dut.{net}"
 
@@ -108,7 +176,15 @@ def main():
 
     slice_ports, _ = read_module(args.slice_netlist, "rcm_slice")
     outputs = {name: width for name, (direction, width) in slice_ports.items() if direction == "output"}
-    _, instances = read_module(args.top_netlist, "rcm_top")
+
+    # A synthesized top keeps some modules whole (the clamps); their cells are read as a flat
+    # netlist's
+    stream = read_file(args.top_netlist)
+    keep = module_names(stream) - {"rcm_top", "rcm_slice"}
+    top_ranges = {}
+    _, instances = read_module(args.top_netlist, "rcm_top", stream, top_ranges)
+    kept = sum(1 for cell, _ in instances.values() if cell in keep)
+    instances, references = flatten(args.top_netlist, stream, instances, top_ranges, keep)
 
     loads = {}
     for name, (cell, pins) in instances.items():
@@ -128,7 +204,7 @@ def main():
             continue
         slice_index = int(match.group(1))
         for port, width in sorted(outputs.items()):
-            nets = pins.get(port, [])
+            nets = [bit for net in pins.get(port, []) for bit in bit_names(net, top_ranges)]
             if len(nets) != width:
                 faults.append(f"{name}.{port}: {len(nets)} nets for {width} bits")
                 continue
@@ -169,7 +245,7 @@ def main():
             if pin is None or not pins[pin]:
                 open_flops.append(name)
                 continue
-            flops.append((name, pin))
+            flops.append((references.get(name, f"dut.\\{name} "), name, pin))
     if not flops:
         raise SystemExit(f"{args.top_netlist}: no flop of the top with a connected output")
 
@@ -186,11 +262,12 @@ def main():
         out.write(", \\\n".join(f'  "{label} ({net})"' for net, label in clamp_nets) + "}\n")
         out.write(f"`define FLOP_COUNT {len(flops)}\n")
         out.write("`define TOP_FLOPS { \\\n")
-        out.write(", \\\n".join(f"  dut.\\{name} .{pin}" for name, pin in flops) + "}\n")
+        out.write(", \\\n".join(f"  {path}.{pin}" for path, _, pin in flops) + "}\n")
         out.write("`define FLOP_NAMES '{ \\\n")
-        out.write(", \\\n".join(f'  "{name}"' for name, _ in flops) + "}\n")
+        out.write(", \\\n".join(f'  "{name}"' for _, name, _ in flops) + "}\n")
     print(f"{len(clamp_nets)} clamp outputs ({' '.join(str(count) for count in per_slice)} by slice), "
-          f"{len(flops)} flops of the top, {len(open_flops)} with an open output left out")
+          f"{len(flops)} flops of the top, {len(open_flops)} with an open output left out"
+          + (f", {kept} instances of kept modules read as flat" if kept else ""))
 
 
 if __name__ == "__main__":
