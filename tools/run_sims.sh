@@ -15,6 +15,22 @@ CELLS=${CELLS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
 # Sequencer state in the top netlist, for the slices-off bench (the RTL's is its default)
 NETLIST_STATE=${NETLIST_STATE:-}
 
+# ID register value that the four-state and slices-off benches expect, eight hex digits; unset,
+# the benches expect release 1.1's 52434D01
+EXPECT_ID=${EXPECT_ID:-}
+ID_ARGS=()
+if [ -n "$EXPECT_ID" ]; then
+  [[ "$EXPECT_ID" =~ ^[0-9A-Fa-f]{8}$ ]] || { echo "FAIL EXPECT_ID $EXPECT_ID is not eight hex digits"; exit 1; }
+  ID_ARGS=("+expect_id=$EXPECT_ID")
+fi
+
+# ASYNC_RESET=1: the core reset asserts with rst_n and no clock (revision A1), so the four-state
+# bench takes the reset table in which the handshakes and n_axi_clk are known from power-on
+RESET_ARGS=()
+if [ "${ASYNC_RESET:-0}" = 1 ]; then
+  RESET_ARGS=(+asynchronous_reset)
+fi
+
 POPPY="poppy sim --threads $THREADS --build-threads $THREADS"
 SLICE_OUTPUTS=ev_ready,ev_idle,ret_ready,fetch_valid,fetch_data,work0_valid,work0_data,work1_valid,work1_data,cfg_req_ready,cfg_resp_valid,cfg_resp_data,bist_done,bist_fail,scan_out
 
@@ -97,7 +113,7 @@ run_offsim() {
   fi
 
   $simulator --top offsim_tb -I tests/offsim "${defines[@]}" +define+DUMP_FILE=\"$folder/offsim.vcd\" \
-    tests/offsim/offsim_tb.sv "${files[@]}" --x-initial 0 +vcd_arrays > "$folder/sim.log" 2>&1
+    tests/offsim/offsim_tb.sv "${files[@]}" --x-initial 0 +vcd_arrays "${ID_ARGS[@]}" > "$folder/sim.log" 2>&1
   local bench=$?
   summary "$folder/sim.log" $bench
   bench=$?
@@ -132,7 +148,7 @@ run_fourstate() {
     defines=(-nospecify)
   fi
   $POPPY --top fourstate_tb -I tests/offsim "${defines[@]}" tests/fourstate/fourstate_tb.sv \
-    "${files[@]}" > "$folder/sim.log" 2>&1
+    "${files[@]}" "${ID_ARGS[@]}" "${RESET_ARGS[@]}" > "$folder/sim.log" 2>&1
   summary "$folder/sim.log" $?
 }
 
