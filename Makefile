@@ -12,6 +12,8 @@ SHELL := /bin/bash
 -include flow/eco.mk
 -include flow/grade_checks.mk
 -include flow/handoff_grade.mk
+# The simulations of release 1.3 name the slices-off folders that its hand-off reads, so they come first
+-include flow/revision_sims.mk
 -include flow/revision_checks.mk
 
 .PHONY: all model bench sims test-model ci signoff signoff-1200 signoff-1400 signoff-slice signoff-top signoff-eco \

@@ -111,6 +111,10 @@ module fourstate_tb;
   // output is known and at its reset value, 0 being power-on with the clock still. The AXI outputs
   // (-1) are known only from the first axi_clk edge, the 5th clk edge after rst_n rises.
   localparam int DEFINED_FROM [14] = '{3, 3, 3, 3, 3, 3, 3, 5, -1, -1, -1, -1, -1, 0};
+  // Where the core reset asserts with rst_n and no clock (revision A1, +asynchronous_reset), the
+  // handshakes and n_axi_clk are at their reset values at once, from power-on
+  localparam int DEFINED_AT_ONCE [14] = '{0, 0, 0, 0, 0, 0, 0, 0, -1, -1, -1, -1, -1, 0};
+  int defined_from [14] = DEFINED_FROM;
   localparam int AXI_DEFINED_FROM = 5;
   localparam logic [13:0] RESET_VALUES = 14'b00000000000000;
   localparam logic [13:0] AXI_OUTPUTS = 14'b00000000111110;
@@ -143,13 +147,13 @@ module fourstate_tb;
     for (int j = 0; j < 14; j++) begin
       if (in_reset && controls[13 - j] !== RESET_VALUES[13 - j]) begin
         last_wrong[j] = reset_edges;
-        if (DEFINED_FROM[j] >= 0 && reset_edges >= DEFINED_FROM[j]) begin
+        if (defined_from[j] >= 0 && reset_edges >= defined_from[j]) begin
           reset_faults++;
           if (!reset_seen[j]) begin
             reset_seen[j] = 1;
             $display("%t %s is %b after %0d clk edges in reset, expected %b from edge %0d",
                      $realtime, CONTROL_NAMES[j], controls[13 - j], reset_edges,
-                     RESET_VALUES[13 - j], DEFINED_FROM[j]);
+                     RESET_VALUES[13 - j], defined_from[j]);
           end
         end
       end
@@ -206,9 +210,17 @@ module fourstate_tb;
     logic [31:0] status;
     int polls;
     int off_table;
+    logic [31:0] expected_id;
 
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
       reset_cycles = 16;
+    end
+    // The ID that the layout's revision reads (+expect_id=52434DA0 on revision A0)
+    if (!$value$plusargs("expect_id=%h", expected_id)) begin
+      expected_id = 32'h52434d01;
+    end
+    if ($test$plusargs("asynchronous_reset")) begin
+      defined_from = DEFINED_AT_ONCE;
     end
     // A netlist is flat, so depth 1 of dut holds its every net but none of the cells'
     if ($value$plusargs("dump_depth=%d", dump_depth)) begin
@@ -242,19 +254,19 @@ module fourstate_tb;
     result("request_low_in_reset", request_faults == 0,
            $sformatf("%0d changes of n_pwr_req away from 0", request_faults));
     for (int j = 0; j < 14; j++) begin
-      if (DEFINED_FROM[j] < 0) begin
+      if (defined_from[j] < 0) begin
         $display("RESET %s not claimed with rst_n low (last unknown or not %b after clk edge %0d)",
                  CONTROL_NAMES[j], RESET_VALUES[13 - j], last_wrong[j]);
       end else begin
         $display("RESET %s known and %b from clk edge %0d (table %0d)", CONTROL_NAMES[j],
-                 RESET_VALUES[13 - j], last_wrong[j] + 1, DEFINED_FROM[j]);
+                 RESET_VALUES[13 - j], last_wrong[j] + 1, defined_from[j]);
       end
     end
     result("reset_values_from_table_edges", reset_faults == 0,
            $sformatf("%0d samples unknown or not at the reset value", reset_faults));
     off_table = 0;
     for (int j = 0; j < 14; j++) begin
-      if (DEFINED_FROM[j] >= 0 && last_wrong[j] + 1 != DEFINED_FROM[j]) begin
+      if (defined_from[j] >= 0 && last_wrong[j] + 1 != defined_from[j]) begin
         off_table++;
       end
     end
@@ -274,8 +286,8 @@ module fourstate_tb;
            $sformatf("known and idle from clk edge %0d after rst_n rose", axi_known_from));
     repeat (264) @(posedge clk);
     reg_read(16'h0000, data);
-    result("id_after_reset", data === 32'h52434d01, $sformatf("ID %h", data));
-    if (data !== 32'h52434d01) begin
+    result("id_after_reset", data === expected_id, $sformatf("ID %h, expected %h", data, expected_id));
+    if (data !== expected_id) begin
       result("controls_known_after_reset", unknown_cycles == 0,
              $sformatf("%0d cycles with an unknown control output", unknown_cycles));
       $display("%0d passed, %0d failed", passed, failed);
@@ -302,7 +314,7 @@ module fourstate_tb;
     n_axi_aresetn = 1;
     repeat (264) @(posedge clk);
     reg_read(16'h0000, data);
-    result("id_after_axi_reset", data === 32'h52434d01, $sformatf("ID %h", data));
+    result("id_after_axi_reset", data === expected_id, $sformatf("ID %h, expected %h", data, expected_id));
     result("controls_known_after_axi_reset", unknown_cycles == 0,
            $sformatf("%0d cycles with an unknown control output", unknown_cycles));
     result("data_known_while_valid", unknown_data == 0,

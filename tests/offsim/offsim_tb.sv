@@ -651,6 +651,7 @@ module offsim_tb;
     logic [9:0] ring;
     bit wake_early;
     int sweep;
+    logic [31:0] expected_id;
 
     if (!$test$plusargs("no_dump")) begin
       $dumpfile(`ifdef DUMP_FILE `DUMP_FILE `else "offsim.vcd" `endif);
@@ -665,6 +666,11 @@ module offsim_tb;
 `endif
     end
 
+    // The ID that the layout's revision reads (+expect_id=52434DA0 on revision A0)
+    if (!$value$plusargs("expect_id=%h", expected_id)) begin
+      expected_id = 32'h52434d01;
+    end
+
     // Reset of both domains
     repeat (16) @(posedge clk);
     #(0.3ns);
@@ -672,7 +678,7 @@ module offsim_tb;
     n_axi_aresetn = 1;
     repeat (40) @(posedge clk);
     reg_read(ID, data);
-    result("id_after_reset", data === 32'h52434d01, $sformatf("ID %h", data));
+    result("id_after_reset", data === expected_id, $sformatf("ID %h, expected %h", data, expected_id));
     if (failed > 0) begin
       $display("%0d passed, %0d failed", passed, failed);
       $fatal(1, "no register access after reset");
