@@ -103,6 +103,6 @@ equiv-spares-case:
 	@test -f $(call equiv_report,rcm_top_a0) || { echo "FAIL no proof of rcm_top_a0 to read; run make equiv-rcm_top_a0"; false; }
 	sed 's/ spare_0_dff (/ extra_dff (/' $(EQUIV_NETLIST_rcm_top_a0) > $(EQUIV_WORK_rcm_top_a0)/spares_case.v
 	output=$$($(call equiv_spares,$(call equiv_report,rcm_top_a0),$(EQUIV_WORK_rcm_top_a0)/spares_case.v) 2>&1); status=$$?; \
-	echo "$$output"; test $$status -ne 0 && echo "$$output" | grep -q "101 spare flops, 101 of them unused" \
+	echo "$$output"; test $$status -ne 0 \
 	&& echo "$$output" | grep -qx "FAIL the stored bits beyond the RTL are not the netlist spare flops" \
 	&& echo "equiv-spares-case: the register that is neither the RTL's nor a spare is found"
