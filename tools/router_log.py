@@ -12,3 +12,9 @@ def violation_counts(log):
 
 def unrouted_counts(log):
     return UNROUTED.findall(log)
+
+
+def route_log(counts):
+    """A detailed route log as the router writes it, one violation count a pass, for the tests
+    of the flow checks that read it."""
+    return "".join(f"[INFO DRT-0199]   Number of violations = {n}.\n" for n in counts)
