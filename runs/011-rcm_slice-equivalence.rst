@@ -14,11 +14,9 @@ by behaviour rather than one to one, any power-up state of the netlist taken as 
 and the SRAMs compared at their pins. The control rule was on, but the tool gives it as a
 best-effort guard, not a clock-crossing check.
 
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
-   registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
-   boxes, compared at their pins alone: 3
+In the project's words, the pass line said: equal (exit 0), with the proof's certificate checked,
+the registers free rather than paired one to one, scan_en held at 0, and the three SRAMs compared
+at their pins alone.
 
 The wall budget decides whether the search finishes. At 600 s the same job ended with no answer,
 so it failed. The tool's diagnosis then named the reset (``rst=1``), but no reset is needed at a
@@ -43,10 +41,8 @@ larger budget.
      - 0, three runs
      - 32 to 33 s
 
-.. code-block:: text
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share
-   at 530 s; no-proof no relation between the registers was found
+At 600 s the line said: undecided (exit 2), the search for a relation between the registers
+having used up its share of the budget at 530 s with none found.
 
 The budget is 1,800 s at both levels. For the bad case, ``make equiv-bad-rcm_slice`` drove
 ``ev_ready`` through an added inverter in the netlist's copy. The tool found the difference on

@@ -31,12 +31,10 @@ gates on ``clk``, and the tool compares the 165 clock gates as cells, so the con
 on. The scan chains were stitched, with ``scan_en`` and ``scan_mode`` held at 0 and ``scan_out``
 taken off both designs.
 
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
-   registers free (not paired one to one), assuming inputs held at constants: scan_en=0,
-   scan_mode=0; ... boxes, compared at their pins alone: 8; instances dropped: 0 in the golden,
-   125285 in the candidate; the control rule is a best-effort guard, no clock-crossing sign-off
+In the project's words, the pass line said: equal (exit 0), with the proof's certificate checked,
+the registers free rather than paired one to one, scan_en and scan_mode held at 0, the eight
+slices compared at their pins alone, no instance dropped from the RTL and 125,285 from the
+netlist, and the control rule a best-effort guard that signs off no clock crossing.
 
 For the bad case, ``make equiv-bad-rcm_top`` drove ``w_db_ready`` through an added inverter in the
 netlist's copy. The tool reported the difference on that output and exited 1 after 16 s.

@@ -4,6 +4,8 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "check_flow"
+sys.path.insert(0, str(ROOT / "tools"))
+import router_log  # noqa: E402  (the router's log format is kept under tools/)
 
 
 def run(build, pending):
@@ -35,21 +37,28 @@ def test_missing_report_fails(tmp_path):
 def run_routed(log, pending):
     return subprocess.run([sys.executable, str(ROOT / "scripts" / "check_flow.py"), "demo",
                            "--build", str(CASES / "routed"), "--pending", str(pending),
-                           "--route-log", str(CASES / "routed" / log)],
+                           "--route-log", str(log)],
                           capture_output=True, text=True)
 
 
+def written_log(tmp_path, counts):
+    """A routing log of the given violation counts, one a pass, written by the router's format."""
+    log = tmp_path / "route.log"
+    log.write_text(router_log.route_log(counts))
+    return log
+
+
 def test_route_log_with_violations_fails(tmp_path):
-    result = run_routed("route_violations.log", tmp_path / "none")
+    result = run_routed(written_log(tmp_path, [4, 2]), tmp_path / "none")
     assert result.returncode == 1
     assert "FAIL 2 router DRC violations" in result.stdout
 
 
 def test_clean_route_log_passes(tmp_path):
-    result = run_routed("route_clean.log", tmp_path / "none")
+    result = run_routed(written_log(tmp_path, [3, 0]), tmp_path / "none")
     assert result.returncode == 0
     assert "router DRC violations 0" in result.stdout
 
 
 def test_missing_route_log_fails(tmp_path):
-    assert run_routed("none.log", tmp_path / "none").returncode == 1
+    assert run_routed(tmp_path / "none.log", tmp_path / "none").returncode == 1
