@@ -71,6 +71,22 @@ VIEW_SDC_rcm_top_a0 := $(GRADE_RTL_COPY)/constraints/rcm_top_func.sdc
 .PHONY: revision-a0
 revision-a0: final-rcm_slice_a0 views-rcm_slice_a0 final-rcm_top_a0 views-rcm_top_a0
 
+# A0's room for A1 on its final database at SS, with A0's flow constraints, which hold the margins
+# (flow/scripts/a0/margin_report.tcl); a group that finds no path fails the report
+.PHONY: margins-a0
+margins-a0: build/rcm_top_a0/reports/margins.txt
+	grep -E "^(margin|A0 margins)" $<
+
+build/rcm_top_a0/reports/margins.txt: build/rcm_top_a0/out/rcm_top.spef flow/scripts/a0/margin_report.tcl \
+		constraints/revision_a/rcm_top_a0_flow.sdc
+	mkdir -p build/rcm_top_a0/reports
+	LIBERTY="$(LIBERTY_slow) $(MACRO_LIBERTY_slow_rcm_top_a0)" MODE_SDC=constraints/revision_a/rcm_top_a0_flow.sdc \
+	LAYOUT_SPEF=build/rcm_top_a0/out/rcm_top.spef \
+	$(call router_script,flow/scripts/a0/margin_report.tcl,$(A0_TOP_RESULTS)/6_final.odb,$@) > $@.log 2>&1 \
+		|| { grep -E "^(margin|A0 margins|Error)" $@.log; tail -5 $@.log; false; }
+	grep -v -E "^(read |\[WARNING STA-11)" $@.log > $@
+	rm $@.log
+
 # ---- Revision A1: the metal-only ECO on A0's routed top
 
 # Synthesis of A1's RTL, which sign-off's equivalence compares with the ECO's netlist
