@@ -403,17 +403,22 @@ foreach {side ports} {west {w_db_ready w_ret_ready w_fetch_valid} east {e_cpl0_r
   connect $copy_inv A $reset_copy
   connect $copy_inv Y $release_copy
   say "rst_n at the $side copy: [$rst_n_copy getName]"
+  # The gate goes ahead of the port's own buffer, which keeps driving the port, so that every output
+  # port still leaves the block through a buffer: only the buffer's input moves to the gated net
   foreach port $ports {
     set port_net [net $port]
     set drv [driver_of $port_net]
-    set gate [take $and_roles [centre [$drv getInst]] "$port = offered AND release_n ($side copy)"]
-    lassign [and_gate $gate] data_pin release_pin
-    set offered [new_net eco_a1_${port}_offered]
-    foreach it [$port_net getITerms] {
-      connect [$it getInst] [[$it getMTerm] getName] $offered
+    set port_buffer [$drv getInst]
+    if {![is_buffer $port_buffer] || [llength [$port_net getITerms]] != 1} {
+      fail "$port is not driven by a buffer of its own ([[$port_buffer getMaster] getName], [llength [$port_net getITerms]] pins on its net)"
     }
+    set offered [[iterm $port_buffer A] getNet]
+    set gate [take $and_roles [centre $port_buffer] "$port = offered AND release_n ($side copy), ahead of [$port_buffer getName]"]
+    lassign [and_gate $gate] data_pin release_pin
+    set gated [new_net eco_a1_${port}_gated]
     connect $gate $data_pin $offered
-    connect $gate Y $port_net
+    connect $gate Y $gated
+    connect $port_buffer A $gated
     connect $gate $release_pin $release_copy
   }
 }
