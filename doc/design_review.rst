@@ -336,8 +336,8 @@ release 1.2 speed grade at 1.4 GHz, and 1.3-S1 to 1.3-S7 from a review of releas
      - A1's mode constraints set ``sta_preset_clear_arcs_enabled``, so sign-off, the ECO's reports
        and the hand-off SDC time through the arcs; a report group that finds no path fails.
      - ``make reset-timing-a1`` (every group has a path in func, func_off and mbist at SS and FF;
-       rst_n reaches the three flops' pins in 130.7 ps), A1's hand-off SDC check with its bad case
-       without the setting, and A1's sign-off slack, runs 057 and 060
+       rst_n reaches the three flops' pins in 148.5 ps at SS), A1's hand-off SDC check with its bad
+       case without the setting, and A1's sign-off slack, runs 060 and 061
    * - 1.3-S2
      - Once timed, rst_n's paths through the clamps to the registers behind them gain the spare
        flop, a mux and an inverter, about 190 ps that no metal-only change wins back: about 974 ps
@@ -346,9 +346,9 @@ release 1.2 speed grade at 1.4 GHz, and 1.3-S1 to 1.3-S7 from a review of releas
      - One period stays on rst_n to the pass nets, n_pwr_req, the gated handshakes and every
        register reset reaches directly; two periods through the clamps, with the plan's reason;
        scan_out its own bound where scan_mode is 0. A0's flow keeps 200 ps on reset's tree.
-     - A0's margin report (room for A1 290.1 ps on reset's tree, 288.5 ps on reset_next) and A1's
-       reset report at SS: through the clamps +652.1 ps, to scan_out +206.8 ps, through reset's
-       tree +124.9 ps; A1's sign-off slack, runs 056, 057 and 060
+     - A0's margin report (room for A1 273.1 ps on reset's tree, 244.1 ps on reset_next) and A1's
+       reset report at SS: through the clamps +598.1 ps, to scan_out +174.4 ps, through reset's
+       tree +45.8 ps; A1's sign-off slack, runs 059, 060 and 061
    * - 1.3-S3
      - With the clock rule gone, the ports are wrong at the first edge: a ready cleared by
        reset_next stays 1 until edge 1, and with clk stopped the port registers and the two gates'
@@ -358,14 +358,14 @@ release 1.2 speed grade at 1.4 GHz, and 1.3-S1 to 1.3-S7 from a review of releas
        them, within their port budgets; the interface states the asynchronous assertion's race.
      - A1's reset cases (clk stopped throughout, a 200 ps pulse in traffic, a release after one
        edge) pass on A1's netlist and fail on A0's (``tools/run_sims.sh reset_a1``), and A1's reset
-       report: handshakes from the reset register +196.7 ps at SS, runs 057 and 061
+       report: handshakes from the reset register +186.2 ps at SS, runs 060 and 061
    * - 1.3-S4
      - Release 1.1's reset checks expect its release after two edges and its short-reset injection to
        fail; on A1 both pass, so the reset script would count a wrong bad case.
      - moderate
      - On A1 those two are good cases; A1's bad cases are its own new cases run on A0's netlist.
      - ``tools/run_sims.sh reset_a1``: release 1.1's 22 checks, the three new cases and the two
-       former bad cases pass on A1; the three new cases fail on A0 at their own checks, runs 057 and
+       former bad cases pass on A1; the three new cases fail on A0 at their own checks, runs 060 and
        061
    * - 1.3-S5
      - Nothing bounds rst_n's low time without the clock rule; a pulse near the asynchronous pins'
@@ -377,14 +377,14 @@ release 1.2 speed grade at 1.4 GHz, and 1.3-S1 to 1.3-S7 from a review of releas
        minimum.
      - A1's reset report of rst_n's arrival at each asynchronous pin (the three flops within
        0.1 ps), the spare check's synchronizer groups (three SLVT flops within 5 um), and the
-       200 ps case, runs 056, 057 and 061
+       200 ps case, runs 059, 060 and 061
    * - 1.3-S6
      - ASAP7's cell pins are on M1 and routing starts at M2, so reconnecting a spare changes V1, below
        the first routing layer: an XOR below M2 would fail a correct metal-only ECO.
      - minor
      - The XOR compares the front-end layers and M1, and lists the via and metal layers that differ.
      - ``make xor-a1`` (front-end and M1 identical; V1 to M7 differ) and its cases (a cell moved by one
-       site, a master swapped), runs 057 and 061
+       site, a master swapped), runs 060 and 061
    * - 1.3-S7
      - A1's three functional synchronizer flops are not scannable, and scan_mode selects A0's
        synchronizer and holds pass and n_pwr_req high, so they and the logic only they drive cannot

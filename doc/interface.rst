@@ -594,8 +594,9 @@ Two rules stay for the chip around the block:
 
 - **Minimum low time of rst_n at the pin: 200 ps.** A shorter pulse could set the reset register
   without clearing the first stage, so that reset lasts one edge and far registers miss it. The
-  figure covers the asynchronous pins' pulse-width limit at SS (at most 55 ps at the slews that
-  rst_n has at those pins), the spread of rst_n across the three flops, which stand side by side in
+  figure covers the asynchronous pins' pulse-width limit at SS by the kit's Liberty (about 100 ps
+  at the 100 ps slew that rst_n has at the synchronizer's three flops, under 50 ps at the copies),
+  the spread of rst_n across the three flops, which stand side by side in
   one spare group, and the narrowing of the pulse through rst_n's buffers to the flops and to the
   copies of the reset register beside the west and east ports; the layout's figures are in the
   plan's section Release 1.3 and its run records.

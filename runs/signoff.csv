@@ -91,6 +91,25 @@ rcm_top_1400,setup_slack_ns,0.002106
 rcm_top_1400,synth_cells,30419
 rcm_top_1400,timed_endpoints,92437
 rcm_top_1400,wire_length_um,805517
+rcm_top_a0,bench_cycles,3000
+rcm_top_a0,bench_hit_events_per_kcycle,1000
+rcm_top_a0,bench_miss_fetch_cycles,10
+rcm_top_a0,bench_swaps_per_kcycle,547
+rcm_top_a0,bench_workload_end_ns,7769
+rcm_top_a0,bench_workload_start_ns,5267
+rcm_top_a0,cell_area_um2,7534.73
+rcm_top_a0,core_area_um2,32332.5
+rcm_top_a0,die_area_um2,202341
+rcm_top_a0,excepted_endpoints,15438
+rcm_top_a0,exceptions,16
+rcm_top_a0,hold_slack_ns,0.008394
+rcm_top_a0,max_delays_ns,12.499
+rcm_top_a0,period_ns,0.833
+rcm_top_a0,power_mw,328.615
+rcm_top_a0,setup_slack_ns,0.032127
+rcm_top_a0,synth_cells,30575
+rcm_top_a0,timed_endpoints,92428
+rcm_top_a0,wire_length_um,798188
 rcm_top_reset_isolation,bench_cycles,3000
 rcm_top_reset_isolation,bench_hit_events_per_kcycle,1000
 rcm_top_reset_isolation,bench_miss_fetch_cycles,10
