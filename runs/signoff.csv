@@ -110,6 +110,26 @@ rcm_top_a0,setup_slack_ns,0.032127
 rcm_top_a0,synth_cells,30575
 rcm_top_a0,timed_endpoints,92428
 rcm_top_a0,wire_length_um,798188
+rcm_top_a1,bench_cycles,3000
+rcm_top_a1,bench_hit_events_per_kcycle,1000
+rcm_top_a1,bench_miss_fetch_cycles,10
+rcm_top_a1,bench_swaps_per_kcycle,547
+rcm_top_a1,bench_workload_end_ns,7769
+rcm_top_a1,bench_workload_start_ns,5267
+rcm_top_a1,cell_area_um2,7534.73
+rcm_top_a1,core_area_um2,32332.5
+rcm_top_a1,die_area_um2,202341
+rcm_top_a1,excepted_endpoints,42506
+rcm_top_a1,exceptions,22
+rcm_top_a1,hold_slack_ns,0.007512
+rcm_top_a1,max_delays_ns,49.9147
+rcm_top_a1,multicycles,3
+rcm_top_a1,period_ns,0.833
+rcm_top_a1,power_mw,328.618
+rcm_top_a1,setup_slack_ns,0.031819
+rcm_top_a1,synth_cells,30284
+rcm_top_a1,timed_endpoints,92583
+rcm_top_a1,wire_length_um,800126
 rcm_top_reset_isolation,bench_cycles,3000
 rcm_top_reset_isolation,bench_hit_events_per_kcycle,1000
 rcm_top_reset_isolation,bench_miss_fetch_cycles,10
