@@ -56,3 +56,6 @@ two synchronizer groups in yellow.
 .. image:: img/slice_a0_spares.png
 
 A0's slice, with each group's 25 um reach as a ring.
+
+The committed files build another A0 top than build 4 (run 059: 50 groups, 904 spare cells, flow
++24.1 / +7.8 ps); that build is release 1.3's, and its figures are in run 059.

@@ -97,3 +97,6 @@ XOR of A0's and A1's GDS
 
 A1's top (``make images-a``): the spares that the ECO connected in green, each net that it routed
 again as straight lines from its driver to its other pins in cyan, the unused spare groups in red.
+
+Release 1.3's A1 is the ECO on run 059's A0 top, with each handshake gated ahead of its port's own
+buffer; its spares, timing groups, XOR and whole sign-off are in run 060.

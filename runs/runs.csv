@@ -54,3 +54,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 053,2026-12-23,eb3766f,both,release,2.1,0,5.8,,0,7478,49715,"make signoff of both grades and make handoff on a clean clone: 43 steps passed in 139 min; SIGNOFF PASS rcm_slice 29, rcm_top_reset_isolation 31, rcm_slice_1400 30, rcm_top_1400 31 as release runs with the records compared; 31 views in build/handoff and 31 in build/handoff_1400"
 054,2026-12-22,b698f97,both,ci,,,,,,,,make ci in a clean clone with 2+1 threads beside runs 051 and 053: 33 passed in 43.5 min; no listed miss; not timed alone
 055,2026-12-23,1131bd4,both,ci,,,,,,,,make ci alone in a clean clone (flow 6 threads; checks 4): 33 passed in 22.0 min; no listed miss; its first 6 min beside the end of run 053 (1 to 2 threads)
+056,2026-12-23,0610532,rcm_top_a0,route,34.3,0,7.2,,0,,,"revision A0's first builds: slice with 19 spare groups (342 cells, 22.9 um reach), top build 4 with 48 groups (868 cells); room for A1 290.1/288.5/133.7/602.3 ps; flow figures"
+057,2026-12-23,3a6e05b,rcm_top_a1,eco,124.9,,38.2,,0,,,"A1's metal-only ECO on run 056's A0 top: 39 spares, 78 nets routed again, every reset group met at SS and FF; GDS XOR front-end and M1 identical"
+058,2026-12-23,9eba764,rcm_slice_a0,signoff,26.1,0,7.2,,0,6556,32891,"A0's slice whole sign-off with --record: SIGNOFF PASS 29 passed; repeated on a new machine at b749ea8 (17 min, 8 threads): SIGNOFF PASS 30 passed, record 20 of 20"
+059,2026-12-23,b749ea8,rcm_top_a0,signoff,32.1,0,8.4,,0,7535,30575,"A0's top as the committed files build it (50 spare groups, 904 spares, 23.9 um; flow +24.1/+7.8) and its whole sign-off with --record on 6 threads in 57 min: SIGNOFF PASS 30 passed; 328.62 mW; ir 1.10/1.65/1.62%"
+060,2026-12-23,f8bf1b7,rcm_top_a1,signoff,31.8,0,7.5,,0,7535,30284,"A1's ECO with each handshake gated ahead of its port buffer (39 spares, 77 nets; reset groups worst +59.7 ps SS) and its whole sign-off with --record on 6 threads in 68 min: SIGNOFF PASS 30 passed; frozen 5/5 with base_layers; goals 8/8 with 0 cells added, removed, resized, moved"
+062,2026-12-23,d0d94e4,both,ci,,,,,,,,"make ci in a clean clone with release 1.3's quick checks (flow 6 threads, checks 4): 41 passed in 22.8 min, no listed miss, beside the end of run 060"
