@@ -7,7 +7,8 @@ together with the power intent, the bumps and the pin orders that the chip needs
 ``build/handoff``, one folder a kind of view, and writes a checksum of each file to
 ``MANIFEST.txt`` there. A view that is missing stops the target with its name, so a partial
 hand-off is never written as a whole one. The table gives release 1.0's views, section Release 1.1
-gives what its ECO changes, and section Release 1.2 gives the views of the 1.4 GHz grade.
+gives what its ECO changes, section Release 1.2 gives the views of the 1.4 GHz grade, and section
+Release 1.3 those of revisions A0 and A1.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +205,42 @@ a grade by the folder that it reads.
 
 The outside times that the grade's SDC holds are given for each grade in Integration notes, section
 Clock.
+
+Release 1.3: revision A of the 1.2 GHz grade
+--------------------------------------------
+
+Release 1.3 is revision A0's slice with revision A1's top (Plan, section Release 1.3). After
+``make signoff``, ``make handoff-a0`` writes A0's views to ``build/handoff_a0`` and ``make
+handoff-a1`` A1's to ``build/handoff_a1``, by the rules of release 1.1's hand-off, with the same
+kinds of file in the same folders and a ``MANIFEST.txt`` of their own. The cells keep the names
+rcm_slice and rcm_top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - revision A0 (slice and top)
+     - revision A1 (top, with A0's slice)
+   * - GDS, LEF, Liberty, netlist
+     - from ``build/rcm_slice_a0/out`` and ``build/rcm_top_a0/out``, with A0's slice merged into
+       the top's GDS; the netlists hold the spare cells and the revision ties
+     - from ``build/rcm_top_a1/out`` after the metal-only ECO; A0's slice views
+   * - SPEF
+     - sign-off's extraction of A0's final layouts (``build/signoff/rcm_slice_a0``,
+       ``build/signoff/rcm_top_a0``)
+     - sign-off's extraction of A1's final layout (``build/signoff/rcm_top_a1``)
+   * - SDC
+     - release 1.1's modes resolved on A0's layouts (``make handoff-sdc-a0``)
+     - A1's patched modes resolved on A1's layout (``make handoff-sdc-a1``), which set OpenSTA's
+       preset and clear arcs so that rst_n is timed through the synchronizer's asynchronous pins;
+       ``make check-handoff-arcs-a1`` holds them to that, with a bad case without the setting
+   * - UPF
+     - release 1.1's patched copy, whose clamp enable A0 keeps
+     - A1's patched copy (``eco/async_reset/``), whose clamp enable is (iso_n AND NOT reset) OR
+       scan_mode
+   * - slices-off simulation
+     - the run on A0's final netlists (``build/sims_a/a0``)
+     - the run on A1's final netlist (``build/sims_a/a1``)
 
 Pin orders
 ----------

@@ -268,6 +268,37 @@ release 1.0 top (for comparison)         14 passed, 8 failed: the power-on check
 The release run (run 047) runs the checks again on its own build, with the slices-off, four-state,
 BIST and scan shift simulations on the ECO's netlist.
 
+Release 1.3: revisions A0 and A1
+--------------------------------
+
+``flow/revision_sims.mk`` runs every simulation above on both revisions' final netlists, each in a
+folder of its own under ``build/sims_a``: ``make sims-a0`` and ``make sims-a1`` run them each to its
+end and list their times.
+
+- **ID.** The four-state and slices-off benches expect the ID register value given by
+  ``+expect_id``: 0x52434DA0 on A0 and 0x52434DA1 on A1 (0x52434D01 by default, so releases 1.1 and
+  1.2 run as before). Bad case: A0's netlist told to expect A1's ID fails both.
+- **Four-state.** A1's run takes A1's reset table (``+asynchronous_reset``: the stream handshakes
+  and n_axi_clk at their reset values from power-on). Bad case: A0's netlist held to that table.
+- **Reset.** On A0, release 1.1's reset checks and their bad cases. On A1, ``tools/run_sims.sh
+  reset_a1`` runs release 1.1's checks, A1's three cases (clk stopped throughout with a release
+  and no edge, a 200 ps pulse of rst_n in traffic, a release after one edge) and release 1.1's
+  release after two edges and short reset, which are good cases on A1. In each A1 case the clamp
+  outputs stay 0, n_pwr_req low, no stream handshake is offered or taken and n_axi_clk does not
+  pulse from the first edge after rst_n falls until the release, and the design leaves reset with
+  no unknown. A1's bad cases are its three cases on A0's netlist, each of which must fail at its
+  own check.
+- **Scan.** ``scripts/scan_coverage.py`` traces every chain of a final netlist in shift through
+  the gates that scan_mode holds open, holds it to the chain report, and lists every other
+  sequential cell: spare flops with open outputs as spares; on A1 the three synchronizer flops and
+  the two copies of the reset register that A1's ECO report names, with the logic and inputs that
+  only they drive, as untested with the reason (scan_mode selects A0's synchronizer); clock gates,
+  memories and blocks. Any other cell fails. Bad cases: a plain flop outside the chains, a chain
+  longer in its report than in the netlist, and a connected spare flop that no ECO report names.
+- **BIST, scan shift and slices-off** run as for release 1.1.
+
+The run records are runs 059 (A0) and 060 (A1); the release run is run 061.
+
 BIST
 ----
 
