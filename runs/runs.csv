@@ -59,4 +59,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 058,2026-12-23,9eba764,rcm_slice_a0,signoff,26.1,0,7.2,,0,6556,32891,"A0's slice whole sign-off with --record: SIGNOFF PASS 29 passed; repeated on a new machine at b749ea8 (17 min, 8 threads): SIGNOFF PASS 30 passed, record 20 of 20"
 059,2026-12-23,b749ea8,rcm_top_a0,signoff,32.1,0,8.4,,0,7535,30575,"A0's top as the committed files build it (50 spare groups, 904 spares, 23.9 um; flow +24.1/+7.8) and its whole sign-off with --record on 6 threads in 57 min: SIGNOFF PASS 30 passed; 328.62 mW; ir 1.10/1.65/1.62%"
 060,2026-12-23,f8bf1b7,rcm_top_a1,signoff,31.8,0,7.5,,0,7535,30284,"A1's ECO with each handshake gated ahead of its port buffer (39 spares, 77 nets; reset groups worst +59.7 ps SS) and its whole sign-off with --record on 6 threads in 68 min: SIGNOFF PASS 30 passed; frozen 5/5 with base_layers; goals 8/8 with 0 cells added, removed, resized, moved"
+061,2026-12-23,a300d44,both,release,31.8,0,7.5,,0,,,"make signoff of releases 1.3 and 1.2 on a clean clone, then make handoff-a0 handoff-a1: 38 of 39 steps passed in 145 min; SIGNOFF PASS rcm_slice_a0 30, rcm_top_a0 31, rcm_top_a1 31, rcm_slice_1400 30, rcm_top_1400 31 as release runs with records compared; check-handoff-sta-a1 failed (func and mbist SS setup 32.2 ps against sign-off's 34.4 ps, 2.2 ps apart); 31 views each in build/handoff_a0 and build/handoff_a1"
 062,2026-12-23,d0d94e4,both,ci,,,,,,,,"make ci in a clean clone with release 1.3's quick checks (flow 6 threads, checks 4): 41 passed in 22.8 min, no listed miss, beside the end of run 060"

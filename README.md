@@ -1,7 +1,8 @@
 # Muntinlupa-RCM
 
 Muntinlupa-RCM is the ring context manager of a USB4 host router, in ASAP7, in two speed grades of
-one footprint: 1.2 GHz (release 1.1) and 1.4 GHz (release 1.2), each at SS. It keeps
+one footprint: 1.2 GHz (release 1.3, revision A; release 1.1 before it) and 1.4 GHz (release
+1.2), each at SS. It keeps
 the 256-bit contexts of 512 transmit and 512 receive rings, turns doorbells, completions and
 descriptor returns into descriptor fetches and work for two DMA engines, and holds the registers,
 memory BIST control and power sequencer. Eight identical slices (`rcm_slice`, 64 rings of each
@@ -15,13 +16,86 @@ The picture is the routed top of release 1.0 (run 041), drawn by OpenROAD from i
 ECO adds 12 cells and 16 rerouted nets in its spine, shown in the picture under Release 1.1. The plan's
 slice floorplan section shows the routed slice.
 
-**Status.** Release 1.2 (commit eb3766f) adds the 1.4 GHz speed grade beside release 1.1's
-1.2 GHz grade, which builds and signs off exactly as before. `make signoff` on a clean clone of
-that commit signs off both grades: all 43 steps passed (run 053), with the slice and the ECO top of
-the 1.2 GHz grade and the slice and top of the 1.4 GHz grade each in SIGNOFF PASS as sign-off's
-release runs, their figures compared with `runs/signoff.csv`, and every own script passing on both
-grades' netlists. `make handoff` then wrote 31 views for each grade. `signoff/pending` is empty;
-nothing of the grade stays pending.
+**Status.** Release 1.3 (commit a300d44) is revision A of the 1.2 GHz grade: A0, a base on all
+layers with spare cells at both levels and a revision field in the ID register, and A1, a
+metal-only ECO on A0's routed top that makes the core reset assert with rst_n and no clock. `make
+signoff` on a clean clone of that commit signs off the current release of each grade, 1.3 and
+1.2: A0's slice, A0's top and A1's top, and the 1.4 GHz grade's slice and top, each in SIGNOFF PASS
+as sign-off's release runs with their figures compared with `runs/signoff.csv` (run 061). Of the
+39 steps of that run 38 passed; `check-handoff-sta-a1`, the hand-off timing of A1's top, failed:
+its constraints read alone give setup at SS 2.2 ps below sign-off's in func and mbist, against
+the check's 2 ps, so `make signoff` exited 2 and release 1.3 is not fully closed (Known limits). A1's ECO adds, removes, resizes and moves no
+cell, and the XOR of A0's and A1's GDS finds the front-end layers and M1 identical.
+`signoff/pending` is empty. Release 1.2 (commit eb3766f, run 053) and release 1.1 (`make
+signoff-1.1`) build and sign off as before.
+
+## Release 1.3
+
+- **What it adds, and why:** revision A of the 1.2 GHz grade, built as a chip is: a base, A0, made
+  on all layers, and A1, which changes metal only. Release 1.1's levels had no spare cells, so any
+  fix after tape-out changed base layers (its own ECO placed new cells over fill); the ID register
+  read 0x52434D01 in every release and grade, so software could not tell which layout it ran on;
+  and release 1.1's clock rule (clk must run for edges after rst_n falls, or the top stays unreset
+  and the clamps reopen) was a rule that integration had to keep, with rst_n's path through the
+  clamps taken by sign-off on its reason alone. Release 1.3 is A0's slice with A1's top (Plan,
+  section Release 1.3).
+- **A0** (`eco/revision_id/` on release 1.1's RTL, levels `rcm_slice_a0` and `rcm_top_a0` in
+  `flow/revision_a.mk`): ID[7:0] comes from eight kept one-bit modules, each a tie cell on a net of
+  its own with a tie of the other value beside it, so a metal change can set any bit; ID reads
+  0x52434DA0. Spare groups (two INV, two BUF, two NAND2, two NOR2, AND2, OR2, AO21, OA21, AO22,
+  XOR2, a plain flop, DFFASRHQNx1, tie-high and tie-low; three SLVT DFFASRHQNx1 beside each reset
+  synchronizer) are inserted after global placement and before the clock tree
+  (`flow/scripts/spares.tcl`), with tied inputs, open outputs and the spare flops on the ungated
+  clk tree, outside the chains. Both levels keep release 1.1's outline, ports, pins, pin order,
+  SRAM and slice places and bumps. The top's flow keeps room for A1 on the reset tree, reset_next,
+  the seven stream handshakes and the two clock gates' enables
+  (`constraints/revision_a/rcm_top_a0_flow.sdc`, `make margins-a0`).
+- **A1** (`eco/async_reset/`, `flow/scripts/a1/top_eco.tcl`): a scripted ECO on A0's routed top
+  that connects spare cells and the tie beside revision bit 0 by wires alone. The core reset now
+  asserts with rst_n and no clock (three of the synchronizer group's DFFASRHQNx1), each clamp enable
+  is (iso_n AND NOT reset) OR scan_mode, n_pwr_req (request AND NOT reset) OR scan_mode, and the
+  seven stream handshakes and both clock gates' enables are gated with NOT reset beside their
+  registers; each side's handshakes take their release from a copy of the reset register beside
+  the ports. ID reads 0x52434DA1. A1's constraints time rst_n through the flops' preset and clear
+  arcs (`sta_preset_clear_arcs_enabled`), with one period to every point that reset reaches
+  directly, two periods through the clamps to the registers behind them and one and a half to
+  scan_out (`make reset-timing-a1`); sign-off's crossing entry of scheme other on rst_n is gone.
+  `rcm_top_a1`'s `[frozen]` start is A0's routed top with `base_layers` kept, and its goals hold
+  cells added, removed, resized and moved at 0.
+- **Checks of the release** (`flow/revision_checks.mk`, `tools/revision_checks.mk`,
+  `flow/revision_sims.mk`): every own script of release 1.1 on A0 and on A1, the spare check
+  (`scripts/check_spares.py`: groups, contents, largest distance from a logic cell), the GDS XOR of
+  A0 and A1 (`scripts/gds_xor.py`: front-end layers and M1 must be identical), A1's reset cases
+  (clk stopped throughout, a 200 ps pulse in traffic, a release after one edge), which pass on A1 and
+  fail on A0, and the scan check's list of A1's untested flops (`scripts/scan_coverage.py`). Each has
+  bad cases in `tests/cases`.
+- **Release 1.3:** commit a300d44. One of the release run's 39 steps failed: the hand-off timing of
+  A1's top (Known limits). Verdicts (run 061, `--release`):
+  `SIGNOFF PASS rcm_slice_a0: 30 passed`, `SIGNOFF PASS rcm_top_a0: 31 passed` and `SIGNOFF PASS rcm_top_a1: 31 passed`, each record check finding every figure as recorded, beside release 1.2's `SIGNOFF PASS rcm_slice_1400: 30 passed` and `SIGNOFF PASS rcm_top_1400: 31 passed`.
+  The whole runs were recorded in runs 058 (A0's slice), 059 (A0's top) and 060 (A1's top).
+
+The interface's reset table (Interface, sections Reset and Reset in release 1.3): when each output
+that a neighbour acts on is at its reset value, from power-on with every flop unknown, edges being
+the rising edges of clk counted from the first with rst_n low.
+
+| output | reset value | releases 1.1, 1.2 and revision A0 | revision A1 |
+|---|---|---|---|
+| n_pwr_req | 0 | at once, with or without clk (rst_n gates the request) | at once, with or without clk |
+| scan_out[31:0], scan_mode 0 | 0 | at once, with or without clk (rst_n closes the clamps) | at once, with or without clk (reset closes the clamps) |
+| w_db_ready, w_ret_ready, e_cpl0_ready, e_cpl1_ready | 0 | the 3rd edge with rst_n low | at once, with or without clk |
+| w_fetch_valid, e_work0_valid, e_work1_valid | 0 | the 3rd edge with rst_n low | at once, with or without clk |
+| n_axi_clk | 0 | the 5th edge with rst_n low; until then it can pulse while clk is high | at once: both clock gates' enables are gated with reset |
+| n_axi_awready, n_axi_wready, n_axi_arready, n_axi_bvalid, n_axi_rvalid | 0 | not while rst_n is low; from the 5th edge after rst_n rises, 16 clk cycles before n_axi_clk first rises | as before |
+| clock rule | - | at least eight rising clk edges with rst_n low before it rises | none; rst_n low for at least 200 ps at the pin, and neighbours reset with the block |
+
+"At once" is within one clk period of rst_n's fall at the pin (833 ps at SS), the asynchronous
+assertion's race at the first edge aside (Known limits).
+
+![A1's top: the spares that its ECO connected (green), each net that it routed again (cyan, drawn from driver to pins), the unused spare groups (red)](runs/img/top_a1_eco.png)
+
+A1's ECO on A0's routed top, drawn by `make images-a` from A1's DEF (run 060): 39 spares of 17
+groups connected, 77 nets routed again, no cell added, removed, moved or resized. A0's top and
+slice with their spare groups are in runs 059 and 058.
 
 ## Release 1.2
 
@@ -101,6 +175,48 @@ spine by `make eco-image` from the ECO's DEF (run 043).
 
 ## Targets
 
+### 1.2 GHz grade (release 1.3, revision A)
+
+Figures are those of release 1.3's release run (run 061, commit a300d44), which compared
+sign-off's figures with the whole runs recorded in runs 058 (A0's slice), 059 (A0's top) and 060
+(A1's top); A1's reset groups are `make reset-timing-a1` on A1's final top in the same run, the
+worst of func, func_off and mbist. Where A0 and A1 differ, both are given.
+
+| target | specification | measured | commit | run |
+|---|---|---|---|---|
+| ID register | 0x52434DA0 on A0, 0x52434DA1 on A1, 0x52434D01 in releases 1.1 and 1.2 | read on each final netlist by the four-state and slices-off runs: 0x52434DA0, 0x52434DA1; the benches of releases 1.1 and 1.2 unchanged | a300d44 | runs 059, 060, 061 |
+| spare groups, contents and reach | every standard cell within about 25 um of a group; the plan's contents; three SLVT DFFASRHQNx1 beside each reset synchronizer | slice: 19 groups, 342 spare cells (0.9% of logic cells), largest distance 22.9 um; top: 50 groups, 2 of them synchronizer groups (three SLVT flops within 1.5 um), 904 spare cells (1.8%), 23.9 um | a300d44 | runs 058, 059, 061 |
+| slice cells after synthesis | 32,000 planned, 64,000 ceiling | 32,891 (as release 1.1; spares are inserted in placement) | a300d44 | runs 058, 061 |
+| top's own cells after synthesis | 30,000 planned, 60,000 ceiling | A0 30,575; A1 30,284 (A1's RTL, which sign-off's equivalence compares with A1's netlist) | a300d44 | runs 059, 060, 061 |
+| cells of all levels | 286,000 | 293,703 as synthesized (8 x 32,891 + 30,575); 360,486 routed in A0 with the spares | a300d44 | run 061 |
+| core clock at SS, slice | 833 ps, every mode and corner | sign-off slack passes, 54 of 54 items (setup +26.1 ps, hold +7.2 ps) | a300d44 | runs 058, 061 |
+| core clock at SS, top | 833 ps, every mode and corner | A0: 69 of 69 items (setup +32.1 ps, hold +8.4 ps); A1: 81 of 81 items (setup +31.8 ps, hold +7.5 ps) | a300d44 | runs 059, 060, 061 |
+| room for A1 in A0 | about 200 ps on reset's tree; one gate and its wire on the handshakes and gate enables | 273.1 ps on reset's tree (200 kept), 244.1 ps on reset_next (180 kept), 142.4 ps on the handshakes and 589.4 ps on the gate enables (65 kept, the slowest AND function of a group at SS with its wire) | a300d44 | runs 059, 061 |
+| A1's ECO, metal only | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 39 spares of 17 groups and one revision tie connected; 77 nets routed again | a300d44 | runs 060, 061 |
+| GDS XOR of A0 and A1 | front-end layers and M1 identical | identical; V1 to M7 differ (list in run 060) | a300d44 | runs 060, 061 |
+| rst_n, one period, to every point reset reaches directly | 833 ps at SS, ignoring clock latency | worst +59.7 ps (rst_n through reset's tree); n_pwr_req +160.0 ps, handshakes +121.9 ps at the pin, gate enables +413.1 ps | a300d44 | runs 060, 061 |
+| rst_n through the clamps | two periods to the registers; 1.5 periods to scan_out | +602.7 ps; scan_out +179.1 ps | a300d44 | runs 060, 061 |
+| A1's clocked reset paths | one period, hold at FF | reset's tree +159.8 / +74.3 ps, reset_next +195.5 / +65.6 ps, handshakes +168.5 / +53.2 ps, gate enables +525.2 / +84.5 ps (setup SS / hold FF) | a300d44 | runs 060, 061 |
+| rst_n at the synchronizer's flops | within the minimum low time's budget | 148.5 ps at SS at all three (spread 0.0 ps; 0.1 ps at FF); copies 48.3 and 475.0 ps; minimum low time 200 ps (Interface) | a300d44 | runs 060, 061 |
+| A1's reset cases | pass on A1, fail on A0 | 6 of 6 runs pass on A1 (release 1.1's 22 checks, A1's three cases, release 1.1's two former bad cases); A1's 3 cases fail on A0 at their own checks | a300d44 | run 061 |
+| scan | every flop in a chain or listed | 10,679 of 10,679 scan flops in 6 chains; 99 spare flops as spares; A1: 5 untested flops with 17 cells and 24 inputs, with the reason | a300d44 | run 061 |
+| events to resident rings, swaps, missing doorbell to fetch | 1000 and 500 per kcycle, 13 cycles | 1000, 547, 10 | a300d44 | run 061 (bench) |
+| slice utilization | 63%, within 3 points, placed and routed, spares counted | 63.0% placed, 64.7% routed | a300d44 | runs 059, 061 |
+| top channels | at most 12 um | at most 10.08 um | a300d44 | run 061 |
+| SLVT share | at most 32% of cells | slice 2.1%; A0 top 10.5%, together 3.3%; A1 the same (its spares are of A0's cells) | a300d44 | run 061 |
+| clock insertion | 650 ps, 760 through the divider | A0: 444.4 ps to clk registers, 431.9 ps to axi_clk registers (flat, SS); A1 444.6 and 432.0 ps | a300d44 | run 061 |
+| static IR drop at 1.25 x workload | 3% summed; top 2.0%, slice 0.4% | A0 top 1.10% VDD, 1.65% VDD_RING, 1.62% VSS; slice 0.27%; summed and scaled 1.38%, 2.41%, 2.37%; A1 the same to 0.01% | a300d44 | runs 059, 060, 061 |
+| power at TT on the workload | - | A0 328.62 mW with the slices, 40.14 mW a slice; A1 328.6 mW | a300d44 | runs 058, 059, 060 |
+| flat timing, top with eight A0 slices | 833 ps, every mode and corner | A0: setup +34.6 ps at SS, hold +7.1 ps at FF; A1: setup +34.6 ps, hold +7.1 ps | a300d44 | run 061 |
+| hand-off constraints | read alone, slack as sign-off's | A0: 21 sessions of both levels within 2 ps of sign-off; A1: 19 of 21 sessions within 2 ps; func and mbist setup at SS 32.2 ps against sign-off's 34.4 ps, 2.2 ps apart: a listed miss | a300d44 | run 061 |
+| mutants caught | 85% | as release 1.1: survivors 6, 26, 100, 107 at the top, 107 of the slice's control draw | a300d44 | runs 058, 059, 060 |
+| own simulations on the final netlists | pass | A0: 9 of 9 (scan shift of slice and top, four-state and its wrong-ID case, BIST, reset with its bad cases, slices-off in 551 s); A1: 6 of 6 | a300d44 | run 061 |
+| UPF on the final top netlists | every name resolves, every slice output through its clamp | check-upf-a0 and check-upf-a1 pass with each revision's patched UPF | a300d44 | run 061 |
+| equivalence | each revision equal to its RTL | both A0 levels and A1's top proved; A0's top against release 1.1's RTL and A1's against A0's RTL found unequal; the stored bits beyond the RTL are spare flops | a300d44 | run 061 |
+| footprint | release 1.1's | frozen 4 of 4 at A0's levels, 5 of 5 at A1 (base layers kept); SRAMs and slices at release 1.1's places | a300d44 | runs 058, 059, 060, 061 |
+| whole sign-off | SIGNOFF PASS at every level | A0's slice: 30 passed; A0's top: 31 passed; A1's top: 31 passed (release runs, records compared) | a300d44 | run 061 |
+| CI (`make ci`) | passes, about 30 minutes | 41 steps passed, no listed miss, in 22.8 minutes (flow 6 threads, checks 4), beside the end of run 060 | d0d94e4 | run 062 |
+
 ### 1.4 GHz grade (release 1.2)
 
 Figures are those of release 1.2's release run (run 053, commit eb3766f), which compared sign-off's
@@ -175,6 +291,47 @@ are release 1.0's, whose layout release 1.1 keeps.
 
 What the sign-off runs and the project's own checks leave open, as measured:
 
+- Release 1.3, A1's hand-off constraints: read alone, they give setup +32.2 ps at SS in func and
+  mbist where A1's sign-off gives +34.4 ps (scan_in[15] to slice 3's scan_in[3]), 2.2 ps apart
+  against the hand-off timing check's 2 ps; the other 19 sessions are within it, and A0's 21 all
+  are (run 061). The check stays failing in `make signoff` as a listed miss; the cause was not
+  traced. An integrator timing A1 with the hand-off SDC sees that path 2.2 ps pessimistic.
+- Release 1.3, the asynchronous assertion's race: rst_n now resets the block at once, without
+  clk, so a transfer offered at the first clk edge after rst_n falls may be taken by the neighbour
+  and dropped inside. The host fabric, the DMA engines and the AXI master must be reset with rst_n
+  (Interface, section Reset in release 1.3).
+- Release 1.3, rst_n's minimum low time at the pin is 200 ps. It is derived from the kit's
+  pulse-width limit of the asynchronous pins at SS, about 100 ps at the 100 ps slew that rst_n has
+  at the synchronizer's three flops (148.5 ps from the pin at SS), their spread (0.0 ps at SS,
+  0.1 ps at FF) and the narrowing of the pulse through rst_n's buffers, which A1's reset report does
+  not measure: it finds rst_n's rising arrival at each asynchronous pin, not its falling one. The
+  simulations run without cell delays, so the 200 ps case checks the function, not the limit.
+- Release 1.3, A1's untested logic: the three synchronizer flops and the two copies of the reset
+  register are DFFASRHQNx1 with no scan twin, and scan_mode selects A0's synchronizer and holds
+  the clamps and n_pwr_req open, so these 5 flops, the 17 cells and 24 inputs that only they drive
+  are not tested by scan. The scan check lists them as untested with that reason, not as spares.
+- Release 1.3, spare count and reach: A0's top has 50 groups and 904 spare cells, 1.8% of its
+  logic cells, where the plan put the cost at about 1%: the top's logic lies in a spine 570 um long
+  and 56 um high, which two rows of groups 33 um apart cover, besides the groups at the places that
+  the plan names. Every logic cell lies within 23.9 um of a group at the top and 22.9 um in the
+  slice (19 groups, 342 cells, 0.9%), against the plan's about 25 um.
+- Release 1.3, A1's reset is A1's RTL with two copies of its reset register, one beside each side's
+  port registers, since one register in the spine's middle could not reach both ends through spare
+  buffers within the ports' budgets. Synthesis of the RTL has one register; the equivalence proof
+  takes the copies as clones and starts from one clk tick with rst_n low, since the copies may power
+  up unequal.
+- Release 1.3, A1's bounds on rst_n: rst_n to the seven handshakes is one period at the pin, not the
+  port budget, since rst_n has no clock for the neighbour's share to apply to; the paths from the
+  core reset register through the clamps have two periods, since iso_n is 0 at that edge, which A1's
+  reset cases hold on the final netlist (every clamp output 0 through the releasing edge). A1's
+  worst reset group in the flow's timing is rst_n through reset's tree, +45.8 ps at SS (run 060).
+- Release 1.3, A0's placement hook marks the core reset register and the synchronizer's last stage
+  not to be touched, for A1's muxes; the router's repair upsized both all the same (SDFHx3 and
+  SDFHx2). A1 met its reset groups on that layout.
+- Release 1.3's layout on a new machine differs from the one that runs 056 and 057 describe (50
+  spare groups where those had 48, the flow's setup +24.1 ps where they had +34.3 ps); the cause was
+  not traced. The released layout is the one that the committed files build (runs 059 to 061), and
+  two builds of it with 6 and 8 threads gave the same flow figures.
 - The 1.4 GHz grade's top meets 714 ps with little to spare: +2.1 ps of setup (slice 7's
   configuration response through its clamp to u_ctx_access) and +5.8 ps of hold at sign-off, and
   +1.5 ps on the slices' scan outputs to scan_out in the flow's own timing. Its static drop on
@@ -255,12 +412,30 @@ with pytest. The test command, which CI runs, is
 
     make ci
 
-The whole sign-off of a clean checkout, both speed grades, is
+The whole sign-off of a clean checkout, the current release of each speed grade (release 1.3 of
+the 1.2 GHz grade, release 1.2 of the 1.4 GHz grade), is
 
     make signoff
 
-`make signoff-1200` and `make signoff-1400` run one grade alone (the 1.4 GHz grade builds release
-1.1's layouts first, since it keeps their footprint). For the 1.2 GHz grade it builds both levels of release 1.0 to GDS, checks them against the checksums of 1.0's release
+`make signoff-1.3`, `make signoff-1.2` and `make signoff-1.1` run one release alone
+(`signoff-1200` and `signoff-1400` are `signoff-1.1` and `signoff-1.2`). Every release first
+builds release 1.0's levels and release 1.1's ECO top, whose footprint the later ones keep, and
+the lanes of the releases then run side by side.
+
+For release 1.3 it builds A0's slice and top with their views and A1's room (`make margins-a0`),
+then A1's ECO with its reset report and the GDS XOR, and runs sign-off's release runs of
+`signoff/rcm_slice_a0.toml` and then of `signoff/rcm_top_a0.toml` and `signoff/rcm_top_a1.toml`
+side by side. Beside them run `make checks-a0 checks-a1` (floorplan, footprint and spare checks
+with their bad cases, check-upf with each revision's UPF, slice utilization, equivalence with each
+revision's RTL and the bad cases), `make sims-a0 sims-a1` (scan shift with the scan check's list
+of spares and untested flops, four-state with each revision's ID, BIST, reset cases, slices-off)
+and the XOR's cases; after them flat timing with eight A0 slices, the measured targets and the
+hand-off timing of each revision. `make handoff-a0 handoff-a1` then write each revision's views
+in `build/handoff_a0` and `build/handoff_a1`. `make signoff-slice-a0 signoff-top-a0 signoff-top-a1
+RECORD=1` records the whole runs, and `make revision-a`, `make images-a`, `make reset-timing-a1`
+and `make xor-a1` build, draw and report the release alone.
+
+For release 1.1 (`make signoff-1.1`) it builds both levels of release 1.0 to GDS, checks them against the checksums of 1.0's release
 run, builds the reset isolation ECO on the top with its views and rst_n timing report, and runs
 sign-off's release run of the slice and then of the ECO top
 (`signoff/rcm_top_reset_isolation.toml`) on that build. Beside them, on the ECO's netlist and the
@@ -273,12 +448,13 @@ not measure (`make measure-slice measure-top-eco`) and the hand-off timing again
 figures. Threads are pinned in the Makefile (flow 6; sign-off 10 for the slice and 11 for the top,
 with the own scripts on 4 beside them). Each step prints one line with PASS or FAIL and its
 seconds, kept in `build/signoff.summary`, and the command fails if any step fails or can't run;
-`make -n signoff` lists the steps. On this machine both grades took 139 minutes with `make handoff`
-(run 053), and the 1.2 GHz grade alone 60 minutes (run 047). `make
+`make -n signoff` lists the steps. On this machine releases 1.3 and 1.2 took 145 minutes, with one step failed (run
+061); releases 1.2 and 1.1 took 139 minutes with `make handoff` (run 053), and release 1.1 alone 60
+minutes (run 047). `make
 signoff-slice signoff-eco RECORD=1` writes a whole run's figures to `runs/signoff.csv`, since a
 release run only compares with them.
 
-For the 1.4 GHz grade it then builds both grade levels from release 1.1's RTL at 714 ps
+For release 1.2, the 1.4 GHz grade (`make signoff-1.2`), it builds both grade levels from release 1.1's RTL at 714 ps
 (`make grade-1400`), runs sign-off's release runs of `signoff/rcm_slice_1400.toml` and
 `signoff/rcm_top_1400.toml`, and beside them every own script on the grade's netlists
 (`flow/grade_checks.mk`: floorplan and footprint checks, check-upf with the patched UPF, the
@@ -287,9 +463,9 @@ slices-off and reset runs, measured targets, the rst_n and scan_out timing repor
 flat timing at 714 ps, the summed drop and the hand-off timing check. `make signoff-slice-1400
 signoff-top-1400 RECORD=1` records the grade's whole runs.
 
-`make handoff`, after `make signoff`, collects the hand-off views in `build/handoff` with
-`MANIFEST.txt`: the slice's, and the top's from the ECO database with the patched UPF and SDC, and
-the 1.4 GHz grade's in `build/handoff_1400`, with its own SDC and the patched UPF (see
+`make handoff`, after the release runs of releases 1.1 and 1.2, collects release 1.1's hand-off
+views in `build/handoff` with `MANIFEST.txt`: the slice's, and the top's from the ECO database
+with the patched UPF and SDC, and the 1.4 GHz grade's in `build/handoff_1400`, with its own SDC and the patched UPF (see
 `doc/handoff.rst`).
 
 Other targets: `make grade-1400` builds the 1.4 GHz grade's levels with their views, `make
