@@ -295,7 +295,9 @@ What the sign-off runs and the project's own checks leave open, as measured:
   mbist where A1's sign-off gives +34.4 ps (scan_in[15] to slice 3's scan_in[3]), 2.2 ps apart
   against the hand-off timing check's 2 ps; the other 19 sessions are within it, and A0's 21 all
   are (run 061). The check stays failing in `make signoff` as a listed miss; the cause was not
-  traced. An integrator timing A1 with the hand-off SDC sees that path 2.2 ps pessimistic.
+  traced. A likely one, not confirmed: the hand-off SDC places each port budget against one
+  register for all three corners (for scan_in[15] a clk pin in u_stop3), where sign-off picks one a
+  corner (see the limit on the hand-off constraints' port budgets below). An integrator timing A1 with the hand-off SDC sees that path 2.2 ps pessimistic.
 - Release 1.3, the asynchronous assertion's race: rst_n now resets the block at once, without
   clk, so a transfer offered at the first clk edge after rst_n falls may be taken by the neighbour
   and dropped inside. The host fabric, the DMA engines and the AXI master must be reset with rst_n
