@@ -12,7 +12,9 @@ Result: 38 of 39 steps passed and one failed, so ``make signoff`` exited 2 after
 alone, A1's hand-off constraints give setup +32.2 ps at SS in func and in mbist where sign-off gives
 +34.4 ps (scan_in[15] to slice 3's scan_in[3]), 2.2 ps apart against the check's 2 ps; its other
 19 sessions came within 2 ps. The same check had failed the same way on the recorded build, where it
-was not read before this run. The cause was not traced: A0's check, on the same path (sign-off
+was not read before this run. The cause was not traced; a likely one is that the hand-off SDC places each
+port budget against one register for all three corners, where sign-off picks one a corner (README,
+Known limits). A0's check, on the same path (sign-off
 +32.7 ps), passed all 21 sessions. It stays a listed miss.
 
 Sign-off's release runs, each with its record check comparing every figure with ``runs/signoff.csv``:
