@@ -299,7 +299,7 @@ software changes.
      - number of descriptors in the ring, 1 to 65535
    * - 216:208
      - HopID
-     - copied into work items
+     - the ring's own HopID, copied into work items; other values are not allowed
    * - 223:217
      - reserved
      - written as given, read back as written
@@ -343,7 +343,9 @@ work item for descriptor ``handoff`` is issued on the ring's engine, the slot go
 credits falls by one and handoff advances by one.
 
 At most one fetch and one hand-off follow each event. A return for a slot that is not in state 1
-is an error of the host fabric; it is dropped and not counted.
+is an error of the host fabric. The slice drops it, but the top still counts it as a return, since
+only the slice knows the slot's state, so a later power-down's drain can end with one fetch still
+outstanding, whose return is then taken and discarded.
 
 Order. For one ring, fetch requests leave in descriptor order and work items leave in descriptor
 order. Doorbells of one ring take effect in the order in which w_db accepted them, completions in
@@ -366,8 +368,9 @@ Registers
 ---------
 
 The register file is an AXI4-Lite slave on n_axi_clk. Registers are 32 bits wide, at
-word-aligned 16-bit addresses. Writes honour wstrb byte by byte, except CTX_CMD, which starts
-an access on any write. An address not listed reads 0 and ignores writes, with OKAY. Every read is answered with OKAY.
+word-aligned 16-bit addresses. Address bits 1:0 are ignored. Writes honour wstrb byte by byte,
+except CTX_CMD, which takes all of wdata and starts an access on any write, whatever wstrb. An
+address not listed reads 0 and ignores writes, with OKAY. Every read is answered with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +481,8 @@ Power sequencer states, STATUS bits 2:0
        outstanding fetches to empty
    * - 6
      - SLEEP
-     - isolation on, slice reset and clock stopped, n_pwr_req low, waiting for n_pwr_good low
+     - isolation on and slice reset at once, slice clock stopped 4 cycles and n_pwr_req low 8
+       cycles after SLEEP is entered, then waiting for n_pwr_good low
 
 Event ports
 -----------
@@ -487,7 +491,7 @@ w_db is open (ready can rise) only in state ON with event enable 1. e_cpl0, e_cp
 forward to the slices in that case too. Outside it, while the core is out of reset and the
 sequencer is not in DRAIN, e_cpl0, e_cpl1 and w_ret accept and discard, so that no transfer
 left from before a reset, a power-down or BIST reaches a reloaded context. In DRAIN, w_ret stays
-open and forwards to the slices until every fetch accepted on w_fetch has returned, and e_cpl0
+open and forwards to the slices until it has taken as many returns as w_fetch took fetches, and e_cpl0
 and e_cpl1 are closed. Software sets event enable only after it has reloaded the contexts and
 the host fabric and engines have no earlier transfers left. Software does not clear event enable
 itself while fetches may be outstanding, because a return discarded then leaves its slot in state
@@ -515,7 +519,8 @@ Resets
 rst_n resets the whole block, the clock divider and the AXI domain included, so n_axi_clk does
 not toggle while rst_n is low (from at most four clk cycles after it falls), and for eight of its own cycles after it rises. n_axi_aresetn resets the AXI domain
 alone: the register file returns to its reset values, and an access in flight in the core is
-finished and its response discarded. The AXI ready signals stay low until both resets are
+finished and its response discarded. n_axi_aresetn must stay low for at least two rising edges of
+n_axi_clk. The AXI ready signals stay low until both resets are
 released and no such response is outstanding. No port accepts a transfer while the logic behind
 it is in reset. The power sequencer leaves rst_n in SLEEP, with n_pwr_req low, and powers up
 again once n_pwr_good is seen low, if CONTROL bit 1 is 1.

@@ -494,7 +494,9 @@ n_pwr_good. The state codes are listed in Interface, section Registers.
 =======  ====================================================  ====================================
 state    outputs                                               leaves when
 =======  ====================================================  ====================================
-SLEEP    isolated, slice reset, clock stopped, n_pwr_req low   n_pwr_good is seen low: OFF
+SLEEP    isolation on and slice reset at once, slice clock     n_pwr_good is seen low: OFF
+         stopped 4 cycles and n_pwr_req low 8 cycles after
+         SLEEP is entered, then waiting for n_pwr_good low
 OFF      as SLEEP, n_pwr_good seen low                         CONTROL bit 1 is 1: WAKE
 WAKE     n_pwr_req high                                        n_pwr_good is seen high: CLOCK
 CLOCK    slice clock running, isolated, slice reset held       four cycles or more: RELEASE
