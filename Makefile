@@ -7,6 +7,7 @@ SHELL := /bin/bash
 -include flow/flow.mk
 -include flow/measure.mk
 -include flow/upf.mk
+-include flow/case_analysis.mk
 -include flow/handoff_sdc.mk
 -include flow/handoff.mk
 -include flow/eco.mk

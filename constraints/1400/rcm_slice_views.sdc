@@ -6,7 +6,8 @@ source constraints/rcm_slice_clock.sdc
 set_case_analysis 0 [get_ports scan_en]
 # Functional mode: the SRAMs belong to the slice's logic, not to the BIST engine. bist_sel
 # is registered next to its pin, one flop for each SRAM, and those flops select the ports.
-set_case_analysis 0 [get_pins -of_objects [get_cells bist_select_*] -filter "direction == output"]
+# The flops' only output is inverted, so 1 here is select 0.
+set_case_analysis 1 [get_pins {bist_select_*/QN}]
 
 # No driving cell here: the views would count it into every arc, and the top
 # gives its own drivers.
