@@ -27,6 +27,36 @@ def listed(rows, level, check):
     return f"{level}:{check}" in rows or f"{level}:*" in rows
 
 
+def unrouted_nets(path):
+    """Nets of a routed DEF that join two or more pins and have no wire, and the count of all nets."""
+    text = path.read_text(errors="replace")
+    section = re.search(r"^\s*NETS\s+(\d+)\s*;(.*?)^\s*END\s+NETS\b", text, re.M | re.S)
+    if section is None:
+        raise ValueError(f"{path.name} has no whole NETS section")
+    statements = [statement.strip() for statement in section.group(2).split(";") if statement.strip()]
+    if len(statements) != int(section.group(1)):
+        raise ValueError(f"{path.name} declares {section.group(1)} nets and holds {len(statements)}")
+    unrouted = []
+    for statement in statements:
+        match = re.match(r"-\s+(\S+)(.*)$", statement, re.S)
+        if match is None:
+            raise ValueError(f"unparsed net in {path.name}: {statement[:80]}")
+        connections, _, options = match.group(2).partition("+")
+        pins = re.findall(r"\(\s*\S+\s+\S+\s*\)", connections)
+        wired = re.search(r"\b(ROUTED|FIXED|COVER|NOSHIELD)\b", options + match.group(2))
+        if len(pins) >= 2 and not wired:
+            unrouted.append(match.group(1))
+    return unrouted, len(statements)
+
+
+def routed_def(build, given):
+    """The level's routed DEF: the one given, or the one in its out folder beside placed.def."""
+    if given:
+        return pathlib.Path(given)
+    found = sorted(path for path in (build / "out").glob("*.def") if path.name != "placed.def")
+    return found[0] if len(found) == 1 else None
+
+
 def figure(text, name):
     match = re.search(rf"^{name}\s+(-?[0-9.]+)\s*$", text, re.M)
     return float(match.group(1)) if match else None
@@ -38,6 +68,7 @@ def main():
     parser.add_argument("--build", default="build", help="build folder")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--route-log", help="the detailed route's log, where it is not the flow's own")
+    parser.add_argument("--def", dest="routed_def", help="the routed DEF, where it is not the level's own in out/")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build) / args.level
@@ -76,9 +107,22 @@ def main():
                 faults.append(("routing", f"{counts[-1]} router DRC violations"))
             else:
                 print(f"{args.level}: router DRC violations 0")
-            unrouted = router_log.unrouted_counts(log)
-            if unrouted and int(unrouted[-1]) > 0:
-                faults.append(("routing", f"{unrouted[-1]} unrouted nets"))
+
+        # Unrouted nets, from the wires of the routed DEF, since the router's log gives no count
+        layout = routed_def(build, args.routed_def)
+        if layout is None or not layout.exists():
+            faults.append(("routing", f"no routed DEF for the unrouted nets ({layout or build / 'out'})"))
+        else:
+            try:
+                unrouted, total = unrouted_nets(layout)
+            except ValueError as error:
+                faults.append(("routing", f"unrouted nets unknown: {error}"))
+            else:
+                if unrouted:
+                    names = ", ".join(unrouted[:5]) + (" and more" if len(unrouted) > 5 else "")
+                    faults.append(("routing", f"{len(unrouted)} unrouted nets of {total} in {layout.name} ({names})"))
+                else:
+                    print(f"{args.level}: unrouted nets 0 of {total} ({layout.name})")
 
     failed = 0
     for check, text in faults:

@@ -34,10 +34,11 @@ def test_missing_report_fails(tmp_path):
     assert run(tmp_path, tmp_path / "none").returncode == 1
 
 
-def run_routed(log, pending):
+def run_routed(log, pending, layout=None):
+    extra = ["--def", str(layout)] if layout else []
     return subprocess.run([sys.executable, str(ROOT / "scripts" / "check_flow.py"), "demo",
                            "--build", str(CASES / "routed"), "--pending", str(pending),
-                           "--route-log", str(log)],
+                           "--route-log", str(log)] + extra,
                           capture_output=True, text=True)
 
 
@@ -58,6 +59,39 @@ def test_clean_route_log_passes(tmp_path):
     result = run_routed(written_log(tmp_path, [3, 0]), tmp_path / "none")
     assert result.returncode == 0
     assert "router DRC violations 0" in result.stdout
+    assert "unrouted nets 0 of 4 (demo.def)" in result.stdout
+
+
+def test_unrouted_net_fails(tmp_path):
+    result = run_routed(written_log(tmp_path, [3, 0]), tmp_path / "none", CASES / "unrouted.def")
+    assert result.returncode == 1
+    assert "FAIL 1 unrouted nets of 4 in unrouted.def (first_out)" in result.stdout
+
+
+def test_listed_unrouted_net_passes(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("demo:routing  one net left open at the macro\n")
+    result = run_routed(written_log(tmp_path, [3, 0]), pending, CASES / "unrouted.def")
+    assert result.returncode == 0
+    assert "listed in pending as demo:routing" in result.stdout
+
+
+def test_def_without_nets_fails(tmp_path):
+    result = run_routed(written_log(tmp_path, [3, 0]), tmp_path / "none", CASES / "no_nets.def")
+    assert result.returncode == 1
+    assert "FAIL unrouted nets unknown: no_nets.def has no whole NETS section" in result.stdout
+
+
+def test_def_cut_in_its_nets_fails(tmp_path):
+    result = run_routed(written_log(tmp_path, [3, 0]), tmp_path / "none", CASES / "cut_nets.def")
+    assert result.returncode == 1
+    assert "FAIL unrouted nets unknown: cut_nets.def has no whole NETS section" in result.stdout
+
+
+def test_missing_def_fails(tmp_path):
+    result = run_routed(written_log(tmp_path, [3, 0]), tmp_path / "none", tmp_path / "none.def")
+    assert result.returncode == 1
+    assert "FAIL no routed DEF for the unrouted nets" in result.stdout
 
 
 def test_missing_route_log_fails(tmp_path):
