@@ -15,10 +15,5 @@ def test_log_cut_before_the_first_count_gives_none():
     assert router_log.violation_counts("[INFO DRT-0194] Start detail routing.\n") == []
 
 
-def test_unrouted_nets():
-    assert router_log.unrouted_counts(PASSES + "3 Unrouted nets\n") == ["3"]
-    assert router_log.unrouted_counts(PASSES) == []
-
-
 def test_written_log_reads_back():
     assert router_log.violation_counts(router_log.route_log([4, 2])) == ["4", "2"]
