@@ -406,6 +406,7 @@ address not listed reads 0 and ignores writes, with OKAY. Every read is answered
      - RW
      - 0
      - bit 0 start (write 1; reads 0); bit 1 select, which hands the SRAMs to the BIST engines
+       and holds the slices empty
    * - 0x0014
      - BIST_STATUS
      - RO
@@ -447,8 +448,8 @@ outstanding stays in state 1 and is marked stale, and every other slot goes to s
 stale bit clear. A read returns the context as it is, slot states and stale bits included.
 
 A slot has a fetch outstanding from the fetch decision until a slice takes its return. A reset of
-the slices (rst_n or power-up) and the start of BIST forget every outstanding fetch, so the first
-write of a ring's context after them sets both slots to state 0, whatever the memory held. A
+the slices (rst_n or power-up) and BIST (BIST_CTRL select 1) forget every outstanding fetch, so the
+first write of a ring's context after them sets both slots to state 0, whatever the memory held. A
 return that the top discards is not taken by a slice. An access is served only when no slot of its
 ring is in state 3, so a write never cuts a hand-off short.
 
@@ -622,6 +623,12 @@ Memory BIST
 
 Writing BIST_CTRL with select 1 and start 1 runs March C- on all 24 SRAMs at once. Event enable
 is cleared. BIST_STATUS bit 0 rises when every engine has finished. The SRAM contents are lost.
+
+While select is 1 the slices hold no work. Every event and return that reaches a slice is taken and
+dropped, and no fetch or work item leaves a slice, so a hand-off or return caught by the start is
+lost with its descriptor. A fetch or work item that had already left its slice for the top's
+ports still leaves, and a work item carries the descriptor returned for it. Write select 0 only
+after done, and reload every context before setting event enable again.
 
 BIST may also be started with scan_mode high and scan_en low, as a tester does between scan
 loads. It then runs and reports as above, with these differences, which follow from the test

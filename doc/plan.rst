@@ -174,9 +174,9 @@ match. A stale bit is set by the first write and stays set through any further o
 is {direction, HopID, slot}.
 
 The slice keeps a record of which slots have a fetch outstanding, from the fetch decision until it
-takes the return. Slice reset and the start of BIST clear it. A context write takes state 1 only
-for a slot in that record, so the first write of a ring after a reset, a power-up or BIST sets both
-slots to state 0, whatever the SRAM held.
+takes the return. Slice reset clears it, and BIST select holds it clear (see Memory BIST). A
+context write takes state 1 only for a slot in that record, so the first write of a ring after a
+reset, a power-up or BIST sets both slots to state 0, whatever the SRAM held.
 
 Swaps and stage T as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,7 +254,9 @@ response after it commits. A read answers with eight responses, words 0 to 7 in 
 consecutive cycles or not.
 
 The top hands an access to the slice only after every event accepted before the CTX_CMD write has
-entered that slice's event input. Events accepted while the access is in flight may fall on either
+entered that slice: doorbells and completions its event input, and returns its return input. Each
+kind has a count of its own for each slice in the top, from the port that took it to the credit
+that the slice gives back. Events accepted while the access is in flight may fall on either
 side of it.
 
 Slice ports
@@ -690,6 +692,15 @@ Every slice has a March C- engine (up w0, up r0 w1, up r1 w0, down r0 w1, down r
 tests its three SRAMs in parallel at 1.2 GHz with solid backgrounds. BIST_CTRL starts all eight
 engines, and BIST_STATUS gathers done and a fail bit for each of the 24 SRAMs. BIST is shown on the
 final netlist, together with a run in which an SRAM model carries a stuck bit and BIST reports it.
+
+While BIST_CTRL select is 1 the engines own the SRAMs, and each slice holds everything around them
+in reset from the same clk edge: the event queues, the cache, the scoreboard, the swap, prefetch
+and hand-off units with their records and queues. Its ev_ready and ret_ready stay high meanwhile,
+so every event and return still in the spine is taken and dropped, and no fetch or work item leaves
+the slice. A fetch or work item that the top had taken from a slice before that edge still leaves,
+with the descriptor that was returned for it. The configuration port and the BIST engine keep
+running. Software writes select 0 only after BIST_STATUS shows done, and then reloads every
+context.
 
 Sign-off
 --------
@@ -1231,3 +1242,41 @@ Checks: every own script of release 1.1 runs on A0 and on A1 (``flow/revision_ch
 ``tools/revision_checks.mk``, ``flow/revision_sims.mk``); A1 adds its reset cases
 (``tools/run_sims.sh reset_a1``), the XOR of A0's and A1's GDS (``make xor-a1``), and the scan
 check's list of untested flops.
+
+Release 1.4: revision B0 and the 1.4 GHz grade on all layers
+------------------------------------------------------------
+
+Release 1.4 is the current release of both speed grades. Its RTL adds ``eco/event_order/`` to each
+grade's earlier patches. The slices are held empty while BIST select is 1, and a context access
+waits for the returns ahead of it as it does for doorbells and completions (sections Memory BIST
+and Context access). The slice's BIST select case analysis now gives select 0 in func and in the
+timing views and select 1 in mbist. The change reaches the slice and the top of both grades, so
+every level is laid out again on all layers. Revision B0 also makes A1's reset part of a base.
+
+=================================  =================================  ==============================
+item                               B0 (1.2 GHz)                       1.4 GHz grade
+=================================  =================================  ==============================
+RTL patches on ``rtl/``            eco/reset_isolation,               eco/reset_isolation,
+                                   eco/revision_id, eco/async_reset,  eco/event_order
+                                   eco/event_order, eco/revision_b
+copy that make writes              build/eco/revision_b               build/eco/event_order
+ID register                        0x52434DB0                         0x52434D01
+sign-off configurations            rcm_slice_b0, rcm_top_b0           rcm_slice_1400, rcm_top_1400
+specification's limits             rcm_slice.limits.toml,             rcm_slice_1400.limits.toml,
+                                   rcm_top.limits.toml                rcm_top_1400.limits.toml
+[frozen] start                     release 1.0's routed slice and     release 1.0's routed slice and
+                                   top                                top
+=================================  =================================  ==============================
+
+B0 is built by the levels ``rcm_slice_b0`` and ``rcm_top_b0`` (``flow/revision_b.mk``) with A0's
+floorplan, pins, revision ties and spare groups. Its top synthesizes A1's core reset
+(``rcm_reset_core``): the three flops with asynchronous set and clear that A1 took from a spare
+group are now the RTL's own. Scan flops have no asynchronous pins, so these three stay out of the
+chains (``SCAN_UNSCANNED`` in the top's settings), and in scan_mode the logic sees the synchronizer
+beside them, whose flops are in the chains. The top's flow constraints are A1's, which time rst_n
+through the preset and clear arcs, with 15 ps more input delay on the slices' scan_in ports. No
+margin for a later metal fix is kept beyond the spare groups. The ECO scripts of releases 1.1 and
+1.3 are no longer part of the build; ``make signoff`` at commits b0feef1 and a300d44 runs them.
+
+The 1.4 GHz grade keeps its levels, settings and threshold-swap stage, and builds the copy with
+``eco/event_order/``.
