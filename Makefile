@@ -16,13 +16,17 @@ SHELL := /bin/bash
 # The simulations of release 1.3 name the slices-off folders that its hand-off reads, so they come first
 -include flow/revision_sims.mk
 -include flow/revision_checks.mk
+-include flow/revision_b_sims.mk
+-include flow/revision_b_checks.mk
 
-.PHONY: all model bench sims test-model ci signoff signoff-1200 signoff-1400 signoff-slice signoff-top signoff-eco \
-	signoff-slice-1400 signoff-top-1400 grade-1400 revision-a signoff-slice-a0 signoff-top-a0 signoff-top-a1
+.PHONY: all model bench sims test-model ci signoff signoff-slice signoff-top signoff-eco \
+	signoff-slice-1400 signoff-top-1400 grade-1400 revision-a signoff-slice-a0 signoff-top-a0 signoff-top-a1 \
+	signoff-slice-b0 signoff-top-b0
 
-all: final-rcm_top final-rcm_top_eco grade-1400 revision-a
+all: final-rcm_top revision-b0 grade-1400
 
-# Release 1.3: revision A0 of both levels with their views, and A1's top
+# Release 1.3: revision A0 of both levels with their views, and A1's top (outside make all and make
+# signoff since release 1.4)
 revision-a: revision-a0 final-rcm_top_a1
 
 # The 1.4 GHz grade's levels with their views
@@ -48,33 +52,28 @@ sims:
 ci:
 	bash scripts/ci.sh
 
-# Threads of make signoff, pinned so that a run repeats exactly: the flow alone first, then the
-# own scripts (4) one at a time beside sign-off's run of the slice (10) and then of the top (11),
-# at most 15 of the machine's 15 together
-SIGNOFF_THREADS := 10
-TOP_SIGNOFF_THREADS := 11
-FLOW_THREADS := 6
-OWN_THREADS := 4
+# Threads of make signoff, pinned so that a run repeats exactly: the flow alone first (three builds
+# of 4 side by side), then each grade's sign-off runs (6) with its own scripts (1) beside them, the
+# two grades side by side, at most 14 of the machine's 15 together
+SIGNOFF_THREADS := 6
+TOP_SIGNOFF_THREADS := 6
+FLOW_THREADS := 4
+OWN_THREADS := 1
 
 # RECORD=1 writes a whole run's figures to runs/signoff.csv. Sign-off takes --record only outside a
 # release, which compares with the record, so only signoff-slice, signoff-top and signoff-eco take it.
 RECORD ?= 0
 signoff_record = $(if $(filter 1,$(RECORD)),--record)
 
-# Whole sign-off of a clean checkout: the current release of each speed grade, release 1.3 of the
-# 1.2 GHz grade (revision A: A0's slice and top, and A1's top, the metal-only reset fix on A0) and
-# release 1.2 (the 1.4 GHz grade), each built from the committed files, sign-off's release runs of
-# its levels and every own script on the same build. Release 1.1's layouts are built first, since
-# both keep its footprint. The summary is in build/signoff.summary. make signoff-1.1, signoff-1.2 and
-# signoff-1.3 run one release alone (signoff-1200 and signoff-1400 are signoff-1.1 and signoff-1.2).
-RELEASES := 1.3 1.2
-signoff-1.1 signoff-1200: RELEASES := 1.1
-signoff-1.2 signoff-1400: RELEASES := 1.2
-signoff-1.3: RELEASES := 1.3
-.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
-signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1200 signoff-1400:
-	@test "$(RECORD)" != 1 || { echo "signoff: a release run can't record; use make signoff-slice signoff-eco RECORD=1"; false; }
-	+RELEASES="$(RELEASES)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) TOP_SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) \
+# Whole sign-off of a clean checkout: release 1.4, the current release of both speed grades
+# (revision B0 of the 1.2 GHz grade and the 1.4 GHz grade), each built from the committed files, with
+# sign-off's release runs of its levels and every own script on the same build. Release 1.0's
+# layouts are built beside them, since both keep its footprint. The summary is in
+# build/signoff.summary. Releases 1.1 to 1.3 are signed off by make signoff at their own commits.
+.PHONY: signoff-1.4
+signoff signoff-1.4:
+	@test "$(RECORD)" != 1 || { echo "signoff: a release run can't record; use make signoff-slice-b0 signoff-top-b0 RECORD=1"; false; }
+	+SIGNOFF_THREADS=$(SIGNOFF_THREADS) TOP_SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) \
 		OWN_THREADS=$(OWN_THREADS) MAKE="$(MAKE)" bash scripts/release_steps.sh
 
 # A whole run of one level, outside a release
@@ -106,3 +105,11 @@ signoff-top-a0: signoff-slice-a0 final-rcm_top_a0
 
 signoff-top-a1: signoff-slice-a0 final-rcm_top_a1
 	signoff run signoff/rcm_top_a1.toml -j $(TOP_SIGNOFF_THREADS) $(signoff_record)
+
+# Whole runs of release 1.4's revision B0, outside a release: B0's slice, then B0's top, whose levels
+# check reads the slice's own run
+signoff-slice-b0: final-rcm_slice_b0 views-rcm_slice_b0
+	signoff run signoff/rcm_slice_b0.toml -j $(SIGNOFF_THREADS) $(signoff_record)
+
+signoff-top-b0: signoff-slice-b0 final-rcm_top_b0
+	signoff run signoff/rcm_top_b0.toml -j $(TOP_SIGNOFF_THREADS) $(signoff_record)

@@ -1,14 +1,14 @@
 {
   "top": "rcm_top",
   "files": [
-    "build/eco/reset_isolation/rtl/rcm_pkg.sv",
-    "build/eco/reset_isolation/rtl/common/rcm_sync.sv",
-    "build/eco/reset_isolation/rtl/common/rcm_clock_gate.sv",
-    "build/eco/reset_isolation/rtl/common/rcm_sram_ctx.sv",
-    "build/eco/reset_isolation/rtl/common/rcm_sram_desc.sv",
-    "build/eco/reset_isolation/rtl/common/rcm_mbist.sv",
-    "build/eco/reset_isolation/rtl/slice/*.sv",
-    "build/eco/reset_isolation/rtl/top/*.sv"
+    "build/eco/event_order/rtl/rcm_pkg.sv",
+    "build/eco/event_order/rtl/common/rcm_sync.sv",
+    "build/eco/event_order/rtl/common/rcm_clock_gate.sv",
+    "build/eco/event_order/rtl/common/rcm_sram_ctx.sv",
+    "build/eco/event_order/rtl/common/rcm_sram_desc.sv",
+    "build/eco/event_order/rtl/common/rcm_mbist.sv",
+    "build/eco/event_order/rtl/slice/*.sv",
+    "build/eco/event_order/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,10 +33,10 @@
   "bench": {
     "top": "rcm_tb",
     "files": [
-      "build/eco/reset_isolation/tb/*.sv"
+      "build/eco/event_order/tb/*.sv"
     ],
     "inc": [
-      "build/eco/reset_isolation/tb"
+      "build/eco/event_order/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -51,7 +51,8 @@
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=cfg"
+      "+test=cfg",
+      "+test=event_order"
     ]
   },
   "spec": "doc/plan.rst",

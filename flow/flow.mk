@@ -69,9 +69,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: FORCE
 FORCE:
 
-# The speed grades' levels, built from the same scripts, and release 1.3's revision levels
+# The speed grades' levels, built from the same scripts, and the revision levels of releases 1.3
+# and 1.4
 include flow/grade.mk
 include flow/revision_a.mk
+include flow/revision_b.mk
 
 # Synthesis
 define synth_rules
@@ -87,7 +89,7 @@ build/$(1)/synth/$(DESIGN_$(1)).v: build/$(1)/stamps/synth.hash
 	@$$(call synthesize,$(DESIGN_$(1)),$$(RTL_$(1)),$$(SYNTH_SDC_$(1)),$$(BLACKBOXES_$(1)),$$@,build/$(1)/synth,$$(SYNTH_KEEP_WHOLE_$(1)))
 	grep -E "cells|area|slack" build/$(1)/synth/results.txt || true
 endef
-$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(REVISION_LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(REVISION_LEVELS) $(REVISION_B_LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Flow stages. The flow starts from the synthesized netlist: its own synthesis is marked
 # old (-o), and its first database is removed whenever the netlist's content changes.
@@ -177,7 +179,7 @@ build/$(1)/out/$(DESIGN_$(1)).spef: $$(RESULTS_$(1))/6_final.odb
 	mkdir -p build/$(1)/out
 	cp $$(RESULTS_$(1))/6_final.spef $$@
 endef
-$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(REVISION_LEVELS),$(eval $(call flow_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(REVISION_LEVELS) $(REVISION_B_LEVELS),$(eval $(call flow_rules,$(level))))
 
 # Views of each level: an abstract and one timing view a corner, each corner in a session of its
 # own, from the routed level with its tree and extracted parasitics, which they build first. The
@@ -202,7 +204,7 @@ build/$(1)/out/$(DESIGN_$(1))_%.lib: $$(VIEW_SOURCE_$(1)) $$(VIEW_SDC_$(1)) flow
 
 build/$(1)/out/$(DESIGN_$(1)).lef: build/$(1)/out/$(DESIGN_$(1))_slow.lib
 endef
-$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(REVISION_LEVELS),$(eval $(call views_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(REVISION_LEVELS) $(REVISION_B_LEVELS),$(eval $(call views_rules,$(level))))
 
 .PHONY: views-slice views-top
 views-slice: views-rcm_slice

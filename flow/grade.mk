@@ -1,7 +1,7 @@
-# Release 1.2: the 1.4 GHz speed grade. Each level of the grade builds the same design as its
-# 1.2 GHz level, from release 1.1's RTL (the reset isolation patch applied to a copy), into a
-# folder of its own, with the floorplan, pins, macros and placement scripts of the 1.2 GHz grade
-# and its own constraints in constraints/1400.
+# The 1.4 GHz speed grade (release 1.4). Each level of the grade builds the same design as its
+# 1.2 GHz level, from release 1.1's RTL with the patches of eco/reset_isolation and
+# eco/event_order applied to a copy, into a folder of its own, with the floorplan, pins, macros and
+# placement scripts of the 1.2 GHz grade and its own constraints in constraints/1400.
 GRADE_LEVELS := rcm_slice_1400 rcm_top_1400
 
 
@@ -12,12 +12,14 @@ FLOW_DIRS_rcm_top_1400 := flow/rcm_top flow/rcm_top_1400
 HOOK_DIRS_rcm_slice_1400 := flow/scripts flow/scripts/1400
 HOOK_DIRS_rcm_top_1400 := flow/scripts flow/scripts/1400
 
-# Release 1.1's RTL: the patched copy of flow/eco.mk
+# Release 1.1's patched copy of flow/eco.mk, whose constraints and power intent the grade reads, and
+# the grade's own copy with eco/event_order too (flow/revision_b.mk), whose RTL it builds
 GRADE_RTL_COPY := build/eco/reset_isolation
-RTL_rcm_slice_1400 = $(patsubst %,$(GRADE_RTL_COPY)/%,$(RTL_SLICE))
-RTL_rcm_top_1400 = $(patsubst %,$(GRADE_RTL_COPY)/%,$(RTL_TOP))
-SYNTH_NEEDS_rcm_slice_1400 := $(GRADE_RTL_COPY)/applied
-SYNTH_NEEDS_rcm_top_1400 := $(GRADE_RTL_COPY)/applied
+GRADE_COPY := build/eco/event_order
+RTL_rcm_slice_1400 = $(patsubst %,$(GRADE_COPY)/%,$(RTL_SLICE))
+RTL_rcm_top_1400 = $(patsubst %,$(GRADE_COPY)/%,$(RTL_TOP))
+SYNTH_NEEDS_rcm_slice_1400 := $(GRADE_COPY)/applied
+SYNTH_NEEDS_rcm_top_1400 := $(GRADE_COPY)/applied $(GRADE_RTL_COPY)/applied
 BLACKBOXES_rcm_slice_1400 :=
 BLACKBOXES_rcm_top_1400 := rcm_slice
 

@@ -30,13 +30,13 @@ check-floorplan-1400-final: $(GRADE_SLICE_DEF)
 	$(call check_floorplan_1400,rcm_slice_1400) --routed --def $<
 
 # The grades share one footprint: the SRAMs in the slice and the slices in the top lie and turn as
-# in release 1.1's layouts. The bad case moves one SRAM.
+# in release 1.0's layouts, which release 1.1's ECO kept. The bad case moves one SRAM.
 check_grade_floorplan = python3 scripts/check_grade_floorplan.py --reference $(1) --def $(2) --master '$(3)'
 
 .PHONY: check-floorplan-grade check-floorplan-grade-case
-check-floorplan-grade: $(GRADE_SLICE_DEF) $(GRADE_TOP_DEF) $(SLICE_DEF) $(ECO_TOP_DEF)
+check-floorplan-grade: $(GRADE_SLICE_DEF) $(GRADE_TOP_DEF) $(SLICE_DEF) $(TOP_DEF)
 	$(call check_grade_floorplan,$(SLICE_DEF),$(GRADE_SLICE_DEF),fakeram*); slice=$$?; \
-	$(call check_grade_floorplan,$(ECO_TOP_DEF),$(GRADE_TOP_DEF),rcm_slice) && test $$slice -eq 0
+	$(call check_grade_floorplan,$(TOP_DEF),$(GRADE_TOP_DEF),rcm_slice) && test $$slice -eq 0
 
 check-floorplan-grade-case: $(SLICE_DEF)
 	$(call check_grade_floorplan,$(SLICE_DEF),tests/cases/grade_floorplan_moved_sram.def,fakeram*) \

@@ -93,9 +93,9 @@ names = [
 reason = "reserved input fields, which the interface says are ignored, and the byte offset of word-aligned AXI addresses"
 
 # The grades are interchangeable: the 1.4 GHz top keeps the die, pins and pin order of release
-# 1.1's routed top. The slice locations, which these keeps do not cover, are held to the same values
+# 1.0's routed top, which release 1.1's ECO kept. The slice locations, which these keeps do not cover, are held to the same values
 # at both grades by the project's floorplan check (make check-floorplan-grade).
 [frozen]
-start = "build/rcm_top_eco/out/rcm_top.def"
+start = "build/rcm_top/out/rcm_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.4 GHz grade is a drop-in for release 1.1's top in the chip's floorplan and package: the same die, pin shapes, places and order"

@@ -49,16 +49,33 @@ proc scan::new_net {name} {
 }
 
 # Swap: DFFHQNx1..3 become SDFHx1..3 of the same Vt, with CLK, D and QN kept. The database
-# can't swap masters of another pin count, so each flop is rebuilt under its own name.
+# can't swap masters of another pin count, so each flop is rebuilt under its own name. Flops whose
+# names match a pattern of SCAN_UNSCANNED have no scan twin and stay out of the chains; a level
+# lists them with their reason in its settings.
 proc scan::swap {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set swapped 0
   set plain {}
+  set unscanned {}
+  if {[info exists ::env(SCAN_UNSCANNED)]} {
+    set unscanned $::env(SCAN_UNSCANNED)
+  }
+  set left 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(SL|L|R)$} $name -> drive flavor]} {
+      set listed 0
+      foreach pattern $unscanned {
+        if {[string match $pattern [$inst getName]]} {
+          set listed 1
+        }
+      }
+      if {$listed && [$master isSequential]} {
+        incr left
+        continue
+      }
       if {![$master isBlock] && [$master isSequential] && ![string match ICG* $name] && ![string match SDFH* $name]} {
         lappend plain "[$inst getName] ($name)"
       }
@@ -80,7 +97,10 @@ proc scan::swap {} {
     $scan_flop rename $inst_name
     incr swapped
   }
-  puts "scan: $swapped flops swapped for scan flops"
+  puts "scan: $swapped flops swapped for scan flops, $left left out of the chains"
+  if {$left != [llength $unscanned]} {
+    error "scan: $left flops match the [llength $unscanned] patterns of SCAN_UNSCANNED"
+  }
   if {[llength $plain]} {
     error "scan: [llength $plain] flops have no scan twin: [lrange $plain 0 9]"
   }
