@@ -31,7 +31,9 @@ foreach module $::env(SYNTH_BLACKBOXES) {
   lappend boxes -blackbox $module
 }
 read_rtl -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(SYNTH_RTL)
-read_sdc -read_dir constraints -read_dir /opt/signoff $::env(SYNTH_SDC)
+# Constraints may source the patched copies' files under build/eco, as the 1.4 GHz grade's top does;
+# a file that can't be read leaves its clocks out of the mapping (warning SDC-002)
+read_sdc -read_dir constraints -read_dir build/eco -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 set reports $::env(SYNTH_REPORTS)
 file mkdir $reports
