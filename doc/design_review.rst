@@ -9,7 +9,9 @@ plan as it stood before the slice RTL was written, and V1 by the slices-off simu
 come from a review of the signed-off design before its hand-off, and E1 to E5 from a review of the
 release 1.1 ECO, which closes the clamps while rst_n is low. G1 to G4 come from a review of the
 release 1.2 speed grade at 1.4 GHz, and 1.3-S1 to 1.3-S7 from a review of release 1.3's revision A
-(spare cells and the metal-only reset fix; the review calls them S1 to S7).
+(spare cells and the metal-only reset fix; the review calls them S1 to S7). 1.4-D1 to 1.4-D6 are
+defects of releases 1.2 and 1.3 found in simulation and in their constraints after release, and the
+limits of their mend in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +395,46 @@ release 1.2 speed grade at 1.4 GHz, and 1.3-S1 to 1.3-S7 from a review of releas
      - The scan check records them, with A1's two copies of the reset register, as untested logic
        with that reason, not as spares.
      - the scan check on A1's netlist (scripts/scan_coverage.py), run 061
+   * - 1.4-D1
+     - Four rings hold queued hand-offs behind a stalled engine when BIST_CTRL = 0x3 is written; the
+       hand-off unit then reads u_desc through the BIST mux, and eight work items leave with 128
+       zero bits.
+     - serious
+     - While BIST select is 1 each slice holds its event and return paths, prefetch and hand-off
+       units in reset from the edge that switches its SRAM muxes, and drops what reaches it.
+     - +test=event_order (bist_traffic, case A), release 1.4's sign-off bench
+   * - 1.4-D2
+     - A return taken by w_ret between two cycles before and one after the BIST_CTRL write's edge is
+       written into u_desc after the SRAM went to BIST, and index 2's work item carries index 0's
+       descriptor or zeros.
+     - serious
+     - As 1.4-D1: the return is dropped, and no work item follows.
+     - +test=event_order (bist_traffic, case B at E-2 to E+1)
+   * - 1.4-D3
+     - A doorbell taken at E+3 to E+6 after the BIST_CTRL write reaches its fetch decision after the
+       one-cycle clear of the outstanding records, so slot 1 stays in state 1 for good after the
+       first context write.
+     - serious
+     - The records are held clear for as long as select is 1, and the doorbell is dropped.
+     - +test=event_order (bist_doorbell, E-2 to E+8)
+   * - 1.4-D4
+     - A return held on the return bus behind slice 6's returns is overtaken by a CTX_CMD read of its
+       ring in slice 7, which shows the slot in state 1.
+     - serious
+     - The top counts returns on their way to each slice, and an access waits for those taken before
+       it, as for doorbells and completions.
+     - +test=event_order (access_return)
+   * - 1.4-D5
+     - The slice's func and views SDC fix the BIST select flops' inverted output at 0, so they time
+       the BIST configuration, and mbist the functional one.
+     - serious
+     - Case analysis on each select flop's QN with the value that gives select 0 (func, views) or 1
+       (mbist).
+     - ``make check-case-analysis`` and its cases (the released files fail)
+   * - 1.4-D6
+     - Software writes BIST_CTRL = 0 within about 15 cycles of the start, before the spine has
+       drained, and an event from before BIST reaches a slice after it.
+     - minor
+     - None in the RTL: the interface has software write select 0 only after done, which March C-
+       on 256 words takes thousands of cycles to reach.
+     - Interface, section Memory BIST

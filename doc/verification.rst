@@ -193,6 +193,18 @@ four of its rings.
        both slots idle and must mark neither stale: one more fetch of each slot must leave as
        work.
      - context window, R8
+   * - ``+test=event_order``
+     - Release 1.4's copies only (``eco/event_order/tb.patch``). Three cases, each point from a
+       power-on reset with the host fabric and engines reset too. ``bist_traffic``: hand-offs
+       queued in slices 0 to 3 behind a stalled e_work0 when BIST starts, and a return that w_ret
+       takes two cycles before to one after the edge of the BIST_CTRL write (E, found from the
+       write's own handshake), in slices 0 and 7; every work item must carry the descriptor
+       returned for its index, or not leave. ``bist_doorbell``: a doorbell aimed at every edge
+       from E-2 to E+8 while a fetch is outstanding; after BIST, the ring's first context write
+       must leave both slots in state 0. ``access_return``: ring 0x38f's return held on the
+       return bus behind sixteen returns of slice 6, whose engine is stalled, and a CTX_CMD read
+       of it 33 to 36 cycles after w_ret took it; the read must show the return applied.
+     - 1.4-D1 to 1.4-D4
 
 The four runs named after figures also hold the specification's limits themselves, so that a
 slower pipeline fails the bench as well as the goal.

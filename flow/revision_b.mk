@@ -51,3 +51,22 @@ VIEW_SDC_rcm_top_b0 := $(B0_COPY)/constraints/rcm_top_func.sdc
 
 .PHONY: revision-b0
 revision-b0: final-rcm_slice_b0 views-rcm_slice_b0 final-rcm_top_b0 views-rcm_top_b0
+
+# Pictures of B0's routed levels for the README and the run records, drawn as release 1.0's
+# (flow/measure.mk): the top with B0's slices as abstracts, and the slice
+IMAGE_BUILD ?= build/img
+.PHONY: images-b0
+images-b0: runs/img/top_b0_routed.png runs/img/slice_b0_routed.png
+
+$(IMAGE_BUILD)/top_b0_routed_full.png: IMAGE_LEF_rcm_top = $(CELL_LEF) $(B0_SLICE_OUT)/rcm_slice.lef
+$(IMAGE_BUILD)/top_b0_routed_full.png: build/rcm_top_b0/out/rcm_top.def $(B0_SLICE_OUT)/rcm_slice.lef
+
+$(IMAGE_BUILD)/slice_b0_routed_full.png: build/rcm_slice_b0/out/rcm_slice.def flow/scripts/slice_image.tcl
+	mkdir -p $(IMAGE_BUILD)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEF_rcm_slice)" IMAGE_DEF=$< IMAGE_OUT=$@ \
+		openroad -exit -no_init -threads 1 flow/scripts/slice_image.tcl > $(IMAGE_BUILD)/slice_b0_routed.log 2>&1 \
+		|| { tail -5 $(IMAGE_BUILD)/slice_b0_routed.log; false; }
+	test -s $@
+
+runs/img/slice_b0_routed.png: $(IMAGE_BUILD)/slice_b0_routed_full.png scripts/shrink_image.py
+	python3 scripts/shrink_image.py --factor 2 $< $@

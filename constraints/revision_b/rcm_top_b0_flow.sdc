@@ -11,3 +11,12 @@ set slice_scan_inputs [get_ports -quiet {scan_in[0] scan_in[1] scan_in[2] scan_i
   scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]
   scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]}]
 set_input_delay {*}$core -max [expr {0.5 * $period + 15}] $slice_scan_inputs
+
+# The top's own chains start at scan_in[32] to scan_in[37]. Sign-off times those inputs at speed to
+# the chains' first flops where scan_en is 0, and one chain begins at an axi_clk register, while the
+# flow gives every SI pin the shift period: sign-off found that path 1.7 ps short. Their paths keep
+# one period here, with the same 15 ps more input delay.
+set top_scan_inputs [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37]}]
+set_input_delay {*}$core -max [expr {0.5 * $period + 15}] $top_scan_inputs
+set_multicycle_path -setup 1 -from $top_scan_inputs
+set_multicycle_path -hold 0 -from $top_scan_inputs
