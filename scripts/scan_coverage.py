@@ -24,6 +24,7 @@ ECO_COUNT = re.compile(r"spares used: (\d+)")
 SPARE_REASON = "not in a chain by design; output open, no function"
 UNTESTED_REASON = ("scan_mode selects A0's synchronizer and holds the clamp enables and n_pwr_req high, "
                    "and this flop has no scan twin")
+UNSCANNED_REASON = "asynchronous set and clear, left out of the chains by the flow"
 MEMORY_REASON = "not scanned; covered by the March C- BIST"
 BLOCK_REASON = "hardened block; its flops are checked at its own level, its chains pass its scan ports"
 
@@ -731,7 +732,7 @@ def check(args):
 
     # Every sequential cell by class
     classes = defaultdict(list)
-    connected_spares = []
+    untested_flops = []
     for instance, (master, pins) in sorted(netlist.instances.items()):
         cell = cells[master]
         if master in BLOCKS:
@@ -741,6 +742,8 @@ def check(args):
             continue
         if instance in in_chain:
             classes["chain"].append((instance, master, f"scan_in[{in_chain[instance]}]"))
+            if instance in args.unscanned:
+                failures.append(f"{instance}, named as left out of the chains, is in chain scan_in[{in_chain[instance]}]")
             continue
         spare = SPARE_NAME.fullmatch(instance)
         spare_flop = spare and spare.group(2) in SPARE_FLOP_ROLES and cell.kind == "ff"
@@ -755,9 +758,12 @@ def check(args):
                                 f"not from port {' or '.join(args.test_enable)}")
         elif spare_flop and not driving:
             classes["spare"].append((instance, master, SPARE_REASON))
+        elif instance in args.unscanned and cell.kind == "ff":
+            classes["untested"].append((instance, master, f"{UNSCANNED_REASON}; {UNTESTED_REASON}"))
+            untested_flops.append(instance)
         elif spare_flop and instance in eco:
             classes["untested"].append((instance, master, f"{eco[instance]}; {UNTESTED_REASON}"))
-            connected_spares.append(instance)
+            untested_flops.append(instance)
         elif spare_flop:
             classes["other"].append((instance, master, "spare flop that drives logic, named by no ECO report"))
         elif cell.is_scan_flop():
@@ -771,10 +777,14 @@ def check(args):
             failures.append(f"ECO report names {name}, which the netlist lacks")
             continue
         spare = SPARE_NAME.fullmatch(name)
-        if spare and spare.group(2) in SPARE_FLOP_ROLES and name not in connected_spares:
+        if spare and spare.group(2) in SPARE_FLOP_ROLES and name not in untested_flops:
             failures.append(f"ECO report names {name} ({purpose}), whose output is open")
 
-    logic, inputs = untested_logic(netlist, cells, connected_spares, test_constants)
+    for name in args.unscanned:
+        if name not in netlist.instances:
+            failures.append(f"{name}, named as left out of the chains, is not in the netlist")
+
+    logic, inputs = untested_logic(netlist, cells, untested_flops, test_constants)
 
     for label in ("spare", "untested", "clock gate", "memory", "block", "other"):
         for instance, master, reason in classes[label]:
@@ -805,6 +815,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty of every master")
     parser.add_argument("--block", action="append", default=[], help="master of a hardened block")
     parser.add_argument("--eco-report", help="report of a metal-only ECO, with its 'spare NAME (...): purpose' lines")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="flop that the flow leaves out of the chains, untested with what only it drives")
     parser.add_argument("--untested", type=int, help="number of untested flops expected")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through scan test")
     parser.add_argument("--shift", action="append", default=[], help="PORT=VALUE held in shift")

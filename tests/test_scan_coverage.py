@@ -94,6 +94,32 @@ def test_chain_broken_without_the_held_port_fails():
     assert failures(result)[0].startswith("chain scan_in[0]: after 1 elements net q0_n reaches no element")
 
 
+# Flops that the flow leaves out of the chains (revision B0's core reset) and what only they drive
+# are untested
+
+def test_unscanned_flop_is_untested_with_its_inputs():
+    result = run("unscanned.v", "chains.txt", "--unscanned", "u_core_reset.reset_q$_DFF_PN0_", "--untested", 1,
+                 "--hold", "scan_mode=1")
+    assert result.returncode == 0, result.stdout
+    assert "untested: u_core_reset.reset_q$_DFF_PN0_ (DFFASRHQNx1_ASAP7_75t_R): asynchronous set and clear, " \
+           "left out of the chains by the flow" in result.stdout
+    assert "untested logic: u_release (INVx2_ASAP7_75t_R): driven only by the untested flops" in result.stdout
+    assert "untested input: u_gate/B (AND2x2_ASAP7_75t_R) on release_n" in result.stdout
+
+
+def test_unscanned_flop_in_a_chain_fails():
+    result = run("unscanned.v", "chains.txt", "--unscanned", "u_core_reset.reset_q$_DFF_PN0_",
+                 "--unscanned", "u_core.q1$_DFF_P_", "--hold", "scan_mode=1")
+    assert result.returncode == 1
+    assert failures(result) == ["u_core.q1$_DFF_P_, named as left out of the chains, is in chain scan_in[0]"]
+
+
+def test_unscanned_flop_missing_from_the_netlist_fails():
+    result = run("good.v", "chains.txt", "--unscanned", "u_core_reset.reset_q$_DFF_PN0_")
+    assert result.returncode == 1
+    assert failures(result) == ["u_core_reset.reset_q$_DFF_PN0_, named as left out of the chains, is not in the netlist"]
+
+
 # A check that cannot read its input fails
 
 def test_master_missing_from_the_liberty_fails():
