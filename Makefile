@@ -76,6 +76,11 @@ signoff signoff-1.4:
 	+SIGNOFF_THREADS=$(SIGNOFF_THREADS) TOP_SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) FLOW_THREADS=$(FLOW_THREADS) \
 		OWN_THREADS=$(OWN_THREADS) MAKE="$(MAKE)" bash scripts/release_steps.sh
 
+# Release 1.4's hand-off views, after make signoff: B0's in build/handoff_b0 and the 1.4 GHz grade's
+# in build/handoff_1400, each with MANIFEST.txt
+.PHONY: handoff-1.4
+handoff-1.4: handoff-b0 handoff-1400
+
 # A whole run of one level, outside a release
 signoff-slice: final-rcm_slice views-slice
 	signoff run signoff/rcm_slice.toml -j $(SIGNOFF_THREADS) $(signoff_record)
