@@ -85,11 +85,21 @@ for level in rcm_slice_b0 rcm_top_b0 rcm_slice_1400 rcm_top_1400; do
   step "$level-result" python3 scripts/check_flow.py "$level"
 done
 
-# Constraints and taps on the placed layouts, and the floorplan, scan and spare targets
+# Constraints and taps on the placed layouts, the four levels side by side in the background while
+# the short checks below run
+early_check() {
+  local level=$1
+  signoff run "signoff/$level.toml" --early "build/$level/out/placed.def" -j "$check_threads" \
+    --out "build/ci/${level}_early" > "build/ci/${level}_early.log" 2>&1
+  echo $? > "build/ci/${level}_early.status"
+}
+early_pids=()
 for level in rcm_slice_b0 rcm_top_b0 rcm_slice_1400 rcm_top_1400; do
-  step "$level-early" signoff run "signoff/$level.toml" --early "build/$level/out/placed.def" -j "$flow_threads" \
-    --out "build/ci/${level}_early"
+  early_check "$level" &
+  early_pids+=($!)
 done
+
+# The floorplan, scan and spare targets
 step b0-floorplan make --no-print-directory check-floorplan-b0-slice check-floorplan-b0-top check-floorplan-b0-final
 step 1400-floorplan make --no-print-directory check-floorplan-1400-slice check-floorplan-1400-top check-floorplan-1400-final
 step floorplan-cases make --no-print-directory check-floorplan-cases
@@ -106,6 +116,11 @@ step upf-cases make --no-print-directory check-upf-cases
 for level in rcm_top_b0 rcm_top_1400; do
   step "$level-bumps" bash -c "python3 scripts/gen_bumps.py build/$level/out/rcm_top.def -o build/ci/${level}_bumps.csv \
     && diff -q build/ci/${level}_bumps.csv flow/rcm_top/bumps.csv"
+done
+
+wait "${early_pids[@]}"
+for level in rcm_slice_b0 rcm_top_b0 rcm_slice_1400 rcm_top_1400; do
+  step "$level-early" finished "${level}_early"
 done
 
 # Equivalence of each level's last netlist with its RTL, and the bad cases that must be found
