@@ -12,13 +12,14 @@ eco-copy-$(1): build/eco/$(1)/applied
 
 build/eco/$(1).hash: FORCE
 	@mkdir -p build/eco
-	@$$(STAMP) $$@ $$(shell find rtl tb upf constraints -path constraints/1400 -prune -o -path constraints/revision_a -prune -o -type f -print | sort) \
+	@$$(STAMP) $$@ $$(shell find rtl tb upf constraints -path constraints/1400 -prune -o -path constraints/revision_a -prune \
+		-o -path constraints/revision_b -prune -o -type f -print | sort) \
 		$$(call revision_patches,$(2))
 build/eco/$(1)/applied: build/eco/$(1).hash
 	rm -rf build/eco/$(1)
 	mkdir -p build/eco/$(1)
 	cp -r rtl tb upf constraints build/eco/$(1)/
-	rm -rf build/eco/$(1)/constraints/1400 build/eco/$(1)/constraints/revision_a
+	rm -rf build/eco/$(1)/constraints/1400 build/eco/$(1)/constraints/revision_a build/eco/$(1)/constraints/revision_b
 	for patch in $$(call revision_patches,$(2)); do patch -s -p1 -d build/eco/$(1) < $$$$patch || exit 1; done
 	touch $$@
 endef

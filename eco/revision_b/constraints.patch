@@ -74,6 +74,21 @@ diff -ruN a/constraints/rcm_top_mbist.sdc b/constraints/rcm_top_mbist.sdc
  set axi_share 45
 -source build/eco/async_reset/constraints/rcm_top_ports.tcl
 +source build/eco/revision_b/constraints/rcm_top_ports.tcl
+diff -ruN a/constraints/rcm_top_ports.tcl b/constraints/rcm_top_ports.tcl
+--- a/constraints/rcm_top_ports.tcl
++++ b/constraints/rcm_top_ports.tcl
+@@ -76,8 +76,9 @@
+ # cannot move a clamp enable: the sequencer is reset until that edge, so iso_n is 0 then and in the
+ # cycle after it. A1's reset cases on its final netlist check every clamp output at 0 through that
+ # edge (tools/run_sims.sh reset_a1). Its paths through the clamps get the same two periods; hold
+-# stays at the launch edge. The register is the one whose output the layout names eco_a1_reset;
+-# the RTL's netlist has no such net, and there the exception is left out.
++# stays at the launch edge. In revision A1 the register is the one whose output the layout names
++# eco_a1_reset. Revision B0's layout and the RTL's netlists have no such net, and there the exception
++# is left out, so those paths keep one period.
+ set reset_register [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet eco_a1_reset] \
+   -filter "direction == output"]]
+ if {[llength $reset_register]} {
 diff -ruN a/constraints/rcm_top_shift.sdc b/constraints/rcm_top_shift.sdc
 --- a/constraints/rcm_top_shift.sdc
 +++ b/constraints/rcm_top_shift.sdc
