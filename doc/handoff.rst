@@ -7,8 +7,8 @@ together with the power intent, the bumps and the pin orders that the chip needs
 ``build/handoff``, one folder a kind of view, and writes a checksum of each file to
 ``MANIFEST.txt`` there. A view that is missing stops the target with its name, so a partial
 hand-off is never written as a whole one. The table gives release 1.0's views, section Release 1.1
-gives what its ECO changes, section Release 1.2 gives the views of the 1.4 GHz grade, and section
-Release 1.3 those of revisions A0 and A1.
+gives what its ECO changes, section Release 1.2 gives the views of the 1.4 GHz grade, section
+Release 1.3 those of revisions A0 and A1, and section Release 1.4 those of the current release.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +368,20 @@ linking it, one command at a time to see what each takes.
 
 Neither tool looks a name up in the design. Both read a copy with the element u_slice9 and the
 isolation signal ``u_clamp9/nothing`` without a message, so only check-upf resolves the names.
+
+Release 1.4
+-----------
+
+Release 1.4 is revision B0 of the 1.2 GHz grade and the 1.4 GHz grade, both laid out again with
+``eco/event_order/``. ``make handoff-1.4``, after ``make signoff`` on the same build, writes B0's
+views in ``build/handoff_b0`` (``make handoff-b0``) and the grade's in ``build/handoff_1400``
+(``make handoff-1400``), each with ``MANIFEST.txt``, by the rules above. B0's come from its final
+layouts, its sign-off runs' parasitics, its hand-off constraints (from the patched copy
+``build/eco/revision_b``, with the preset and clear arcs on, as A1's) and B0's patched UPF, which
+describes A1's clamp enable. The grade's constraints are its own (``constraints/1400``), with the
+slice's BIST select case analysis now giving select 0 in func and in the timing views. The bumps and
+pin orders are release 1.0's at both grades. ``make handoff-a0 handoff-a1`` at commit a300d44 and
+``make handoff`` at commit b0feef1 write the views of releases 1.3 and 1.1.
 
 Known gaps
 ----------

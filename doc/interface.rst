@@ -37,8 +37,9 @@ Top-level ports
      - 1
      - clk
      - reset of the whole block, low active, synchronized inside; in release 1.1 it also
-       closes the slices' isolation clamps directly, with no clock; in release 1.3 (revision
-       A1) it asserts the core reset with no clock and is released on clk edges
+       closes the slices' isolation clamps directly, with no clock; in revisions A1 (release
+       1.3) and B0 (release 1.4) it asserts the core reset with no clock and is released on
+       clk edges
    * - w_db_valid, w_db_ready, w_db_data
      - in, out, in
      - 1, 1, 32
@@ -383,10 +384,11 @@ address not listed reads 0 and ignores writes, with OKAY. Every read is answered
    * - 0x0000
      - ID
      - RO
-     - 0x52434D01 (releases 1.0 to 1.2), 0x52434DA0 (revision A0), 0x52434DA1 (revision A1,
-       release 1.3)
+     - 0x52434D01 (releases 1.0 to 1.2, and the 1.4 GHz grade of release 1.4), 0x52434DA0
+       (revision A0), 0x52434DA1 (revision A1, release 1.3), 0x52434DB0 (revision B0, release
+       1.4)
      - bits 31:8 the block, 0x52434D; bits 7:0 the layout revision: 0x01 in releases 1.0 to 1.2
-       and in both speed grades, 0xA0 in revision A0 and 0xA1 in revision A1 of the 1.2 GHz
+       and in the 1.4 GHz grade, 0xA0, 0xA1 and 0xB0 in revisions A0, A1 and B0 of the 1.2 GHz
        grade. Each revision bit is a tie net of its own, with a tie of the other value beside it,
        so that a metal-only revision sets it
    * - 0x0004
@@ -581,10 +583,11 @@ divided clock, so its outputs are reset only by its first edge after rst_n rises
 sees no n_axi_clk edge from the 5th edge in reset until well after that, and must not use these
 outputs before its first n_axi_clk edge.
 
-Reset in release 1.3 (revision A1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reset in release 1.3 (revision A1) and release 1.4 (revision B0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision A1 of the 1.2 GHz grade removes the clock rule above. The core reset asserts with rst_n
+Revision A1 of the 1.2 GHz grade removes the clock rule above, and revision B0 keeps A1's reset.
+The 1.4 GHz grade of release 1.4 keeps the rule. The core reset asserts with rst_n
 and no clock: its synchronizer is three flops with asynchronous set and clear, so reset and
 reset_next rise as soon as rst_n falls, and fall on the same clk edges after rst_n rises as before
 (the top leaves reset on the 3rd edge after rst_n rises). Each isolation clamp's enable is

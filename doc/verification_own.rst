@@ -299,6 +299,18 @@ end and list their times.
 
 The run records are runs 059 (A0) and 060 (A1); the release run is run 061.
 
+Release 1.4: revision B0 and the 1.4 GHz grade
+----------------------------------------------
+
+``flow/revision_b_sims.mk`` runs the same simulations on B0's final netlists under
+``build/sims_b``, and ``make sims-b0`` runs them each to its end. B0 carries A1's reset, so its
+four-state run takes A1's reset table and its reset run A1's three cases, which must pass on B0 and
+fail on release 1.0's top. The benches expect ID 0x52434DB0, and B0's netlist told to expect A1's
+ID must fail. The scan check lists the three flops of B0's core reset, which the flow leaves out of
+the chains (``--unscanned``), with the logic and inputs that only they drive, as untested; a flop
+so named that stands in a chain, or is missing, fails. The 1.4 GHz grade's simulations are release
+1.2's (``flow/grade_checks.mk``) on its new netlists.
+
 BIST
 ----
 
