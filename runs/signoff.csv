@@ -23,18 +23,18 @@ rcm_slice_1400,bench_miss_fetch_cycles,10
 rcm_slice_1400,bench_swaps_per_kcycle,547
 rcm_slice_1400,bench_workload_end_ns,6657
 rcm_slice_1400,bench_workload_start_ns,4515
-rcm_slice_1400,cell_area_um2,6620.87
+rcm_slice_1400,cell_area_um2,6557.12
 rcm_slice_1400,core_area_um2,17218.7
 rcm_slice_1400,die_area_um2,17790.2
 rcm_slice_1400,excepted_endpoints,0
 rcm_slice_1400,exceptions,5
-rcm_slice_1400,hold_slack_ns,0.009414
+rcm_slice_1400,hold_slack_ns,0.008671
 rcm_slice_1400,period_ns,0.714
-rcm_slice_1400,power_mw,47.4115
-rcm_slice_1400,setup_slack_ns,0.010109
-rcm_slice_1400,synth_cells,34442
-rcm_slice_1400,timed_endpoints,63684
-rcm_slice_1400,wire_length_um,301684
+rcm_slice_1400,power_mw,47.4256
+rcm_slice_1400,setup_slack_ns,0.011072
+rcm_slice_1400,synth_cells,32725
+rcm_slice_1400,timed_endpoints,63696
+rcm_slice_1400,wire_length_um,298399
 rcm_slice_a0,bench_cycles,3000
 rcm_slice_a0,bench_hit_events_per_kcycle,1000
 rcm_slice_a0,bench_miss_fetch_cycles,10
@@ -53,6 +53,24 @@ rcm_slice_a0,setup_slack_ns,0.026079
 rcm_slice_a0,synth_cells,32891
 rcm_slice_a0,timed_endpoints,63684
 rcm_slice_a0,wire_length_um,297587
+rcm_slice_b0,bench_cycles,3000
+rcm_slice_b0,bench_hit_events_per_kcycle,1000
+rcm_slice_b0,bench_miss_fetch_cycles,10
+rcm_slice_b0,bench_swaps_per_kcycle,547
+rcm_slice_b0,bench_workload_end_ns,7769
+rcm_slice_b0,bench_workload_start_ns,5267
+rcm_slice_b0,cell_area_um2,6462.93
+rcm_slice_b0,core_area_um2,17218.7
+rcm_slice_b0,die_area_um2,17790.2
+rcm_slice_b0,excepted_endpoints,0
+rcm_slice_b0,exceptions,5
+rcm_slice_b0,hold_slack_ns,0.008875
+rcm_slice_b0,period_ns,0.833
+rcm_slice_b0,power_mw,40.1423
+rcm_slice_b0,setup_slack_ns,0.047139
+rcm_slice_b0,synth_cells,31684
+rcm_slice_b0,timed_endpoints,63696
+rcm_slice_b0,wire_length_um,294719
 rcm_top,bench_cycles,3000
 rcm_top,bench_hit_events_per_kcycle,1000
 rcm_top,bench_miss_fetch_cycles,10
@@ -78,19 +96,19 @@ rcm_top_1400,bench_miss_fetch_cycles,10
 rcm_top_1400,bench_swaps_per_kcycle,547
 rcm_top_1400,bench_workload_end_ns,6657
 rcm_top_1400,bench_workload_start_ns,4515
-rcm_top_1400,cell_area_um2,7478.11
+rcm_top_1400,cell_area_um2,7495.33
 rcm_top_1400,core_area_um2,32332.5
 rcm_top_1400,die_area_um2,202341
 rcm_top_1400,excepted_endpoints,15442
 rcm_top_1400,exceptions,16
-rcm_top_1400,hold_slack_ns,0.005804
+rcm_top_1400,hold_slack_ns,0.003267
 rcm_top_1400,max_delays_ns,12.142
 rcm_top_1400,period_ns,0.714
-rcm_top_1400,power_mw,388.285
-rcm_top_1400,setup_slack_ns,0.002106
-rcm_top_1400,synth_cells,30419
-rcm_top_1400,timed_endpoints,92437
-rcm_top_1400,wire_length_um,805517
+rcm_top_1400,power_mw,388.347
+rcm_top_1400,setup_slack_ns,0.022076
+rcm_top_1400,synth_cells,30835
+rcm_top_1400,timed_endpoints,92599
+rcm_top_1400,wire_length_um,798067
 rcm_top_a0,bench_cycles,3000
 rcm_top_a0,bench_hit_events_per_kcycle,1000
 rcm_top_a0,bench_miss_fetch_cycles,10
@@ -130,6 +148,25 @@ rcm_top_a1,setup_slack_ns,0.031819
 rcm_top_a1,synth_cells,30284
 rcm_top_a1,timed_endpoints,92583
 rcm_top_a1,wire_length_um,800126
+rcm_top_b0,bench_cycles,3000
+rcm_top_b0,bench_hit_events_per_kcycle,1000
+rcm_top_b0,bench_miss_fetch_cycles,10
+rcm_top_b0,bench_swaps_per_kcycle,547
+rcm_top_b0,bench_workload_end_ns,7769
+rcm_top_b0,bench_workload_start_ns,5267
+rcm_top_b0,cell_area_um2,7982
+rcm_top_b0,core_area_um2,32332.5
+rcm_top_b0,die_area_um2,202341
+rcm_top_b0,excepted_endpoints,27234
+rcm_top_b0,exceptions,20
+rcm_top_b0,hold_slack_ns,0.005018
+rcm_top_b0,max_delays_ns,49.9147
+rcm_top_b0,period_ns,0.833
+rcm_top_b0,power_mw,328.922
+rcm_top_b0,setup_slack_ns,0.017891
+rcm_top_b0,synth_cells,30549
+rcm_top_b0,timed_endpoints,92802
+rcm_top_b0,wire_length_um,806024
 rcm_top_reset_isolation,bench_cycles,3000
 rcm_top_reset_isolation,bench_hit_events_per_kcycle,1000
 rcm_top_reset_isolation,bench_miss_fetch_cycles,10
