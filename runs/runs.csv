@@ -61,3 +61,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 060,2026-12-23,f8bf1b7,rcm_top_a1,signoff,31.8,0,7.5,,0,7535,30284,"A1's ECO with each handshake gated ahead of its port buffer (39 spares, 77 nets; reset groups worst +59.7 ps SS) and its whole sign-off with --record on 6 threads in 68 min: SIGNOFF PASS 30 passed; frozen 5/5 with base_layers; goals 8/8 with 0 cells added, removed, resized, moved"
 061,2026-12-23,a300d44,both,release,31.8,0,7.5,,0,,,"make signoff of releases 1.3 and 1.2 on a clean clone, then make handoff-a0 handoff-a1: 38 of 39 steps passed in 145 min; SIGNOFF PASS rcm_slice_a0 30, rcm_top_a0 31, rcm_top_a1 31, rcm_slice_1400 30, rcm_top_1400 31 as release runs with records compared; check-handoff-sta-a1 failed (func and mbist SS setup 32.2 ps against sign-off's 34.4 ps, 2.2 ps apart); 31 views each in build/handoff_a0 and build/handoff_a1"
 062,2026-12-23,d0d94e4,both,ci,,,,,,,,"make ci in a clean clone with release 1.3's quick checks (flow 6 threads, checks 4): 41 passed in 22.8 min, no listed miss, beside the end of run 060"
+063,2026-12-23,cae31a3,both,flow,15.4,0,4.0,0,0,,,"release 1.4's builds with eco/event_order: B0's slice +38.6/+9.3 and top +15.4/+4.0 (after timing scan_in[32..37] at speed), the 1.4 GHz slice +13.8/+9.3 and top +16.9/+2.5 (after synthesis read its clocks; -83.5 ps before); +test=event_order fails on both grades' released RTL and passes mended"
+064,2026-12-24,4d0437f,both,ci,,,,,0,,,"make ci alone in a clean clone with all four delivered levels routed (flows 6 threads a grade, checks 3): 35 passed in 17.6 min, no listed miss; flow checks 0 unrouted nets and 0 router violations at each level; four equivalence proofs and four bad cases"
+065,2026-12-24,4d0437f,both,record,17.9,0,5.0,,,,,"records of rcm_slice_b0 and rcm_slice_1400 (whole runs, SIGNOFF PASS 28 passed, 22 min on 7 threads) and rcm_top_b0 and rcm_top_1400 (--only the checks with main figures, power again after the slices passed): B0 top 30549 cells +17.9/+5.0 ps 328.92 mW; 1.4 GHz top 30835 cells +22.1/+3.3 ps 388.35 mW"
+066,2026-12-24,ae09ca2,both,release,17.9,0,3.3,,0,,,"make signoff of release 1.4 on a clean clone, then make images-b0 and make handoff-1.4: 29 of 29 steps passed in 109 min; SIGNOFF PASS rcm_slice_b0 30, rcm_top_b0 31, rcm_slice_1400 30, rcm_top_1400 31 as release runs with records compared; 31 views each in build/handoff_b0 and build/handoff_1400"
