@@ -380,7 +380,8 @@ layouts, its sign-off runs' parasitics, its hand-off constraints (from the patch
 ``build/eco/revision_b``, with the preset and clear arcs on, as A1's) and B0's patched UPF, which
 describes A1's clamp enable. The grade's constraints are its own (``constraints/1400``), with the
 slice's BIST select case analysis now giving select 0 in func and in the timing views. The bumps and
-pin orders are release 1.0's at both grades. ``make handoff-a0 handoff-a1`` at commit a300d44 and
+pin orders are release 1.0's at both grades. After release 1.4's release run (run 066) each folder
+held 31 files. ``make handoff-a0 handoff-a1`` at commit a300d44 and
 ``make handoff`` at commit b0feef1 write the views of releases 1.3 and 1.1.
 
 Known gaps
@@ -393,4 +394,4 @@ in a plain STA session with no other file; their timing is held to sign-off's fi
 check-handoff-sta``. ``make handoff`` needs the parasitics of a whole sign-off run of each level and
 the slices-off netlist simulation, both of which ``make signoff`` runs on the same build, before it
 can collect every view. The 1.4 GHz grade's views need the same of that grade, from
-``make signoff-1400`` or ``make signoff`` on the same build.
+``make signoff-top-1400`` (which runs the slice's first) or ``make signoff`` on the same build.

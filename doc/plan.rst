@@ -1274,7 +1274,9 @@ floorplan, pins, revision ties and spare groups. Its top synthesizes A1's core r
 group are now the RTL's own. Scan flops have no asynchronous pins, so these three stay out of the
 chains (``SCAN_UNSCANNED`` in the top's settings), and in scan_mode the logic sees the synchronizer
 beside them, whose flops are in the chains. The top's flow constraints are A1's, which time rst_n
-through the preset and clear arcs, with 15 ps more input delay on the slices' scan_in ports. No
+through the preset and clear arcs. Sign-off times every scan_in port at speed where scan_en is 0,
+so the flow does too, with 15 ps more input delay: the slices' scan_in[0] to scan_in[31], as in A0,
+and the top's own scan_in[32] to scan_in[37], which A1's constraints gave the shift period. No
 margin for a later metal fix is kept beyond the spare groups. The ECO scripts of releases 1.1 and
 1.3 are no longer part of the build; ``make signoff`` at commits b0feef1 and a300d44 runs them.
 

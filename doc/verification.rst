@@ -325,6 +325,14 @@ clear. With the mutant applied by hand to the queue of each slice in turn, ``ord
 all eight slices with seeds 1 and 2, with errors in the sweep every time. The random stalls
 before it caught only slice 4 and slice 6 with seed 1, and slice 6 with seed 2.
 
+In release 1.4's release run (run 066) the 1.4 GHz grade's top keeps the four survivors above,
+numbered 6, 26, 100 and 107, and its slice the one of its control draw. B0's RTL differs, so its
+top's draw is numbered otherwise from the control draw on: it catches 29 of 30 and 18 of 20, and
+its survivors are 26 of the main draw and 101 and 108 of the control draw, the same mutations as
+26, 100 and 107 above (the receive work room of slice 5's hand-off read, slice 0's stage U
+clearing a stale bit, and slice 5's scoreboard busy flag without its pinned term). The main draw's
+bit 37 of e_work0_data was not a survivor there.
+
 What the bench does not check
 -----------------------------
 

@@ -1,33 +1,63 @@
 # Muntinlupa-RCM
 
 Muntinlupa-RCM is the ring context manager of a USB4 host router, in ASAP7, in two speed grades of
-one footprint: 1.2 GHz (release 1.3, revision A; release 1.1 before it) and 1.4 GHz (release
-1.2), each at SS. It keeps
+one footprint: 1.2 GHz and 1.4 GHz at SS, both in release 1.4 (revision B0 of the 1.2 GHz grade;
+releases 1.1 and 1.3 of the 1.2 GHz grade and 1.2 of the 1.4 GHz grade before it). It keeps
 the 256-bit contexts of 512 transmit and 512 receive rings, turns doorbells, completions and
 descriptor returns into descriptor fetches and work for two DMA engines, and holds the registers,
 memory BIST control and power sequencer. Eight identical slices (`rcm_slice`, 64 rings of each
 direction, three SRAMs each) are hardened once and placed eight times on the switched supply
 VDD_RING, under an always-on top (`rcm_top`) on VDD.
 
-![The routed top: eight slices in two rows around the spine, whose signal wiring fills the middle](runs/img/top_routed.png)
+![The routed top: eight slices in two rows around the spine, whose signal wiring fills the middle](runs/img/top_b0_routed.png)
 
-The picture is the routed top of release 1.0 (run 041), drawn by OpenROAD from its DEF by
-`make images`; the slices appear as their abstracts, and the supply grid is left out. Release 1.1's
-ECO adds 12 cells and 16 rerouted nets in its spine, shown in the picture under Release 1.1. The plan's
-slice floorplan section shows the routed slice.
+The picture is revision B0's routed top (run 066, commit ae09ca2), drawn by OpenROAD from its DEF by
+`make images-b0`; the slices appear as their abstracts, and the supply grid is left out. The plan's
+slice floorplan section shows the routed slice of release 1.0, and `runs/img/slice_b0_routed.png`
+B0's.
 
-**Status.** Release 1.3 (commit a300d44) is revision A of the 1.2 GHz grade: A0, a base on all
-layers with spare cells at both levels and a revision field in the ID register, and A1, a
-metal-only ECO on A0's routed top that makes the core reset assert with rst_n and no clock. `make
-signoff` on a clean clone of that commit signs off the current release of each grade, 1.3 and
-1.2: A0's slice, A0's top and A1's top, and the 1.4 GHz grade's slice and top, each in SIGNOFF PASS
-as sign-off's release runs with their figures compared with `runs/signoff.csv` (run 061). Of the
-39 steps of that run 38 passed; `check-handoff-sta-a1`, the hand-off timing of A1's top, failed:
-its constraints read alone give setup at SS 2.2 ps below sign-off's in func and mbist, against
-the check's 2 ps, so `make signoff` exited 2 and release 1.3 is not fully closed (Known limits). A1's ECO adds, removes, resizes and moves no
-cell, and the XOR of A0's and A1's GDS finds the front-end layers and M1 identical.
-`signoff/pending` is empty. Release 1.2 (commit eb3766f, run 053) and release 1.1 (`make
-signoff-1.1`) build and sign off as before.
+**Status.** Release 1.4 is signed off: `make signoff` on a clean clone of commit ae09ca2 passed
+all 29 of its steps in 109 minutes (run 066), with sign-off's release runs of the four delivered
+levels each `SIGNOFF PASS` (B0's slice 30 passed, B0's top 31; the 1.4 GHz grade's slice 30 and top
+31), every figure within 2% of its record (run 065), and the project's own scripts on the same
+build. CI routes all four levels and proves each equal to its RTL in 17.6 minutes (run 064). What
+stays open is under Known limits.
+
+## Release 1.4
+
+- **What it mends, and why:** three functional defects of release 1.0's RTL, which every release
+  kept, and one constraint defect of the slice. BIST started while slices held queued hand-offs or a
+  return sent work items with a descriptor that was not returned for them (zeros, or the slot's
+  earlier one); a doorbell taken just after the BIST_CTRL write left its slot in state 1 for good,
+  since the prefetch unit's records were cleared by a one-cycle pulse; a return held on the return
+  bus behind another slice's returns was overtaken by a context read of its ring; and the slice's
+  func and views SDC fixed the BIST select at 1 and mbist at 0, so the timing views and the hand-off
+  SDC described the BIST configuration (Plan, section Release 1.4; Design review, 1.4-D1 to 1.4-D6).
+- **How:** `eco/event_order/` on each grade's patched copy. While BIST select is 1 each slice holds
+  its event queues, cache, scoreboard, swap, prefetch and hand-off units in reset from the edge that
+  switches its SRAM muxes, and takes and drops every event and return, so the spine drains into it;
+  the top counts returns on their way to each slice, and a context access waits for those taken
+  before it. The select case analysis names each flop's QN pin with the value that gives the mode's
+  select (`make check-case-analysis`, which fails on the released files). The bench's new run
+  `+test=event_order` drives the three cases from the interface and fails on both grades' RTL as
+  released (run 063).
+- **Layout:** the mend reaches slice and top, so both grades are laid out again on all layers. The
+  1.2 GHz grade's new base, revision B0 (`flow/revision_b.mk`, levels `rcm_slice_b0` and
+  `rcm_top_b0`, ID 0x52434DB0), is A1's RTL with the mend on A0's floorplan, pins, revision ties and
+  spare groups; A1's asynchronous core reset is synthesized, and its three flops stay out of the
+  chains. The 1.4 GHz grade keeps its levels (`rcm_slice_1400`, `rcm_top_1400`) and builds its copy
+  with the mend. Its top is now synthesized with its clocks: the grade's SDC sources its clocks and
+  budgets from release 1.1's patched copy, which synthesis could not read before, so that top had
+  been mapped by area alone (run 063).
+- **What stays outside the build:** release 1.1's ECO on release 1.0's top
+  (`flow/scripts/eco_reset_isolation.tcl`, `flow/eco.mk`), A1's metal-only ECO on A0's top
+  (`flow/scripts/a1/top_eco.tcl`) and A0's room for it (`make margins-a0`) stay in the tree with
+  their rules, but `make`, `make signoff` and CI no longer build them: `make signoff` runs them at
+  commit a300d44 (releases 1.3 and 1.2, run 061) and commit b0feef1 (release 1.1, run 047).
+  Release 1.0's layouts are still built, since both grades keep their footprint.
+- **Release 1.4:** signed off in run 066 at commit ae09ca2: B0's slice and top at 833 ps
+  (sign-off setup +47.1 and +17.9 ps, hold +8.9 and +5.0 ps), the 1.4 GHz grade's at 714 ps
+  (+11.1 and +22.1 ps, +8.7 and +3.3 ps), the targets below.
 
 ## Release 1.3
 
@@ -74,11 +104,11 @@ signoff-1.1`) build and sign off as before.
   `SIGNOFF PASS rcm_slice_a0: 30 passed`, `SIGNOFF PASS rcm_top_a0: 31 passed` and `SIGNOFF PASS rcm_top_a1: 31 passed`, each record check finding every figure as recorded, beside release 1.2's `SIGNOFF PASS rcm_slice_1400: 30 passed` and `SIGNOFF PASS rcm_top_1400: 31 passed`.
   The whole runs were recorded in runs 058 (A0's slice), 059 (A0's top) and 060 (A1's top).
 
-The interface's reset table (Interface, sections Reset and Reset in release 1.3): when each output
+The interface's reset table (Interface, sections Reset and Reset in release 1.3 (revision A1) and release 1.4 (revision B0)): when each output
 that a neighbour acts on is at its reset value, from power-on with every flop unknown, edges being
 the rising edges of clk counted from the first with rst_n low.
 
-| output | reset value | releases 1.1, 1.2 and revision A0 | revision A1 |
+| output | reset value | releases 1.1 and 1.2, revision A0 and the 1.4 GHz grade of release 1.4 | revisions A1 and B0 |
 |---|---|---|---|
 | n_pwr_req | 0 | at once, with or without clk (rst_n gates the request) | at once, with or without clk |
 | scan_out[31:0], scan_mode 0 | 0 | at once, with or without clk (rst_n closes the clamps) | at once, with or without clk (reset closes the clamps) |
@@ -174,6 +204,80 @@ spine by `make eco-image` from the ECO's DEF (run 043).
   passed. Its slice is release 1.1's, and its top is the ECO's start.
 
 ## Targets
+
+### 1.2 GHz grade (release 1.4, revision B0)
+
+Figures are those of release 1.4's release run (run 066, commit ae09ca2), which compared
+sign-off's figures with the records of run 065; A1's reset groups on B0's top are `make
+reset-timing-b0` on the final top in the same run, the worst of func, func_off and mbist.
+
+| target | specification | measured | commit | run |
+|---|---|---|---|---|
+| the three functional defects | a test for each that fails on the released RTL and passes after the mend | `+test=event_order` (bist_traffic, bist_doorbell, access_return) failed on release 1.3's RTL (run 063) and passes on B0's: sign-off's bench 15 of 15 | ae09ca2 | runs 063, 066 |
+| BIST select case analysis | select 0 in func and the views, 1 in mbist | `make check-case-analysis` passes on B0's copy; the released files fail it | ae09ca2 | run 066 |
+| ID register | 0x52434DB0 on B0 | read on the final netlists by the four-state and slices-off runs: 0x52434DB0; each run's wrong-ID case, which expects A1's 0x52434DA1, fails | ae09ca2 | run 066 |
+| spare groups, contents and reach | every standard cell within about 25 um of a group; the plan's contents; three SLVT DFFASRHQNx1 beside each reset synchronizer | slice: 18 groups, 324 spare cells (0.9% of logic cells), largest distance 22.8 um; top: 49 groups, 2 of them synchronizer groups, 886 spare cells (1.6%), 23.2 um | ae09ca2 | run 066 |
+| slice cells after synthesis | 32,000 planned, 64,000 ceiling | 31,684 | ae09ca2 | runs 065, 066 |
+| top's own cells after synthesis | 30,000 planned, 60,000 ceiling | 30,549 | ae09ca2 | runs 065, 066 |
+| cells of all levels | 286,000 | 283,936 (sign-off's count of all levels after synthesis); 354,086 routed with the spares (8 x 37,315 + 55,566) | ae09ca2 | run 066 |
+| core clock at SS, slice | 833 ps, every mode and corner | sign-off slack passes, 54 of 54 items (setup +47.1 ps, hold +8.9 ps) | ae09ca2 | runs 065, 066 |
+| core clock at SS, top | 833 ps, every mode and corner | sign-off slack passes, 81 of 81 items (setup +17.9 ps, hold +5.0 ps) | ae09ca2 | runs 065, 066 |
+| rst_n, one period, to every point reset reaches directly | 833 ps at SS, ignoring clock latency | worst +62.1 ps (rst_n through the reset register); n_pwr_req +281.7 ps, handshakes +371.6 ps, gate enables +403.0 ps | ae09ca2 | run 066 |
+| rst_n through the clamps | two periods to the registers; 1.5 periods to scan_out | +817.6 ps; scan_out +416.9 ps | ae09ca2 | run 066 |
+| A1's clocked reset paths | one period, hold at FF | reset register to registers +18.8 / +83.0 ps, second stage +93.7 / +23.3 ps, handshakes +80.7 / +118.9 ps, gate enables +458.3 / +109.5 ps (setup SS / hold FF) | ae09ca2 | run 066 |
+| rst_n at the synchronizer's flops | within the minimum low time's budget | 89.7 to 109.3 ps at SS (72.1 ps at FF at most) | ae09ca2 | run 066 |
+| A1's reset cases | pass on B0 | 6 of 6 runs pass on B0's final top (release 1.1's 22 checks, A1's three cases, release 1.1's two former bad cases); A1's 3 cases fail on release 1.0's top at their own checks | ae09ca2 | run 066 |
+| scan | every flop in a chain or listed | slice: 10,022 of 10,022 scan flops in 4 chains, 36 spare flops; top: 10,706 in 6 chains, 102 spare flops, and the core reset's 3 flops unscanned with the 17 cells and 22 inputs that only they drive, listed with the reason | ae09ca2 | run 066 |
+| events to resident rings, swaps, missing doorbell to fetch | 1000 and 500 per kcycle, 13 cycles | 1000, 547, 10 | ae09ca2 | run 066 (bench) |
+| slice utilization | 63%, within 3 points, placed and routed, spares counted | 62.6% placed, 64.2% routed | ae09ca2 | run 066 |
+| top channels | at most 12 um | at most 10.08 um | ae09ca2 | run 066 |
+| SLVT share | at most 32% of cells | slice 2.7%, top 9.2%, together 3.7% | ae09ca2 | run 066 |
+| clock insertion | 650 ps, 760 through the divider | 469.4 ps to clk registers, 467.5 ps to axi_clk registers (flat, SS) | ae09ca2 | run 066 |
+| static IR drop at 1.25 x workload | 3% summed; top 2.0%, slice 0.4% | top 1.06% VDD, 1.65% VDD_RING, 1.62% VSS; slice 0.27%; summed and scaled 1.33%, 2.41%, 2.37% | ae09ca2 | run 066 |
+| power at TT on the workload | - | 328.92 mW with the slices, 40.14 mW a slice | ae09ca2 | runs 065, 066 |
+| flat timing, top with eight B0 slices | 833 ps, every mode and corner | met: setup +23.3 ps at SS (func and mbist), hold +4.9 ps at FF, port setup +18.2 ps | ae09ca2 | run 066 |
+| hand-off constraints | read alone, slack as sign-off's | 21 sessions of both levels within 2 ps of sign-off; rst_n's preset and clear arcs timed, and without their setting no path found (the check's case) | ae09ca2 | run 066 |
+| mutants caught | 85% | slice 30 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20): survivors 26 of the main draw and 101 and 108 of the control draw at the top, the mutations that are 100 and 107 in the other levels' draws (Testbench, section Mutants) | ae09ca2 | run 066 |
+| own simulations on the final netlists | pass | 9 of 9: scan shift of slice (4 checks) and top (39) with the scan check's lists and its cases, four-state 12 of 12 and its wrong-ID case, BIST 3 of 3, A1's reset cases (6 of 6, 3 bad cases failing), slices-off 25 of 25 (10,811 always-on flops known, 520 s) and its wrong-ID case | ae09ca2 | run 066 |
+| UPF on the final top netlist | every name resolves, every slice output through its clamp | check-upf-b0 passes with B0's patched UPF | ae09ca2 | run 066 |
+| equivalence | equal to B0's RTL | slice and top proved (36 and 102 spare flops beyond the RTL); a slice output inverted, A1's RTL against B0's top netlist and release 1.0's top netlist against B0's RTL found unequal | ae09ca2 | runs 064, 066 |
+| footprint | release 1.1's | frozen 4 of 4 at both levels (ports, pins, pin order, outline); SRAMs and slices at release 1.0's places and orientations | ae09ca2 | run 066 |
+| whole sign-off | SIGNOFF PASS at both levels | slice: 30 passed; top: 31 passed (release runs, records compared; antenna, rebuilt and faults not applicable) | ae09ca2 | run 066 |
+| CI (`make ci`) | passes, about 30 minutes; every delivered level routed, checked and proved | 35 steps passed, no listed miss, in 17.6 minutes alone (flows 6 threads a grade, checks 3): both grades' slices and tops through detailed routing, each held to the flow check (slack, router violations, unrouted nets from its routed DEF) and proved equal to its RTL, with bad cases. Left to `make signoff`: sign-off's whole runs, the 1.4 GHz grade's coverage and mutants, the own simulations on the final netlists | 4d0437f | run 064 |
+
+### 1.4 GHz grade (release 1.4)
+
+Figures are those of release 1.4's release run (run 066, commit ae09ca2), which compared
+sign-off's figures with the records of run 065; the rst_n and scan_out figures are `make
+reset-timing-1400` on the final top at SS, in the same run.
+
+| target | specification | measured | commit | run |
+|---|---|---|---|---|
+| the three functional defects | a test for each that fails on the released RTL and passes after the mend | `+test=event_order` failed on release 1.2's RTL (run 063) and passes on the grade's: sign-off's bench 15 of 15 | ae09ca2 | runs 063, 066 |
+| BIST select case analysis | select 0 in func and the views, 1 in mbist | `make check-case-analysis-1400` passes on the grade's mended files; release 1.2's values, kept as the check's inverted case, fail it | ae09ca2 | run 066 |
+| slice cells after synthesis | 32,000 planned, 64,000 ceiling | 32,725 | ae09ca2 | runs 065, 066 |
+| top's own cells after synthesis | 30,000 planned, 60,000 ceiling | 30,835 | ae09ca2 | runs 065, 066 |
+| cells of all levels | 286,000 | 292,558 (sign-off's count of all levels after synthesis); 356,396 routed (8 x 38,386 + 49,308) | ae09ca2 | run 066 |
+| core clock at SS, slice | 714 ps, every mode and corner | sign-off slack passes, 54 of 54 items (setup +11.1 ps, hold +8.7 ps) | ae09ca2 | runs 065, 066 |
+| core clock at SS, top | 714 ps (axi 1.428 ns), every mode and corner | sign-off slack passes, 69 of 69 items (setup +22.1 ps, hold +3.3 ps) | ae09ca2 | runs 065, 066 |
+| rst_n paths through the clamps | one period; about 180 ps to the far pass nets | 172.1 ps to the farthest pass net; +86.9 ps to the registers, +49.5 ps to scan_out | ae09ca2 | run 066 |
+| slices' scan outputs through the clamps to scan_out | 357 ps inside the block | +20.4 ps at SS, +70.1 ps hold at FF | ae09ca2 | run 066 |
+| flat timing, top with eight slices | 714 ps, every mode and corner | met: setup +22.7 ps at SS (mbist; func +23.4 ps), hold +3.3 ps at FF, port setup +20.1 ps | ae09ca2 | run 066 |
+| hand-off constraints | read alone, slack as sign-off's | 21 sessions of both grade levels within 2 ps of sign-off | ae09ca2 | run 066 |
+| events to resident rings, swaps, missing doorbell to fetch | 1000 and 500 per kcycle, 13 cycles | 1000, 547, 10 | ae09ca2 | run 066 (bench) |
+| slice utilization | 63%, within 3 points, placed and routed | 62.9% placed, 64.7% routed | ae09ca2 | run 066 |
+| top channels | at most 12 um | at most 10.08 um | ae09ca2 | run 066 |
+| SLVT share | at most 32% of cells | slice 3.6%, top 19.8%, together 5.8% | ae09ca2 | run 066 |
+| clock insertion | 650 ps, 760 through the divider | 457.0 ps to clk registers, 436.4 ps to axi_clk registers (flat, SS) | ae09ca2 | run 066 |
+| static IR drop at 1.25 x workload | 3% summed; top 2.0%, slice 0.4% | top 1.51% VDD, 1.95% VDD_RING, 1.92% VSS; slice 0.32%; summed and scaled 1.88%, 2.84%, 2.79% | ae09ca2 | run 066 |
+| power at TT on the workload | - | 388.35 mW with the slices, 47.43 mW a slice | ae09ca2 | runs 065, 066 |
+| mutants caught | 85% | the grade's RTL differs from B0's only in the revision bits and A1's reset; sign-off's mutants: slice 30 of 30 (control 19 of 20), top 28 of 30 (control 18 of 20): survivors 6, 26, 100 and 107 at the top, as in release 1.2 | ae09ca2 | run 066 |
+| own simulations on the final netlists | pass | slices-off 25 of 25 (10,706 always-on flops known, 511 s); scan shift 4 and 39 checks; BIST 3 of 3; four-state 12 of 12; reset 22 of 22 with its 3 bad cases failing | ae09ca2 | run 066 |
+| UPF on the final top netlist | every name resolves, every slice output through its clamp | check-upf-1400 passes with the patched UPF | ae09ca2 | run 066 |
+| equivalence | equal to its RTL (release 1.1's patched copy with the mend) | slice and top proved; release 1.0's top and each netlist with an output inverted found unequal | ae09ca2 | runs 064, 066 |
+| footprint | the 1.2 GHz grade's | frozen 4 of 4 at both levels; SRAMs and slices at the same places and orientations | ae09ca2 | run 066 |
+| whole sign-off | SIGNOFF PASS at both levels | slice: 30 passed; top: 31 passed (release runs, records compared) | ae09ca2 | run 066 |
+| CI (`make ci`) | passes, about 30 minutes | as the 1.2 GHz grade's row: the grade's slice and top routed, flow-checked and proved in the same 17.6 minutes | 4d0437f | run 064 |
 
 ### 1.2 GHz grade (release 1.3, revision A)
 
@@ -291,17 +395,40 @@ are release 1.0's, whose layout release 1.1 keeps.
 
 What the sign-off runs and the project's own checks leave open, as measured:
 
+- Release 1.4, a context access may wait behind a stalled engine: it waits for every return taken
+  before it to enter its slice, and a slice whose hand-off queue is full behind an engine with its
+  work port stalled takes no return, so CTX_STATUS stays busy until the engine takes work again.
+  That is the order the interface asks for (Interface, section Context access); the bench's
+  access_return case releases the engine 20 to 300 cycles after the access.
+- Release 1.4, BIST select written back to 0 within about 15 cycles of the start, before the spine
+  has drained into the slices, lets an event from before BIST reach a slice after it (Design
+  review, 1.4-D6). The RTL does not guard it; the interface has software write select 0 only after
+  done, which March C- reaches thousands of cycles later. No test drives that case.
+- Release 1.4, B0's reset register reaches the registers behind the clamps in one period: B0 keeps
+  A1's reset but not A1's two-period exception on those paths, and they meet 833 ps at SS with
+  +18.8 ps (func and mbist, to a register of the work merge in u_stop2), the smallest margin of
+  `make reset-timing-b0` (run 066). Sign-off times the same paths as part of its slack check.
+- Release 1.4, B0's untested logic: the core reset's three flops (u_core_reset.stage0, stage1,
+  reset_q) are DFFASRHQNx1 with no scan twin, left out of the chains; they and the 17 cells and
+  22 inputs that only they drive are untested by scan, and the scan check lists them with that
+  reason (run 066).
+- Release 1.4, the 1.4 GHz grade's ID register still reads 0x52434D01, as in releases 1.1 and
+  1.2, so software cannot tell release 1.4's 1.4 GHz layout from release 1.2's by the ID; only
+  the 1.2 GHz grade carries a revision ID (0x52434DB0 in B0).
+- Release 1.4 lays out both grades again on all layers: no metal-only change was possible, since
+  the mend reaches every slice and the top's spine. B0 starts a new base; A1's spare groups and
+  revision ties are placed again in B0 (18 groups in the slice, 49 at the top).
 - Release 1.3, A1's hand-off constraints: read alone, they give setup +32.2 ps at SS in func and
   mbist where A1's sign-off gives +34.4 ps (scan_in[15] to slice 3's scan_in[3]), 2.2 ps apart
   against the hand-off timing check's 2 ps; the other 19 sessions are within it, and A0's 21 all
-  are (run 061). The check stays failing in `make signoff` as a listed miss; the cause was not
+  are (run 061). The check fails in `make signoff` at commit a300d44, a listed miss; the cause was not
   traced. A likely one, not confirmed: the hand-off SDC places each port budget against one
   register for all three corners (for scan_in[15] a clk pin in u_stop3), where sign-off picks one a
   corner (see the limit on the hand-off constraints' port budgets below). An integrator timing A1 with the hand-off SDC sees that path 2.2 ps pessimistic.
 - Release 1.3, the asynchronous assertion's race: rst_n now resets the block at once, without
   clk, so a transfer offered at the first clk edge after rst_n falls may be taken by the neighbour
   and dropped inside. The host fabric, the DMA engines and the AXI master must be reset with rst_n
-  (Interface, section Reset in release 1.3).
+  (Interface, section Reset in release 1.3 (revision A1) and release 1.4 (revision B0)).
 - Release 1.3, rst_n's minimum low time at the pin is 200 ps. It is derived from the kit's
   pulse-width limit of the asynchronous pins at SS, about 100 ps at the 100 ps slew that rst_n has
   at the synchronizer's three flops (148.5 ps from the pin at SS), their spread (0.0 ps at SS,
@@ -334,11 +461,11 @@ What the sign-off runs and the project's own checks leave open, as measured:
   spare groups where those had 48, the flow's setup +24.1 ps where they had +34.3 ps); the cause was
   not traced. The released layout is the one that the committed files build (runs 059 to 061), and
   two builds of it with 6 and 8 threads gave the same flow figures.
-- The 1.4 GHz grade's top meets 714 ps with little to spare: +2.1 ps of setup (slice 7's
-  configuration response through its clamp to u_ctx_access) and +5.8 ps of hold at sign-off, and
-  +1.5 ps on the slices' scan outputs to scan_out in the flow's own timing. Its static drop on
-  VDD_RING, 1.95%, lies 0.05 points under the top's 2.0%, and the summed VDD_RING figure 2.84%
-  under the 3%. A change to the grade's top has to be judged by sign-off's slack and ir checks, not
+- The 1.4 GHz grade's top meets 714 ps with +22.1 ps of setup (slice 6's fetch_valid through its
+  clamp to the east stop's fetch merge clock gate) and +3.3 ps of hold at sign-off in release 1.4
+  (run 066; release 1.2 had +2.1 and +5.8 ps), and +20.4 ps on the slices' scan outputs to scan_out
+  in the flow's own timing. Its static drop on VDD_RING, 1.95%, lies 0.05 points under the top's
+  2.0%, and the summed VDD_RING figure 2.84% under the 3%. A change to the grade's top has to be judged by sign-off's slack and ir checks, not
   by the flow's figures: these read up to 12 ps (rst_n to scan_out) and 11 ps (AXI output hold
   against the forwarded clock) from sign-off's during closure (run 049).
 - The grade's top ends with an ECO stage of threshold swaps on its final database, timed in a
@@ -414,67 +541,46 @@ with pytest. The test command, which CI runs, is
 
     make ci
 
-The whole sign-off of a clean checkout, the current release of each speed grade (release 1.3 of
-the 1.2 GHz grade, release 1.2 of the 1.4 GHz grade), is
+The whole sign-off of a clean checkout, release 1.4 of both speed grades, is
 
     make signoff
 
-`make signoff-1.3`, `make signoff-1.2` and `make signoff-1.1` run one release alone
-(`signoff-1200` and `signoff-1400` are `signoff-1.1` and `signoff-1.2`). Every release first
-builds release 1.0's levels and release 1.1's ECO top, whose footprint the later ones keep, and
-the lanes of the releases then run side by side.
-
-For release 1.3 it builds A0's slice and top with their views and A1's room (`make margins-a0`),
-then A1's ECO with its reset report and the GDS XOR, and runs sign-off's release runs of
-`signoff/rcm_slice_a0.toml` and then of `signoff/rcm_top_a0.toml` and `signoff/rcm_top_a1.toml`
-side by side. Beside them run `make checks-a0 checks-a1` (floorplan, footprint and spare checks
-with their bad cases, check-upf with each revision's UPF, slice utilization, equivalence with each
-revision's RTL and the bad cases), `make sims-a0 sims-a1` (scan shift with the scan check's list
-of spares and untested flops, four-state with each revision's ID, BIST, reset cases, slices-off)
-and the XOR's cases; after them flat timing with eight A0 slices, the measured targets and the
-hand-off timing of each revision. `make handoff-a0 handoff-a1` then write each revision's views
-in `build/handoff_a0` and `build/handoff_a1`. `make signoff-slice-a0 signoff-top-a0 signoff-top-a1
-RECORD=1` records the whole runs, and `make revision-a`, `make images-a`, `make reset-timing-a1`
-and `make xor-a1` build, draw and report the release alone.
-
-For release 1.1 (`make signoff-1.1`) it builds both levels of release 1.0 to GDS, checks them against the checksums of 1.0's release
-run, builds the reset isolation ECO on the top with its views and rst_n timing report, and runs
-sign-off's release run of the slice and then of the ECO top
-(`signoff/rcm_top_reset_isolation.toml`) on that build. Beside them, on the ECO's netlist and the
-slice's, run the project's own scripts: scan shift through every chain, the four-state run, the
-reset isolation checks with their bad cases, BIST clean and with a stuck bit, the slices-off
-simulation with the always-on flops, the bad cases of the simulations, the equivalence proofs of
-the slice and of the ECO top (and the 1.0 top's netlist found unequal to the patched RTL), the
-floorplan and UPF checks, and after the sign-off runs flat timing, the targets that sign-off does
-not measure (`make measure-slice measure-top-eco`) and the hand-off timing against sign-off's
-figures. Threads are pinned in the Makefile (flow 6; sign-off 10 for the slice and 11 for the top,
-with the own scripts on 4 beside them). Each step prints one line with PASS or FAIL and its
+It builds release 1.0's levels, the footprint that both grades keep and their sign-off's frozen
+start, beside revision B0's slice and top with their views and reset timing report and the 1.4 GHz
+grade's slice and top with their views. Each grade then runs in a lane of its own, side by side:
+sign-off's release run of its slice and then of its top (`signoff/rcm_slice_b0.toml`,
+`signoff/rcm_top_b0.toml`; `signoff/rcm_slice_1400.toml`, `signoff/rcm_top_1400.toml`), each
+compared with its whole run's figures in `runs/signoff.csv`, and beside them the project's own
+scripts on the same build. For B0 these are `make checks-b0` (floorplan, footprint and spare checks
+with their bad cases, check-upf with B0's UPF, slice utilization, the reset timing report and its
+bad case, equivalence with B0's RTL and the bad cases), `make sims-b0` (scan shift with the scan
+check's list of spares and unscanned flops, four-state with B0's ID and reset table, BIST, A1's
+reset cases, slices-off), the case-analysis check and the simulations' bad cases, and after the
+sign-off runs `make checks-b0-signoff` (flat timing with eight B0 slices, the measured targets,
+the hand-off constraints and their timing against sign-off's). For the 1.4 GHz grade they are
+those of `flow/grade_checks.mk` (floorplan and footprint, check-upf, equivalence and its bad case,
+scan shift, BIST, four-state, slices-off and reset runs, measured targets, the rst_n and scan_out
+timing report, and after sign-off flat timing at 714 ps, the summed drop and the hand-off timing).
+Threads are pinned in the Makefile (flow 4 for each of the three builds; sign-off 6 for each run,
+with the own scripts on 1 beside each). Each step prints one line with PASS or FAIL and its
 seconds, kept in `build/signoff.summary`, and the command fails if any step fails or can't run;
-`make -n signoff` lists the steps. On this machine releases 1.3 and 1.2 took 145 minutes, with one step failed (run
-061); releases 1.2 and 1.1 took 139 minutes with `make handoff` (run 053), and release 1.1 alone 60
-minutes (run 047). `make
-signoff-slice signoff-eco RECORD=1` writes a whole run's figures to `runs/signoff.csv`, since a
-release run only compares with them.
-
-For release 1.2, the 1.4 GHz grade (`make signoff-1.2`), it builds both grade levels from release 1.1's RTL at 714 ps
-(`make grade-1400`), runs sign-off's release runs of `signoff/rcm_slice_1400.toml` and
-`signoff/rcm_top_1400.toml`, and beside them every own script on the grade's netlists
-(`flow/grade_checks.mk`: floorplan and footprint checks, check-upf with the patched UPF, the
-equivalence of both levels with release 1.1's RTL and its bad case, scan shift, BIST, four-state,
-slices-off and reset runs, measured targets, the rst_n and scan_out timing report), and after them
-flat timing at 714 ps, the summed drop and the hand-off timing check. `make signoff-slice-1400
-signoff-top-1400 RECORD=1` records the grade's whole runs.
-
-`make handoff`, after the release runs of releases 1.1 and 1.2, collects release 1.1's hand-off
-views in `build/handoff` with `MANIFEST.txt`: the slice's, and the top's from the ECO database
-with the patched UPF and SDC, and the 1.4 GHz grade's in `build/handoff_1400`, with its own SDC and the patched UPF (see
+`make -n signoff` lists the steps. A clean run took 109 minutes here (run 066). `make signoff-slice-b0 signoff-top-b0
+RECORD=1` and `make signoff-slice-1400 signoff-top-1400 RECORD=1` write the whole runs' figures to
+`runs/signoff.csv`, since a release run only compares with them. `make handoff-1.4` then writes
+the hand-off views of both grades in `build/handoff_b0` and `build/handoff_1400` (see
 `doc/handoff.rst`).
 
-Other targets: `make grade-1400` builds the 1.4 GHz grade's levels with their views, `make
-images-1400` draws them, `make final-rcm_slice views-slice final-rcm_top` builds both levels of release 1.0
-to GDS, `make final-rcm_top_eco` the ECO on the top (`make eco-copy` alone applies the patches),
-`make sims` the project's own simulations on the RTL, `make model` the protocol models, `make
-bench` the testbench and `make images` the pictures. `build/` is the build folder.
+Releases 1.1 to 1.3 are signed off by `make signoff` at their own commits: b0feef1 (release 1.1,
+run 047), eb3766f (release 1.2, run 053) and a300d44 (releases 1.3 and 1.2, run 061). Their rules
+(release 1.1's ECO, A0, A1's ECO, `make revision-a`) stay in the tree outside `make`, `make
+signoff` and CI.
+
+Other targets: `make revision-b0` and `make grade-1400` build each grade's levels with their
+views, `make images-b0` and `make images-1400` draw them, `make final-rcm_slice views-slice
+final-rcm_top` builds both levels of release 1.0 to GDS, `make eco-copy-revision_b` and `make
+eco-copy-event_order` write the grades' patched copies, `make sims` the project's own simulations
+on the RTL, `make model` the protocol models, `make bench` the testbench on release 1.0's RTL and
+`make images` release 1.0's pictures. `build/` is the build folder.
 
 ## Documents
 
