@@ -43,7 +43,7 @@ Summary (``build/signoff.summary``):
    check-handoff-sta-1400 PASS    735 s  exit 0, log build/signoff_steps/check-handoff-sta-1400.log
 
 Sign-off's verdicts (release runs; each compared its figures with the records of run 065, 20 of 20
-within 2% at each level):
+at each slice and 21 of 21 at each top within 2%):
 
 .. code-block:: text
 
