@@ -60,6 +60,10 @@ Steps:
 
 The flow figures equal those of run 063's builds on another machine, level for level.
 
+Repeated alone on a clean clone of commit df05bb8, after release 1.4's records, run records and
+documents (no script or source changed): 35 of 35 passed, no listed miss, in 19.1 minutes
+(``real 19m9s``), with the same flow figures.
+
 Not run in CI: sign-off's whole runs (power, IR drop, DRC, LVS, gate-level simulation, sign-off's
 slack and the checks after it), coverage and mutants of the 1.4 GHz grade (its RTL differs from B0's
 only in the revision bits and A1's reset), the project's simulations on the final netlists, release
