@@ -151,7 +151,8 @@ A1_TIMING := $(foreach mode,$(A1_TIMING_MODES),$(foreach corner,slow fast,build/
 reset-timing-a1: $(A1_TIMING)
 	grep -h -E "^(mode|group|reset timing|async pin)" $(A1_TIMING)
 
-build/rcm_top_a1/reports/reset_timing_%.txt: build/rcm_top_a1/out/rcm_top.spef flow/scripts/a1/reset_timing.tcl
+build/rcm_top_a1/reports/reset_timing_%.txt: build/rcm_top_a1/out/rcm_top.spef flow/scripts/a1/reset_timing.tcl \
+		flow/scripts/reset_timing_session.tcl
 	mkdir -p build/rcm_top_a1/reports
 	mode=$$(echo $* | sed 's/_[a-z]*$$//'); corner=$$(echo $* | sed 's/.*_//'); \
 	LIBERTY="$(LIBERTY_$(subst .,,$(suffix $(subst _,.,$*)))) $(MACRO_LIBERTY_$(subst .,,$(suffix $(subst _,.,$*)))_rcm_top_a0)" \

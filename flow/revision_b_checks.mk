@@ -88,7 +88,7 @@ reset-timing-b0: $(B0_TIMING)
 
 define reset_timing_b0_rule
 build/rcm_top_b0/reports/reset_timing_$(1)_$(2).txt: $(B0_TOP_OUT)/rcm_top.spef $(B0_TOP_RESULTS)/6_final.odb \
-		flow/scripts/b0/reset_timing.tcl $(B0_COPY)/applied
+		flow/scripts/b0/reset_timing.tcl flow/scripts/reset_timing_session.tcl $(B0_COPY)/applied
 	mkdir -p build/rcm_top_b0/reports
 	LIBERTY="$$(LIBERTY_$(2)) $$(MACRO_LIBERTY_$(2)_rcm_top_b0)" MODE_NAME=$(1) CORNER=$(2) \
 	MODE_SDC=$(B0_COPY)/constraints/rcm_top_$(1).sdc LAYOUT_SPEF=$(B0_TOP_OUT)/rcm_top.spef \
@@ -103,7 +103,8 @@ $(foreach mode,$(B0_TIMING_MODES),$(foreach corner,slow fast,$(eval $(call reset
 # on left out of a copy of B0's port constraints, where the groups from rst_n must find no path
 B0_TIMING_CASE := $(REVISION_B_CHECKS_OUT)/reset_timing_case
 .PHONY: reset-timing-b0-case
-reset-timing-b0-case: $(B0_TOP_OUT)/rcm_top.spef $(B0_TOP_RESULTS)/6_final.odb flow/scripts/b0/reset_timing.tcl $(B0_COPY)/applied
+reset-timing-b0-case: $(B0_TOP_OUT)/rcm_top.spef $(B0_TOP_RESULTS)/6_final.odb flow/scripts/b0/reset_timing.tcl \
+		flow/scripts/reset_timing_session.tcl $(B0_COPY)/applied
 	mkdir -p $(B0_TIMING_CASE)
 	grep -vE '$(ARCS_SETTING)' $(B0_COPY)/constraints/rcm_top_ports.tcl > $(B0_TIMING_CASE)/rcm_top_ports.tcl
 	sed 's|^source $(B0_COPY)/constraints/rcm_top_ports.tcl$$|source $(B0_TIMING_CASE)/rcm_top_ports.tcl|' \

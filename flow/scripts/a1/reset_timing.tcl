@@ -3,38 +3,8 @@
 # group with its worst slack. A group that finds no path fails the report (plan, "Release 1.3",
 # timing of A1; review finding S1).
 
-foreach liberty $::env(LIBERTY) {
-  read_liberty $liberty
-}
-read_db $::env(LAYOUT_IN)
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(LAYOUT_SPEF)
+source [file join [file dirname [file dirname [info script]]] reset_timing_session.tcl]
 
-puts "mode $::env(MODE_NAME) corner $::env(CORNER)"
-puts "preset and clear arcs timed: $::sta_preset_clear_arcs_enabled"
-
-# Setup (max) at either corner; hold (min) too at the fast one for the clocked groups. rst_n has no
-# hold check, since it has no clock.
-set missing 0
-proc worst {label delay args} {
-  global missing
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
-  if {[llength $paths] == 0} {
-    puts [format "group %-52s %s no path" $label $delay]
-    incr missing
-    return
-  }
-  set path [lindex $paths 0]
-  puts [format "group %-52s %s slack %8.1f ps  arrival %8.1f ps  end %s" $label $delay \
-    [get_property $path slack] [get_property $path arrival] [get_full_name [get_property $path endpoint]]]
-}
-
-set rst_n [get_ports rst_n]
-set pass [get_nets u_clamp*/pass]
-set handshakes [get_ports {w_db_ready w_ret_ready w_fetch_valid e_cpl0_ready e_cpl1_ready e_work0_valid e_work1_valid}]
-set gate_enables [get_pins {u_clock_div.u_divider.u_icg/ENA u_clock_div.u_forward.u_icg/ENA}]
 set reset_tree [get_nets eco_a1_reset_tree_n]
 set next_tree [get_nets eco_a1_reset_next_tree]
 # the reset register and its copies beside the west and east handshakes
@@ -48,56 +18,11 @@ if {[llength $reset_register] != 3 || [llength $stage_register] != 1} {
   exit 1
 }
 
-set clocked {max}
-if {$::env(CORNER) eq "fast"} {
-  lappend clocked min
-}
-# one period from rst_n, no clock latency
-worst "rst_n to registers through the reset tree" max -from $rst_n -through $reset_tree -to [all_registers -data_pins]
-worst "rst_n to registers through reset_next" max -from $rst_n -through $next_tree -to [all_registers -data_pins]
-worst "rst_n to n_pwr_req" max -from $rst_n -to [get_ports n_pwr_req]
-worst "rst_n to the stream handshakes" max -from $rst_n -to $handshakes
-worst "rst_n to the clock gates' enables" max -from $rst_n -to $gate_enables
-# two periods through the clamps, in the modes with the slices on (func_off holds iso_n at 0, so
-# pass is constant there)
-if {$::env(MODE_NAME) ne "func_off"} {
-  worst "rst_n through the clamps to registers" max -from $rst_n -through $pass -to [all_registers -data_pins]
-  worst "rst_n through the clamps to scan_out" max -from $rst_n -through $pass -to [get_ports scan_out*]
-}
+rst_n_groups "the reset tree" "reset_next" $reset_tree $next_tree
+clamp_groups
 # the clocked paths that A1 puts ahead of reset's tree and the handshakes
-foreach delay $clocked {
-  worst "reset register through the reset tree" $delay -from $reset_register -through $reset_tree -to [all_registers -data_pins]
-  worst "second stage through reset_next" $delay -from $stage_register -through $next_tree -to [all_registers -data_pins]
-  worst "reset register to the stream handshakes" $delay -from $reset_register -to $handshakes
-  worst "reset register to the clock gates' enables" $delay -from $reset_register -to $gate_enables
-}
-
-# rst_n's arrival at each asynchronous pin that it drives, for the minimum low time at the pin: the
-# spread across the synchronizer's three flops, and the far copies' lag
-foreach cell $async_flops {
-  foreach pin {RESETN SETN} {
-    set p [get_pins -quiet [get_full_name $cell]/$pin]
-    set line ""
-    foreach edge {fall rise} {
-      set paths [find_timing_paths -path_delay max -${edge}_from $rst_n -to $p -unconstrained -group_path_count 1]
-      if {[llength $paths]} {
-        set path [lindex $paths 0]
-        append line [format "  %s %7.1f ps slew %5.1f ps" $edge [get_property $path arrival] \
-          [get_property [get_property $path endpoint] slew_max]]
-      }
-    }
-    if {$line ne ""} {
-      puts [format "async pin %-28s%s" [get_full_name $p] $line]
-    }
-  }
-}
-
-report_checks -path_delay max -from $rst_n -through $pass -to [all_registers -data_pins] -fields {cap slew} -digits 1
-report_checks -path_delay max -from $rst_n -through $reset_tree -to [all_registers -data_pins] -fields {cap slew} -digits 1
-report_checks -path_delay max -from $reset_register -to $handshakes -fields {cap slew} -digits 1
-
-if {$missing} {
-  puts "reset timing: $missing groups found no path"
-  exit 1
-}
-puts "reset timing: every group has a path"
+clocked_groups "reset register through the reset tree" "second stage through reset_next" $reset_register \
+  $stage_register $reset_tree $next_tree
+# the spread of rst_n across the synchronizer's three flops, and the far copies' lag
+async_pin_arrivals $async_flops
+finish_report $reset_tree $reset_register
