@@ -407,4 +407,33 @@ namespace eval spare {
     close $out
     return $lines
   }
+
+  # The top's revision ties and spare groups, as revision A0 placed them and B0 keeps them: the
+  # opposite tie beside each of the 8 revision bits, a group beside each reset synchronizer (with
+  # its three flops), the clock divider, the sequencer, each clamp and the west and east port
+  # registers, and the rest on a 33 um grid of two rows along the spine, 15 um inside its edges,
+  # each standard cell within 23 um of a group. Appends the ties to the report and prints both.
+  proc top_groups {} {
+    set tie_lines [revision_ties 8]
+    set seeds {
+      {core_reset u_core_reset.* 1}
+      {axi_reset u_axi_reset.* 1}
+      {clock_divider u_clock_div.* 0}
+      {sequencer u_power_seq.* 0}
+      {west_ports ports:w_db_ready,w_ret_ready,w_fetch_valid 0}
+      {east_ports ports:e_cpl0_ready,e_cpl1_ready,e_work0_valid,e_work1_valid 0}
+    }
+    for {set n 0} {$n < 8} {incr n} {
+      lappend seeds [list clamp$n u_clamp$n/* 0]
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set spine_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set spine_half [expr {$::env(TOP_SPINE) / 2.0}]
+    set rows [list [expr {$spine_middle - $spine_half + 15.0}] [expr {$spine_middle + $spine_half - 15.0}]]
+    set lines [insert $seeds 33.0 23.0 clk $::env(REPORTS_DIR)/spares.txt $rows]
+    set out [open $::env(REPORTS_DIR)/spares.txt a]
+    puts $out [join $tie_lines \n]
+    close $out
+    puts [join [concat $tie_lines $lines] \n]
+  }
 }
