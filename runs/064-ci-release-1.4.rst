@@ -62,7 +62,9 @@ The flow figures equal those of run 063's builds on another machine, level for l
 
 Repeated alone on a clean clone of commit df05bb8, after release 1.4's records, run records and
 documents (no script or source changed): 35 of 35 passed, no listed miss, in 19.1 minutes
-(``real 19m9s``), with the same flow figures.
+(``real 19m9s``), with the same flow figures. Again on commit f711e02, after the reset timing
+reports and the top placement hooks were made to share their common parts: 35 of 35 in 19.6
+minutes (``real 19m34s``), the same flow figures.
 
 Not run in CI: sign-off's whole runs (power, IR drop, DRC, LVS, gate-level simulation, sign-off's
 slack and the checks after it), coverage and mutants of the 1.4 GHz grade (its RTL differs from B0's

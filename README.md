@@ -243,7 +243,7 @@ reset-timing-b0` on the final top in the same run, the worst of func, func_off a
 | equivalence | equal to B0's RTL | slice and top proved (36 and 102 spare flops beyond the RTL); a slice output inverted, A1's RTL against B0's top netlist and release 1.0's top netlist against B0's RTL found unequal | ae09ca2 | runs 064, 066 |
 | footprint | release 1.1's | frozen 4 of 4 at both levels (ports, pins, pin order, outline); SRAMs and slices at release 1.0's places and orientations | ae09ca2 | run 066 |
 | whole sign-off | SIGNOFF PASS at both levels | slice: 30 passed; top: 31 passed (release runs, records compared; antenna, rebuilt and faults not applicable) | ae09ca2 | run 066 |
-| CI (`make ci`) | passes, about 30 minutes; every delivered level routed, checked and proved | 35 steps passed, no listed miss, in 17.6 minutes alone (flows 6 threads a grade, checks 3): both grades' slices and tops through detailed routing, each held to the flow check (slack, router violations, unrouted nets from its routed DEF) and proved equal to its RTL, with bad cases; again 35 of 35 in 19.1 minutes at df05bb8. Left to `make signoff`: sign-off's whole runs, the 1.4 GHz grade's coverage and mutants, the own simulations on the final netlists | 4d0437f, df05bb8 | run 064 |
+| CI (`make ci`) | passes, about 30 minutes; every delivered level routed, checked and proved | 35 steps passed, no listed miss, in 17.6 minutes alone (flows 6 threads a grade, checks 3): both grades' slices and tops through detailed routing, each held to the flow check (slack, router violations, unrouted nets from its routed DEF) and proved equal to its RTL, with bad cases; again 35 of 35 in 19.1 minutes at df05bb8 and 19.6 minutes at f711e02. Left to `make signoff`: sign-off's whole runs, the 1.4 GHz grade's coverage and mutants, the own simulations on the final netlists | 4d0437f, df05bb8, f711e02 | run 064 |
 
 ### 1.4 GHz grade (release 1.4)
 
